@@ -1,0 +1,439 @@
+.. ==========================================================================
+.. interface.rst: ports, records, registers and TAP of ctv
+.. ==========================================================================
+
+=====================================
+Checksum tree verifier: interface
+=====================================
+
+1 Overview
+==========
+
+The block passes a 128-bit AXI4-Stream from its west edge to its east edge
+and, while verification is enabled, hashes every extent of the stream with
+keyed BLAKE3. Extent hashes are the leaves of a binary checksum tree whose
+stored node hashes are read over a 256-bit AXI4 read master. Every computed
+node is compared with its stored copy, and each difference is reported as a
+verdict record on a 128-bit valid/ready port. Update records mark extents
+that are being rewritten, so that no stale hash is judged. An APB3 slave on
+its own clock holds the configuration and the counters, and an IEEE 1149.1
+TAP starts memory BIST and reads its result.
+
+All multi-byte fields are little-endian: byte ``i`` of a bus is bits
+``8i+7:8i``. A 32-bit word ``w`` of a hash or a message block is bits
+``32w+31:32w``.
+
+2 Ports
+=======
+
+The next table lists every port. Directions are seen from the block.
+
+=====  =========================  =====  =========  ==========================================
+Edge   Port                       Dir    Width      Clock and use
+=====  =========================  =====  =========  ==========================================
+West   ``s_axis_tdata``           in     128        ``core_clk``, stream beat
+West   ``s_axis_tuser``           in     32         ``core_clk``, extent ID (first beat)
+West   ``s_axis_tlast``           in     1          ``core_clk``, last beat of the extent
+West   ``s_axis_tvalid``          in     1          ``core_clk``
+West   ``s_axis_tready``          out    1          ``core_clk``
+East   ``m_axis_tdata``           out    128        ``core_clk``, the same beat
+East   ``m_axis_tuser``           out    32         ``core_clk``
+East   ``m_axis_tlast``           out    1          ``core_clk``
+East   ``m_axis_tvalid``          out    1          ``core_clk``
+East   ``m_axis_tready``          in     1          ``core_clk``
+North  ``upd_valid``              in     1          ``core_clk``, update record
+North  ``upd_ready``              out    1          ``core_clk``
+North  ``upd_data``               in     128        ``core_clk``
+North  ``upd_ack``                out    1          ``core_clk``, one-cycle acknowledge
+North  ``upd_ack_tag``            out    8          ``core_clk``
+North  ``vrd_valid``              out    1          ``core_clk``, verdict beat
+North  ``vrd_ready``              in     1          ``core_clk``
+North  ``vrd_data``               out    128        ``core_clk``
+North  ``vrd_last``               out    1          ``core_clk``, second beat of a record
+North  ``m_axi_arvalid``          out    1          ``core_clk``, fill address
+North  ``m_axi_arready``          in     1          ``core_clk``
+North  ``m_axi_araddr``           out    40         ``core_clk``
+North  ``m_axi_arid``             out    4          ``core_clk``
+North  ``m_axi_arlen``            out    8          ``core_clk``, always 0
+North  ``m_axi_arsize``           out    3          ``core_clk``, always 5 (32 bytes)
+North  ``m_axi_arburst``          out    2          ``core_clk``, always 1 (INCR)
+North  ``m_axi_arcache``          out    4          ``core_clk``, always 4'b0011
+North  ``m_axi_arprot``           out    3          ``core_clk``, always 3'b000
+North  ``m_axi_rvalid``           in     1          ``core_clk``, fill data
+North  ``m_axi_rready``           out    1          ``core_clk``
+North  ``m_axi_rdata``            in     256        ``core_clk``
+North  ``m_axi_rid``              in     4          ``core_clk``
+North  ``m_axi_rresp``            in     2          ``core_clk``
+North  ``m_axi_rlast``            in     1          ``core_clk``
+South  ``apb_paddr``              in     12         ``pclk``
+South  ``apb_psel``               in     1          ``pclk``
+South  ``apb_penable``            in     1          ``pclk``
+South  ``apb_pwrite``             in     1          ``pclk``
+South  ``apb_pwdata``             in     32         ``pclk``
+South  ``apb_prdata``             out    32         ``pclk``
+South  ``apb_pready``             out    1          ``pclk``
+South  ``apb_pslverr``            out    1          ``pclk``
+South  ``core_clk``               in     1          1.05 GHz
+South  ``core_rst_n``             in     1          asynchronous, active low
+South  ``pclk``                   in     1          100 MHz
+South  ``presetn``                in     1          asynchronous, active low
+South  ``tck``                    in     1          50 MHz
+South  ``trst_n``                 in     1          asynchronous, active low
+South  ``tms``                    in     1          ``tck``, sampled on the rising edge
+South  ``tdi``                    in     1          ``tck``, sampled on the rising edge
+South  ``tdo``                    out    1          ``tck``, changes on the falling edge
+South  ``tdo_en``                 out    1          ``tck``, high in Shift-IR and Shift-DR
+South  ``test_mode``              in     1          static, 1 in scan test
+South  ``scan_en``                in     1          scan shift enable
+South  ``scan_in``                in     16         chain inputs
+South  ``scan_out``               out    16         chain outputs, 0 while ``test_mode`` is 0
+=====  =========================  =====  =========  ==========================================
+
+3 Stream
+========
+
+3.1 Passthrough
+---------------
+
+Every beat accepted on the west port (``s_axis_tvalid`` and
+``s_axis_tready`` high at a rising edge of ``core_clk``) leaves on the east
+port unchanged and in order. Data, user and last travel together. The path
+is four two-entry skid stages with registered ready, so an accepted beat is
+presented on ``m_axis_*`` exactly 4 cycles after its acceptance when the
+east side is ready. Back-pressure reaches the west port within 4 cycles and
+never loses or duplicates a beat. ``m_axis_tvalid`` never depends
+combinationally on ``m_axis_tready``.
+
+3.2 Extents
+-----------
+
+An extent is the run of beats from the first beat after a ``tlast`` (or
+after reset) up to and including the next beat with ``s_axis_tlast`` high.
+Its ID is ``s_axis_tuser`` of its first beat. Its length is a whole number
+of 16-byte beats, from 1 to 4,096 beats (16 B to 64 KiB); a longer extent
+is cut after 4,096 beats as if ``tlast`` had been set, and counted in
+``ERRORS.LONG``.
+
+The extent is hashed only when all of the next conditions hold at its first
+beat. Otherwise it passes through unhashed and the named counter counts it.
+
+===================================================  ===================
+Condition                                            Counter if false
+===================================================  ===================
+``CTRL.VERIFY`` is 1 and a pass is open              (not counted)
+ID is below ``2^DEPTH``                              ``ERRORS.RANGE``
+ID is above the previous hashed ID of this pass      ``ERRORS.ORDER``
+===================================================  ===================
+
+3.3 Ready
+---------
+
+``s_axis_tready`` is high when the first passthrough stage can take a beat
+and, while the current extent is being hashed, its current 1 KiB chunk has
+a staging buffer in some hash lane. A new chunk needs a free buffer before
+its first beat is accepted. ``s_axis_tready`` is low during core reset,
+during the cache initialization sweep after reset or MBIST, and while MBIST
+runs.
+
+4 Hash definition
+=================
+
+4.1 Extent hash
+---------------
+
+The extent hash is the 256-bit keyed BLAKE3 hash (flag ``KEYED_HASH``) of the
+extent's bytes, with the 32-byte key of registers ``KEY0`` to ``KEY7``. The
+extent is cut into 1 KiB chunks of 64-byte blocks. The last block of an
+extent may be shorter (16, 32 or 48 bytes) and is padded with zeros, with
+its true length as the block length. Chunk chaining values merge in BLAKE3's
+left-balanced tree with the ``PARENT`` flag, and the last compression of the
+extent carries ``ROOT``. Every compression starts from the key as its
+chaining value, except the second and later blocks of a chunk.
+
+4.2 Checksum tree
+-----------------
+
+The tree has ``2^D`` leaves, where ``D`` is ``GEOMETRY.DEPTH`` (0 to 24).
+Node 1 is the root, node ``n`` has children ``2n`` and ``2n+1``, and the
+leaf of extent ``e`` is node ``2^D + e``. A node at level ``L`` (leaves are
+level 0) with index ``i`` is node ``2^(D-L) + i`` and covers the extents
+``i * 2^L`` to ``(i+1) * 2^L - 1``.
+
+A parent hash is the keyed BLAKE3 hash of the 64 bytes
+``left || right`` (the left child's hash in bytes 0 to 31), which is one
+compression with counter 0, block length 64 and flags
+``CHUNK_START | CHUNK_END | ROOT | KEYED_HASH``.
+
+The stored hash of node ``n`` is the 32 bytes at
+``NODE_BASE + 32 * n``.
+
+4.3 Pass
+--------
+
+A pass starts when software writes ``CTRL.PASS_START`` and ends when it
+writes ``CTRL.PASS_END``. Within a pass, hashed extents must arrive in
+ascending ID order (section 3.2). The pass number ``PASS_ID`` counts up by
+one at every start, from 0 after core reset, and is carried in every
+verdict.
+
+5 Comparison and verdicts
+=========================
+
+5.1 Which nodes are compared
+----------------------------
+
+Every computed tree node is compared with its stored copy, unless it is
+STALE. A parent is computed once both children are computed and compared
+and no open update lies under it. A node whose sibling can no longer arrive
+in the pass (the sibling is a left node, or an extent above the sibling's
+range has arrived, or the pass has ended) is compared and retires without
+a parent. The root (node 1) is compared and retires.
+
+5.2 Verdict kinds
+-----------------
+
+The next table gives the verdict kinds. Passing nodes give no verdict.
+
+=====  ===============  ==========================================================
+Code   Kind             When
+=====  ===============  ==========================================================
+1      ``MISMATCH``     a leaf (level 0) differs from its stored hash
+2      ``TREE_FAULT``   a parent differs from its stored hash, both children passed
+3      ``STALE``        a node becomes STALE on its own (section 6.3)
+4      ``FILL_ERROR``   the fill of a node's stored hash returned ``RRESP`` not OKAY
+=====  ===============  ==========================================================
+
+A parent that differs while a child failed (``MISMATCH``, ``TREE_FAULT`` or
+``FILL_ERROR`` below it) gives no verdict, so each failing extent gives
+exactly one verdict. A node whose fill failed counts as failed for its
+parent.
+
+5.3 Verdict record
+------------------
+
+A record is 256 bits, sent as two beats on ``vrd_data``, low half first,
+with ``vrd_last`` high on the second beat. ``vrd_valid`` stays high between
+the two beats once the first is accepted.
+
+=========  ========  ====================================================
+Beat       Bits      Field
+=========  ========  ====================================================
+0          3:0       kind (section 5.2)
+0          7:4       0
+0          12:8      level ``L`` of the node
+0          15:13     0
+0          39:16     first extent of the node, ``i * 2^L``
+0          63:40     0
+0          88:64     node number ``n``
+0          95:89     0
+0          111:96    ``PASS_ID`` (low 16 bits)
+0          127:112   0
+1          127:0     computed hash bits 127:0 (0 for ``FILL_ERROR``)
+=========  ========  ====================================================
+
+The verdict queue holds 64 records. When it is full, a new verdict is
+dropped and counted in ``VRD_DROPPED``. Verdicts leave in the order in which
+their comparisons finished, which is not the extent order.
+
+6 Updates
+=========
+
+6.1 Update record
+-----------------
+
+A record is accepted when ``upd_valid`` and ``upd_ready`` are high at a
+rising edge of ``core_clk``.
+
+========  ===================================================
+Bits      Field
+========  ===================================================
+1:0       opcode: 1 ``MARK``, 2 ``CLEAR``; 0 and 3 are ignored
+7:2       0
+15:8      tag, returned on ``upd_ack_tag``
+31:16     0
+55:32     extent ``e``
+127:56    0
+========  ===================================================
+
+6.2 Acknowledge
+---------------
+
+Every accepted record, ignored opcodes included, is acknowledged by a
+one-cycle pulse on ``upd_ack`` with its tag on ``upd_ack_tag``, in
+acceptance order. Without contention the acknowledge comes at most 5 cycles
+after acceptance. It means that the open-update table and every scoreboard
+entry hold the change.
+
+6.3 Rules
+---------
+
+- ``MARK(e)`` enters ``e`` in the 8-entry open-update table. A second
+  ``MARK`` of an open extent changes nothing. ``upd_ready`` is low while the
+  table is full, and in the other cases of section 3.3.
+- While ``e`` is open, no cached node that covers ``e`` hits, no fill for
+  such a node is installed, and no parent that covers ``e`` is computed.
+- A fill that was outstanding when a ``MARK`` or ``CLEAR`` covering its
+  node was accepted is never installed.
+- ``CLEAR(e)`` invalidates every cached node on the path from ``e``'s leaf
+  to the root. ``e`` stays open until that walk ends. ``CLEAR`` of an extent
+  that is not open walks the path as well.
+- An extent hashed while it is open, or marked after its hashing began in
+  the current pass, is STALE. STALE passes to every ancestor in the pass. A
+  STALE node is never compared and never reported as ``MISMATCH``.
+- When the 32-entry scoreboard is full, its oldest entry retires. A node
+  held by an open update retires as STALE together with every entry on its
+  path, and any other node retires after its own comparison.
+- A node that became STALE by a ``MARK``, by being hashed while open, or by
+  a forced retirement gives one ``STALE`` verdict. A node that is STALE only
+  because a child was STALE gives none.
+
+7 Fills
+=======
+
+A lookup that misses the cache, for a node that no open update covers,
+issues one AXI4 read of 32 bytes at ``NODE_BASE + 32 * n``: ``ARLEN`` 0,
+``ARSIZE`` 5, ``ARBURST`` INCR. Up to four fills are outstanding, with IDs 0
+to 3, and their data may return in any order. ``m_axi_rready`` is always
+high outside reset and MBIST. A response with ``RRESP`` other than OKAY
+gives a ``FILL_ERROR`` verdict for that node and is not installed.
+
+The cache is direct-mapped: node ``n`` lies in bank ``n[1:0]``, set
+``n[9:2]``, with tag ``n[24:10]``.
+
+8 Registers
+===========
+
+The APB3 slave has 32-bit registers at word addresses. A read or write of
+an unlisted address completes with ``PSLVERR``. Writes to ``GEOMETRY``,
+``NODE_BASE_*`` and ``KEY*`` while ``CTRL.VERIFY`` is 1 are ignored and
+complete with ``PSLVERR``. Counter reads take several ``pclk`` cycles
+(``PREADY`` low) because the value is fetched from the core domain with a
+handshake. While the core domain is in reset a counter read completes with
+``PSLVERR`` and data 0.
+
+========  ================  ====  ===========================================
+Address   Name              Acc   Fields
+========  ================  ====  ===========================================
+0x000     ``ID``            R     0x43545601
+0x004     ``CTRL``          RW    0 ``VERIFY``; 1 ``PASS_START`` (W1, reads 0);
+                                  2 ``PASS_END`` (W1, reads 0);
+                                  3 ``COUNT_CLEAR`` (W1, reads 0)
+0x008     ``STATUS``        R     0 ``PASS_OPEN``; 1 ``DRAINED``;
+                                  2 ``MBIST_BUSY``; 3 ``CORE_RESET``;
+                                  4 ``INIT_BUSY``
+0x00C     ``GEOMETRY``      RW    4:0 ``DEPTH`` (0 to 24; larger is taken as 24)
+0x010     ``NODE_BASE_LO``  RW    31:5 address bits 31:5 (bits 4:0 read 0)
+0x014     ``NODE_BASE_HI``  RW    7:0 address bits 39:32
+0x020     ``KEY0``          RW    key bytes 3:0
+...       ...               ...   ...
+0x03C     ``KEY7``          RW    key bytes 31:28
+0x040     ``PASS_ID``       R     pass number (counter read)
+0x044     ``EXTENTS``       R     extents hashed (counter read)
+0x048     ``MISMATCHES``    R     ``MISMATCH`` verdicts (counter read)
+0x04C     ``TREE_FAULTS``   R     ``TREE_FAULT`` verdicts (counter read)
+0x050     ``STALES``        R     ``STALE`` verdicts (counter read)
+0x054     ``FILL_ERRORS``   R     ``FILL_ERROR`` verdicts (counter read)
+0x058     ``VRD_DROPPED``   R     verdicts dropped (counter read)
+0x05C     ``ERRORS``        R     7:0 ``ORDER``; 15:8 ``RANGE``; 23:16 ``LONG``
+                                  (counter read, each saturates)
+========  ================  ====  ===========================================
+
+Counters are 32 bits, saturate, and clear on core reset and on
+``CTRL.COUNT_CLEAR``. Each verdict counter counts verdicts generated,
+dropped ones included.
+
+``CTRL.VERIFY``, ``PASS_START``, ``PASS_END`` and ``COUNT_CLEAR`` reach the
+core domain through synchronizers, within 4 ``core_clk`` cycles plus 2
+``pclk`` cycles. ``PASS_START`` while a pass is open ends that pass first.
+Clearing ``VERIFY`` ends an open pass. ``STATUS.DRAINED`` is 1 when no
+extent is being hashed, every lane, the scoreboard and the fill engine are
+idle, and the verdict queue is empty.
+
+9 Test access port
+==================
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. It enters
+Test-Logic-Reset, with ``IDCODE`` selected and the MBIST control register
+cleared, as soon as ``trst_n`` falls, even with ``tck`` stopped, and after
+five rising edges of ``tck`` with ``tms`` high.
+
+=======  ==================  ===============================================
+Code     Instruction         Data register
+=======  ==================  ===============================================
+0001     ``IDCODE``          32 bits: version 31:28, part 27:12,
+                             manufacturer 11:1, 1 (parameters of ``tap``;
+                             the default is 0x1C7B_0001)
+1000     ``MBIST_CTRL``      2 bits: 0 ``START``, 1 ``ABORT``
+1001     ``MBIST_STATUS``    32 bits (below), read-only
+1111     ``BYPASS``          1 bit, captures 0
+other    ``BYPASS``          1 bit
+=======  ==================  ===============================================
+
+The instruction register captures 0001. Writing ``MBIST_CTRL`` with
+``START`` set, at Update-DR, requests one March C- run. The request acts only
+while ``CTRL.VERIFY`` is 0 and the block is drained; otherwise it is refused
+and ``REFUSED`` is set. ``ABORT`` stops a run; the macros then hold no
+defined data. After every run, ended or aborted, and after every core reset,
+all 1,024 cache tag words are written invalid before the first lookup.
+
+=========  ================================================
+Bits       ``MBIST_STATUS`` field
+=========  ================================================
+0          ``DONE``: the last run ended (not aborted)
+1          ``FAIL``: the last run found a difference
+2          ``BUSY``
+3          ``REFUSED``: the last request was refused
+8:4        first failing macro (section 10)
+16:9       first failing address
+31:17      0
+=========  ================================================
+
+10 Macro numbers
+================
+
+The next table numbers the macros for ``MBIST_STATUS``.
+
+=========  =======================================  =====================
+Number     Use                                      Macro
+=========  =======================================  =====================
+0 to 7     lane ``k`` staging, low then high half   ``fakeram_256x64``
+           (number ``2k`` and ``2k+1``)
+8 to 11    cache tags and state, bank 0 to 3        ``fakeram_256x64``
+12 to 19   cache data, bank ``b`` low and high half ``fakeram_256x128``
+           (number ``12 + 2b`` and ``13 + 2b``)
+20         verdict queue                            ``fakeram7_64x256``
+=========  =======================================  =====================
+
+11 Resets
+=========
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain.
+
+==============  ================================================  ====================
+Reset           Clears                                            Minimum low time
+==============  ================================================  ====================
+``core_rst_n``  stream pipe, lanes, scoreboard, cache state,      40 ``core_clk``
+                fill engine, localizer, MBIST, core counters      cycles and 3
+                                                                  ``pclk`` cycles
+``presetn``     APB registers (``VERIFY`` 0, key and geometry     4 ``pclk`` cycles
+                0), the APB side of every crossing
+``trst_n``      TAP controller, instruction register, MBIST       2 ``tck`` cycles,
+                control register (asynchronously)                 or any length with
+                                                                  ``tck`` stopped
+==============  ================================================  ====================
+
+A reset of one domain alone has these effects on the others.
+
+- ``core_rst_n`` alone drops every beat in the stream pipe and every
+  extent, update and verdict in flight. ``s_axis_tready``, ``upd_ready``,
+  ``vrd_valid`` and ``m_axi_arvalid`` are 0 from the first edge of the reset
+  until the initialization sweep ends. A fill that returns during or after
+  the reset is taken and dropped. The APB side keeps its registers, and
+  ``STATUS.CORE_RESET`` is 1 while the core is in reset.
+- ``presetn`` alone clears ``VERIFY``, which ends the open pass in the core
+  domain. Extents already being hashed finish and are compared. A counter
+  read in flight is abandoned.
+- ``trst_n`` alone clears the MBIST control register. A run in progress
+  goes on to its end, and its status can be read once the TAP has left
+  reset. A start needs a new write of ``START`` after the reset.
