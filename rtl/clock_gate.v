@@ -1,0 +1,22 @@
+// ==========================================================================
+// clock_gate.v: integrated clock gate with test override
+// ==========================================================================
+`default_nettype none
+
+module clock_gate (
+  input  wire clk,
+  input  wire enable,
+  input  wire test_enable,
+  output wire gclk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule
+
+`default_nettype wire
