@@ -130,8 +130,9 @@ ID is above the previous hashed ID of this pass      ``ERRORS.ORDER``
 
 ``s_axis_tready`` is high when the first passthrough stage can take a beat
 and, while the current extent is being hashed, its current 1 KiB chunk has
-a staging buffer in some hash lane. A new chunk needs a free buffer before
-its first beat is accepted. ``s_axis_tready`` is low during core reset,
+a staging buffer in some hash lane. A new chunk needs a free buffer and a
+free entry in the scoreboard's chunk-merge table before its first beat is
+accepted, so ``s_axis_tready`` can be low while a buffer is free. ``s_axis_tready`` is low during core reset,
 during the cache initialization sweep after reset or MBIST, and while MBIST
 runs.
 
@@ -370,7 +371,9 @@ other    ``BYPASS``          1 bit
 =======  ==================  ===============================================
 
 The instruction register captures 0001. Writing ``MBIST_CTRL`` with
-``START`` set, at Update-DR, requests one March C- run. The request acts only
+``START`` set, at Update-DR, requests one March C- run. The request acts on
+the change of ``START`` from 0 to 1, so a second run needs ``START`` written
+to 0 first. The request acts only
 while ``CTRL.VERIFY`` is 0 and the block is drained; otherwise it is refused
 and ``REFUSED`` is set. ``ABORT`` stops a run; the macros then hold no
 defined data. After every run, ended or aborted, and after every core reset,
@@ -428,8 +431,10 @@ A reset of one domain alone has these effects on the others.
 - ``core_rst_n`` alone drops every beat in the stream pipe and every
   extent, update and verdict in flight. ``s_axis_tready``, ``upd_ready``,
   ``vrd_valid`` and ``m_axi_arvalid`` are 0 from the first edge of the reset
-  until the initialization sweep ends. A fill that returns during or after
-  the reset is taken and dropped. The APB side keeps its registers, and
+  until the initialization sweep ends, and ``m_axi_rready`` is 0 during the
+  reset. The read fabric must share ``core_rst_n`` or finish every
+  outstanding read before the reset ends, because a response to a read
+  issued before the reset cannot be told from a new fill with the same ID. The APB side keeps its registers, and
   ``STATUS.CORE_RESET`` is 1 while the core is in reset.
 - ``presetn`` alone clears ``VERIFY``, which ends the open pass in the core
   domain. Extents already being hashed finish and are compared. A counter

@@ -1,0 +1,608 @@
+.. ==========================================================================
+.. plan.rst: structure, sizes and budgets of ctv
+.. ==========================================================================
+
+=====================================
+Checksum tree verifier: specification
+=====================================
+
+1 Design
+========
+
+The checksum tree verifier (``ctv``) sits on the scrub path of a storage-array
+controller, between the scrub reader at its west edge and the RAID engine at
+its east edge. The controller contains two of them, one for each drive
+complex. Every beat of the 128-bit scrub stream passes through to the east
+unchanged. While verification is enabled, the block also cuts each extent of
+the stream into 1 KiB chunks of 64-byte blocks and hashes it with keyed BLAKE3
+in four hash lanes. The extent hashes are the leaves of a binary checksum
+tree, whose stored node hashes are read over a 256-bit AXI4 master into a
+tree-node cache. Each computed node is compared with its stored copy, level by
+level, and a failing subtree is traced down to its extents and reported as a
+verdict record. Update records from the host mark the extents that are being
+rewritten, so that no stale hash is judged.
+
+What is seen at the ports and registers is given in the interface
+specification. This document gives the structure behind it and derives the
+main sizes and margins. Figures marked as estimates rest on the kit's Liberty
+and LEF views and on first size estimates. The frozen netlist and the routed
+design replace them.
+
+The block is one flat level on ASAP7, with about 83,000 cells and 21 SRAM
+macros, and closes at 1.05 GHz at the slow corner (SS, 0.63 V, 100 C). The
+sizing parameter ``LANES`` is 4. Trial synthesis may move it within 2 to 5,
+but only four lanes give the 21 macros of section 6, and fewer cannot carry
+the stream at full rate (section 4).
+
+2 Units and hierarchy
+=====================
+
+The RTL has one module per file. Macros, clock gates and synchronizers are
+reached only through the wrappers ``sram_256x64``, ``sram_256x128``,
+``sram_64x256``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``. Each SRAM
+wrapper contains an MBIST collar (``mbist_collar``) and the macro, whose
+instance is ``u_macro``.
+
+The next table lists the units under ``ctv`` with their instance names and
+first size estimates, which trial synthesis replaces. The figures of the
+ingress and passthrough, and of the node cache and fill engine, are given
+together.
+
+=====================  =================  ===================================  ============  ============  ============
+Instance               Module             Contents                             Macros        Flops (est.)  Cells (est.)
+=====================  =================  ===================================  ============  ============  ============
+``u_ingress``          ``ingress``        West slave, extent checks, chunker,  none          2,500         5,000
+                                          lane choice, staging writes
+``u_passthrough``      ``passthrough``    Four skid stages (``skid_stage``)    none
+                                          from west to east
+``lane[k].u_lane``     ``hash_lane``      Two chunk slots (``lane_slot``),     2 x 256x64    5,800 each    12,000 each
+                                          the half-step loop
+                                          (``blake3_round``), staging pair
+                                          ``u_stage_lo`` and ``u_stage_hi``
+``u_scoreboard``       ``scoreboard``     Chunk-merge table, tree ordering     none          10,000        14,000
+                                          table, update holds
+``u_node_cache``       ``node_cache``     1,024 stored node hashes,            8 x 256x128,  1,800         4,500
+                                          open-update table, path walk         4 x 256x64
+``u_axi_fill``         ``axi_fill``       AXI4 read master for fills           none
+``u_localizer``        ``localizer``      Comparison, trace-down, verdict      1 x 64x256    1,200         3,500
+                                          queue and port
+``u_apb_regs``         ``apb_regs``       APB3 slave on ``pclk``,              none          1,000         2,500
+                                          configuration, counters, crossings
+``u_mbist``            ``mbist``          March C- controller. The estimate    none          600           5,000
+                                          includes the collars in the
+                                          wrappers
+``u_tap``              ``tap``            IEEE 1149.1 TAP on ``tck``           none          120           400
+``u_*_reset_sync``     ``reset_sync``     One synchronizer for each reset      none          6             6
+Total                                                                          21            about 40,000  about 83,000
+=====================  =================  ===================================  ============  ============  ============
+
+The lanes are ``lane[0]`` to ``lane[3]``. The reset synchronizers are
+``u_core_reset_sync``, ``u_apb_reset_sync`` and ``u_tap_reset_sync``.
+
+3 Pipeline and latencies
+========================
+
+A beat accepted at the west enters the first of four passthrough stages. Each
+stage is a two-entry skid buffer with a registered ready, and the stages are
+spread across the die (section 9). When the beat's extent is hashed, the
+chunker also writes it into a staging buffer of the lane chosen for its chunk.
+A lane is chosen round robin among those with a free chunk buffer at the
+chunk's first beat, and the chunk is taken only against a free chunk-merge
+credit (section 5). The staging write bus is registered once more at each
+lane. After the chunk's last write, a chunk descriptor goes to the lane.
+
+Each lane has two chunk slots that share one half-step loop. A slot reads a
+block from staging as four 128-bit words and keeps three blocks queued ahead
+of the block in the loop. The chaining value of each chunk goes with its tag
+to the scoreboard's chunk-merge table, which merges the chunks of an extent in
+BLAKE3's left-balanced tree by sending parent jobs back to the lanes. A parent
+job needs no staging read and fills a slot that would otherwise wait. The
+extent hash then becomes a leaf in the tree ordering table. The table looks up
+the stored hash in the node cache, which fetches a miss over the AXI4 master,
+pairs siblings, and releases a parent to a lane once both children are
+compared and no open update lies under it. The localizer compares each
+computed node with its stored copy, traces failing subtrees down and queues
+verdict records for the north port.
+
+The next table gives the latencies that this structure fixes. The latencies
+seen at the ports are given in the interface specification, sections 3.1, 6.2
+and 8.
+
+=====================================================  ================
+Step                                                   Cycles
+=====================================================  ================
+Staging read of one block (four words, read latency)   5
+One block in its slot (7 rounds, 2 layers, 2 halves)   28
+Block rate of one lane (two slots interleaved)         one every 14
+Chunk of 16 blocks in one slot                         448
+Parent compression in one slot                         28
+MBIST collar, from read to failure flag                3
+Cache initialization sweep after reset or MBIST        at least 256
+=====================================================  ================
+
+The sweep takes at least 256 cycles, because each tag macro has 256 words and
+one port.
+
+4 Throughput
+============
+
+4.1 Full-rate condition
+-----------------------
+
+A lane finishes one compression every 14 cycles, so the four lanes give
+4/14 = 0.286 compressions a cycle. At full rate the stream brings one 16-byte
+beat a cycle. An extent of ``L`` bytes needs ``ceil(L/64)`` chunk
+compressions, ``ceil(L/1024) - 1`` chunk parents and, on average, one
+checksum-tree parent. The stream keeps its full rate while an extent needs at
+most 4/14 compressions a beat::
+
+    14 * (ceil(L/64) + ceil(L/1024)) <= 4 * (L/16)
+
+The next table gives the load on the four lanes for some lengths.
+
+============  ============  ============  ==================
+Length        Compressions  Beats         Load on four lanes
+============  ============  ============  ==================
+512 B         9             32            98%
+1 KiB         17            64            93%
+1,040 B       19            65            102%
+1,056 B       19            66            101%
+1,104 B       20            69            101%
+1,168 B       21            73            101%
+1.5 KiB       26            96            95%
+4 KiB         68            256           93%
+64 KiB        1,088         4,096         93%
+============  ============  ============  ==================
+
+Of the 4,096 legal lengths (16 B to 64 KiB in 16-byte steps), 40 fail the
+condition. They are all lengths up to 432 B, the nine lengths 464, 480, 496,
+528, 544, 592, 608, 656 and 720 B, and the four lengths 1,040, 1,056, 1,104
+and 1,168 B. Any other length holds the full rate, including each whole
+number of 512-byte sectors. An extent of a failing length is hashed correctly,
+and the west port applies back-pressure while the lanes catch up.
+
+The tree parent is an average. The parents of a subtree are released together
+once its last leaf is compared, and they use the 7% of lane capacity that a
+full-rate stream of long extents leaves free.
+
+4.2 Staging queue
+-----------------
+
+Each lane's staging is two 256x64 macros that are read and written together as
+256 words of 128 bits, which gives four chunk buffers of 64 beats. The port is
+single. A chunk arrives as a burst of 64 writes that occupies the port for
+64 cycles, so writes take priority and reads wait.
+
+Each slot keeps three blocks queued, which is 3 x 28 = 84 cycles of work ahead
+of the block in its loop. A burst that starts as a slot has just taken a block
+into the loop holds off its reads for 64 cycles, and the read that follows
+takes 5 cycles. The slot therefore needs 69 cycles of work and holds 84. When
+both slots wait, the second read ends 73 cycles after the burst started, which
+leaves 11 cycles of margin. Two queued blocks (57 cycles) would leave the slot
+idle for about 12 cycles (the design review, DR-7).
+
+5 Tree tables
+=============
+
+The rules for updates, fills, release, comparison and verdicts are given in
+the interface specification, sections 5 to 7. They are model-checked at the
+smallest size at which requests collide (``make model``). The next table lists
+the tables that hold this state and what sets their size.
+
+=====================  ==================  ==============  ===================================
+Table                  Instance            Entries         Size set by
+=====================  ==================  ==============  ===================================
+Chunk-merge table      ``u_scoreboard``    24, credited    16 staging buffers and 7 open
+                                                           merge nodes (below)
+Tree ordering table    ``u_scoreboard``    32              24 levels at ``D`` = 24 and 8
+                                                           leaves out of order (below)
+Open-update table      ``u_node_cache``    8               the interface specification,
+                                                           section 6.3
+Node cache             ``u_node_cache``    1,024           4 banks of 256 sets
+Outstanding fills      ``u_axi_fill``      4               AXI IDs 0 to 3
+Verdict queue          ``u_localizer``     64              one 64x256 macro
+=====================  ==================  ==============  ===================================
+
+The chunk-merge table holds an entry for each chunk from its first beat until
+its chaining value is merged. The ingress takes a chunk only against a credit,
+and the scoreboard returns the credit when the entry is freed. Entries of
+chunks that are in the lanes, and of extents whose last chunk has arrived, are
+freed without further input from the stream. Only the unmerged nodes of the
+open extent wait for chunks that have not arrived. An extent has at most 64
+chunks, and a merge that could give its root waits until more chunks are known
+to follow, so at most 7 such nodes exist (one for each level of a 64-leaf tree
+and the newest chunk). At least 17 of the 24 credits therefore always return,
+and the table cannot deadlock. At full rate the 16 staging buffers and the 7
+open nodes take 23 entries. A chunk that has left staging but is still in its
+slot also holds an entry, so the credits can hold back the west port slightly
+before the buffers do. That costs no rate, because the lanes then have at
+least 17 chunks or merges in hand.
+
+In a dense pass the computed nodes that wait for a sibling number at most one
+for each level, which is 24 at ``D`` = 24. The other 8 entries of the tree
+ordering table hold leaves and parents that finish out of order across the
+four lanes. When the table is full anyway, its oldest entry retires as the
+interface specification, section 6.3, gives, so the stream does not wait on a
+slow updater or a missing extent.
+
+6 Memories
+==========
+
+The next table lists the 21 macros, all from the ASAP7 platform's fake-RAM
+set. Sizes are taken from their LEF views, and the power figures are the
+specification's figures for IR analysis. The macro numbers used by MBIST are
+given in the interface specification, section 10.
+
+====================  ===================  =====  ==============  ==========  ===============
+Use                   Macro                Count  Size (um)       Area (um2)  Power each (mW)
+====================  ===================  =====  ==============  ==========  ===============
+Lane staging          ``fakeram_256x64``   8      16.72 x 42.0    5,618       3
+Cache tags and state  ``fakeram_256x64``   4      16.72 x 42.0    2,809       3
+Cache data            ``fakeram_256x128``  8      16.72 x 84.0    11,236      5
+Verdict queue         ``fakeram7_64x256``  1      33.25 x 46.8    1,556       6
+Total                                      21                     21,219      82
+====================  ===================  =====  ==============  ==========  ===============
+
+All signal pins of a macro lie on its left edge in the LEF view, on M4, and the
+macro is oriented with that edge toward the logic that uses it. The macros
+block M1 to M4 only, so signals and straps on M5 and above pass over them.
+
+The platform's Liberty views of these macros are characterized at one typical
+point (0.7 V, 25 C), so the timing at the macro pins is an estimate. The
+platform's simulation model of ``fakeram7_64x256`` is an empty black box, and
+its models of the other two merge a write into the old word. The project
+therefore writes simulation models of all three.
+
+7 Clocks and modes
+==================
+
+The three clocks are asynchronous to each other in the functional and MBIST
+modes. The next table lists them.
+
+==============  ===========  =================  =================  ====================================
+Clock           Period       Setup uncertainty  Hold uncertainty   Domain
+==============  ===========  =================  =================  ====================================
+``core_clk``    0.952 ns     30 ps              8 ps               stream, lanes, scoreboard, cache,
+                                                                   localizer, MBIST
+``pclk``        10 ns        300 ps             8 ps               APB side of ``u_apb_regs``
+``tck``         20 ns        600 ps             8 ps               ``u_tap`` and the TAP side of
+                                                                   ``u_mbist``
+==============  ===========  =================  =================  ====================================
+
+Crossings are two-flop synchronizers (``sync_2ff``) or handshakes with held
+data, and each handshake recovers when either side alone is reset. Each
+crossing and asynchronous input, resets included, is bounded by a maximum
+delay of one ``core_clk`` period (952 ps) rather than cut.
+
+The block is signed off in four modes, which case analysis sets as the next
+table gives.
+
+=============  =============  ===========  ==============================================
+Mode           ``test_mode``  ``scan_en``  Clocks and other settings
+=============  =============  ===========  ==============================================
+``func``       0              0            as in the table above
+``shift``      1              1            all three at 10 ns from the tester, in phase,
+                                           timed as one group
+``capture``    1              0            as in ``shift``
+``mbist``      0              0            as in ``func``, with the MBIST enable register
+                                           of ``u_mbist`` held at 1
+=============  =============  ===========  ==============================================
+
+8 Timing budgets
+================
+
+8.1 Half-step loop
+------------------
+
+The BLAKE3 round state is sixteen 32-bit words. Each G function is split into
+two half-steps, and each half-step is one pipeline stage acting on all four
+columns, or all four diagonals, at once. The two stages form a 512-bit loop
+that feeds itself every other cycle, so the loop sets the clock. The stage is
+a three-input add (carry-save and a 32-bit add), an XOR and rotate, a 32-bit
+add and a second XOR and rotate. The first half-step also has the input select
+(column, diagonal or new block) in front of it. Rotations are wiring.
+
+The next table gives the budget of the first half-step at 952 ps. The gate
+delays are estimates, timed with OpenSTA on the kit's SS Liberty views (0.63 V,
+100 C) for a chain of LVT cells of x1 drive, with 1.5 fF on each net and
+5.5 fF on the nets that carry a rotation or drive the select. The 32-bit adds
+are taken as parallel-prefix adders (generate, five prefix levels, sum XOR).
+
+===============================================  ============
+Element                                          Delay (ps)
+===============================================  ============
+Clock to output, ``SDFHx1``                      68
+Carry-save stage (two XOR levels)                76
+32-bit add                                       174
+XOR and rotate                                   54
+32-bit add                                       178
+XOR and rotate                                   52
+Input select (``AO222``)                         58
+Data path                                        660
+5% OCV on the data path                          33
+Setup, ``SDFHx1``                                37
+Setup uncertainty                                30
+Total                                            760
+Left for wire, clock skew and clock-path OCV     192
+===============================================  ============
+
+The same chain in RVT cells takes 915 ps of data path and misses by about
+86 ps, and in SLVT cells it takes 517 ps. The loop therefore needs LVT cells
+at least, and SLVT cells only where the routed timing shows the wire or skew
+using up the margin. The loop logic of four lanes is estimated at a quarter of
+the block's cells, which matters for the SLVT limit of 32% of instances. The
+second half-step has no input select and 58 ps more margin.
+
+8.2 Passthrough and ports
+-------------------------
+
+Stage 1 of the passthrough sits at the west pins, stage 4 at the east pins, and
+stages 2 and 3 between them, about 115 um apart. Each hop is one cycle. The
+port budgets are taken from the mean clock arrival at the block's registers,
+so the clock tree's insertion delay does not use them. At the west and east
+edges 400 ps of the cycle are outside, which leaves 952 - 400 - 30 = 522 ps
+inside.
+
+The wire estimate for one hop is 115 um of signal wire at the flow's average
+RC (32 ohm/um and 0.17 fF/um), driven by a ``BUFx4f`` and received by a second
+one. Timed on a ten-section RC model, the driver, wire and receiver add about
+105 ps. The next table gives the budget of each path that crosses the die or
+an edge, as estimates for LVT cells at SS.
+
+=============================================  ==============  ==============  ==============
+Path                                           Available (ps)  Needed (ps)     Margin (ps)
+=============================================  ==============  ==============  ==============
+West pins to stage 1                           522             about 95        about 430
+``s_axis_tready`` flop to the west pin         522             about 125       about 400
+Stage to next stage, data (one hop)            922             about 215       about 700
+Stage to previous stage, ready with fan-out    922             about 280       about 640
+to 161 selects (one hop)
+Stage 4 to the east pins                       522             about 90        about 430
+Chunker write bus to the farthest lane         922             about 415       about 500
+(about 300 um)
+=============================================  ==============  ==============  ==============
+
+The needed figures include 5% OCV, and the available figures already have the
+30 ps uncertainty taken off. A combinational ready would have to cross all
+four hops within 952 - 400 - 400 - 30 = 122 ps, which cannot close (the design
+review, DR-1). With a registered ready in each stage the longest hop leaves
+more than half the cycle free.
+
+9 Floorplan
+===========
+
+9.1 Area and utilization
+------------------------
+
+The core is a rectangle of about 2:1, long side west to east, sized for a
+starting utilization of 62% (standard cells with scan flops, plus macros, over
+the core, measured after the floorplan). The next table gives the area from
+the estimates of section 2. Cell sizes are from the kit's standard-cell LEF
+view.
+
+==========================================  ==========  ================  ==========
+Item                                        Count       Area each (um2)   Area (um2)
+==========================================  ==========  ================  ==========
+Scan flops, ``SDFHx1`` (1.350 x 0.270 um)   40,000      0.3645            14,580
+Other cells                                 43,000      about 0.1         4,300
+Macros                                      21                            21,219
+Total                                                                     40,099
+Core at 62%                                                               64,700
+==========================================  ==========  ================  ==========
+
+Typical logic cells are ``NAND2xp5`` (0.058 um2), ``AOI21xp5`` (0.073),
+``XOR2xp5`` (0.131) and ``FAx1`` (0.204). With the lanes' adders and XOR
+gates, 0.1 um2 is taken as the mean. A core of 2:1 at 64,700 um2 is about
+360 x 180 um (64,800 um2, 61.9%).
+
+The final figure comes from the frozen netlist. The floorplan script computes
+the core from the synthesized cell area rather than from this table. Hold
+buffers (up to 7% of cell area, about 1,300 um2) and timing repair add about 2
+points of utilization after placement.
+
+9.2 Placement
+-------------
+
+The floorplan follows the data flow. The cache field (eight 256x128 and four
+256x64 macros) lies along the north edge from the north-west to the centre,
+with the fill engine, cache control and scoreboard beside it. The verdict
+queue and localizer lie north-east of the centre, and the ingress and chunker
+at the west end. A corridor runs from west to east through the middle for the
+passthrough stages. The lanes form a row along the south, each between its two
+staging macros, whose pin edges face it. The MBIST controller, APB registers,
+TAP and reset synchronizers lie in a strip along the south edge.
+
+The next table checks the north-to-south stack where it is tallest, at the
+cache field. The band heights are estimates from the cell areas of section 2
+at a local density of 70%.
+
+==========================================================  ============
+Band                                                        Height (um)
+==========================================================  ============
+Cache field (``fakeram_256x128``, 84.0 um tall)             84
+Lanes with their staging macros (10,900 um2 of cells at     59
+70% plus 5,618 um2 of macros, across 360 um)
+Test and register strip (1,250 um2 of cells at 70%)         5
+Corridor and halos (remainder)                              32
+Core height                                                 180
+==========================================================  ============
+
+The corridor needs 161 horizontal tracks for each hop, about 8 um of M4 or
+10 um of M6, and it can also use M5 to M7 over the macros. Beside the cache
+field the north band has about 16,200 um2 for the ingress, scoreboard, cache
+control, fill engine and localizer (about 6,800 um2 of cells) and the verdict
+queue (1,556 um2), which is about 52%.
+
+9.3 Pins
+--------
+
+Pins on the west and east edges are on M4 and pins on the north and south
+edges on M5, both at a track pitch of 48 nm in the technology LEF. The next
+table gives the pin count of each edge against its length.
+
+=====  ===========================================  =====  ===========  ======  ======================
+Edge   Interfaces                                   Pins   Length (um)  Layer   Mean spacing
+=====  ===========================================  =====  ===========  ======  ======================
+West   ``s_axis_*``                                 163    180          M4      1.10 um (23 tracks)
+East   ``m_axis_*``                                 163    180          M4      1.10 um (23 tracks)
+North  ``m_axi_*`` (331), ``upd_*`` (139),          601    360          M5      0.60 um (12 tracks)
+       ``vrd_*`` (131)
+South  APB (81), clocks and resets (6), TAP (4),    125    360          M5      2.9 um (60 tracks)
+       scan (34)
+=====  ===========================================  =====  ===========  ======  ======================
+
+The north edge is the densest. Its ``m_axi_*`` pins are placed at the centre and
+the ``upd_*`` and ``vrd_*`` pins east of the centre. Even if all 601 had to fit
+into the middle half of the edge (180 um), they would be 0.30 um (6 tracks)
+apart. The cache macros block only M1 to M4, so the north pins reach their
+logic on M5 and above across the cache field.
+
+10 Power grid and IR drop
+=========================
+
+The grid uses M1 rails, M5 and M6 straps (also over the macros, whose supply
+pins are on M4) and a mesh on M8 and M9. Signals are routed on M1 to M7. The
+bumps form one array at 50 um pitch, with VDD and VSS alternating as a
+checkerboard, so the bumps of one rail lie 70.7 um apart on the diagonal and
+100 um apart along a row. Sign-off feeds each rail only at its own bump pads.
+
+The requirement takes static drop at 1.25 times the heavier of full-rate scrub
+and all-macro MBIST, with a limit of 3% per rail. Static drop is linear in
+current, so the limit at 1.0 times is 3% / 1.25 = 2.4%. Sign-off uses the
+workload's power with each macro at its full figure (82 mW). That is at least
+the heavier of the two cases, because MBIST runs the same macros with the rest
+of the logic nearly idle. The limit is this block's share of the controller's
+drop, measured from its bump pads, and drops above the pads belong to the
+chip level.
+
+The next table gives the figures of the IR budget.
+
+===================================================  ===========================
+Figure                                               Value
+===================================================  ===========================
+Limit at 1.25 times, per rail                        3%
+Limit at 1.0 times, per rail                         2.4% (15 mV at 0.63 V)
+Macro power                                          82 mW
+Block power (estimate, macros about half)            about 165 mW
+Current in each rail at 0.63 V (estimate)            about 260 mA
+Bumps of each rail over the core                     about 13
+Current per bump (estimate)                          about 20 mA
+Farthest point from a bump of the same rail          50 um
+===================================================  ===========================
+
+The macros carry about half the power in a third of the core (21,219 of
+64,800 um2), so their power density is about twice that of the logic, and the
+M5 and M6 straps are densest over the macro field. In the checkerboard the
+point farthest from a rail's bumps lies under a bump of the other rail.
+
+11 Resets
+=========
+
+Each reset is asserted asynchronously and released through a two-stage
+``reset_sync`` in its own domain. All other flops reset synchronously, because
+no ASAP7 scan flop has an asynchronous reset. The exception is the TAP
+controller, its instruction register and the MBIST control register, which
+the ``tck`` synchronizer's output clears asynchronously, so that the TAP is
+in Test-Logic-Reset as soon as ``trst_n`` falls, even with ``tck`` stopped.
+The minimum low time of each reset, and the effect of each reset alone, are
+given in the interface specification, section 11. This section derives the
+minimum lengths. Each must be long enough for every clock, pipeline and
+handshake that the reset clears.
+
+``core_rst_n``
+  The synchronizer output falls with the reset, and the core's control flops
+  clear within a few ``core_clk`` edges. The longer part is on the APB side,
+  which sees the core in reset through a two-flop synchronizer on ``pclk``.
+  It must act on it, by completing a counter read with ``PSLVERR`` and
+  withdrawing its request, which takes three ``pclk`` edges (up to 30 ns). The
+  core side must then see the withdrawn request through its synchronizer
+  before it leaves reset, or it would answer a stale request after the
+  release. That takes three ``core_clk`` cycles (2.9 ns). The sum is 32.9 ns,
+  or 34.6 ``core_clk`` cycles, and the specified 40 ``core_clk`` cycles
+  (38.1 ns) cover it with 5 ns to spare. The three ``pclk`` cycles name the
+  edges that must occur while the reset is low. Note that the two parts add,
+  so 40 cycles suffice only at the specified clock ratio. The crossings to
+  and from ``tck`` need no length, because the core side answers a pending
+  status request again after the release and ignores a ``START`` level left
+  set across the reset.
+
+``presetn``
+  The APB flops clear at the first ``pclk`` edge, which withdraws the
+  request of a counter read in flight. The core side sees the withdrawal
+  within three ``core_clk`` cycles, less than one ``pclk`` cycle, and drops
+  its acknowledge. The two flops of the APB side's acknowledge synchronizer
+  then need two more ``pclk`` edges to flush the old value. That gives the
+  specified four ``pclk`` cycles. ``VERIFY`` falls with the reset, and the
+  core sees it within three ``core_clk`` cycles.
+
+``trst_n``
+  The three asynchronously cleared registers act as soon as the synchronizer
+  output falls. The other ``tck`` flops (the data shift registers, the
+  ``tdo`` flop, which changes on the falling edge, and the status
+  synchronizer) reset synchronously and need a rising and a falling edge
+  while the reset is low. Two ``tck`` cycles give both, whatever the phase of
+  the assertion. With ``tck`` stopped those flops keep unknown values, but
+  none reaches a port or the core while the controller is held in
+  Test-Logic-Reset, so any length is then enough.
+
+After ``core_rst_n`` is released, the ports stay not ready for the cache
+initialization sweep of section 3.
+
+12 Test
+=======
+
+12.1 Scan
+---------
+
+Every flop is on a scan chain except the six flops of the reset synchronizers
+and the ten asynchronously cleared TAP flops (four of the controller, four of
+the instruction register and two of the MBIST control register). Flops are
+swapped to ``SDFHx1`` after the floorplan, with ``SE`` on ``scan_en``, and the
+16 chains are stitched in placement order after global placement. Each chain
+holds ``floor(N/16)`` or ``ceil(N/16)`` flops, which is about 2,500 for
+40,000 flops, so that the chains lie within one flop of each other. Loading
+one pattern then takes about 2,500 shift cycles, 25 us at 10 ns.
+
+A lockup latch (``DLLx1``) is placed wherever a chain passes from one clock
+domain, or from one root branch of a clock tree, to another. In the shift mode
+the three clocks are in phase but reach the flops through different trees. Clock
+gates are transparent while ``test_mode`` or ``scan_en`` is high. ``SDFHx1``
+has only an inverted output, so the chains invert between flops. Each
+``scan_out`` is held at 0 while ``test_mode`` is low.
+
+Flops make up about 77% of the cell area, which puts the mean distance between
+neighbouring flops at about 1 um. A nearest-neighbour order within each
+placement region is estimated at about 1.2 um of routed wire for each flop, or
+about 48,000 um for the chains. To stay within 6%, the routed wirelength as a whole
+must reach about 800,000 um, which is about 9 um for each of the roughly
+85,000 nets. That is close, so the share is measured at the
+first stitched placement and on each routed run.
+
+12.2 Memory BIST
+----------------
+
+The controller runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1
+w0, up r0) on all 21 macros in parallel, one operation a cycle, through the
+collars of the SRAM wrappers. The 64-word verdict queue takes part only at
+addresses below 64. One pass is 10 x 256 = 2,560 cycles. Start, status and
+the first failing macro and address are reached through the TAP, whose
+registers are given in the interface specification, section 9.
+
+One ``tck`` period of 20 ns is 21 ``core_clk`` cycles. The next table
+estimates a whole run through the TAP, from the first TAP edge to reading
+``DONE``, with the status instruction loaded while the march runs.
+
+=====================================================  ==========  ================
+Step                                                   ``tck``     ``core_clk``
+=====================================================  ==========  ================
+Instruction scan of ``MBIST_CTRL``                     10          210
+Data scan of ``START``                                 7           147
+``START`` crossing and edge detection                              4
+March C-                                                           2,560
+Drain of the collar pipeline                                       8
+Status crossing into ``tck``                           3           63
+Status scans until ``DONE`` is read (at most two)      74          1,554
+Total                                                              about 4,550
+=====================================================  ==========  ================
+
+The estimate is about 11% of the limit of 40,000 ``core_clk`` cycles.
