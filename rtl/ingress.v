@@ -1,0 +1,468 @@
+// ==========================================================================
+// ingress.v: west stream slave, chunker and staging writes
+// ==========================================================================
+`default_nettype none
+
+module ingress #(
+  parameter LANES = 4
+) (
+  input  wire               clk,
+  input  wire               rst_n,
+
+  input  wire [127:0]       s_axis_tdata,
+  input  wire [31:0]        s_axis_tuser,
+  input  wire               s_axis_tlast,
+  input  wire               s_axis_tvalid,
+  output wire               s_axis_tready,
+
+  output wire               pt_in_valid,
+  input  wire               pt_in_ready,
+  output wire [160:0]       pt_in_data,
+
+  input  wire               cfg_verify,
+  input  wire [4:0]         cfg_depth,
+  input  wire               pass_open,
+  input  wire               block_ports,
+
+  output reg  [LANES-1:0]   stg_wr_en,
+  output reg  [LANES*8-1:0] stg_wr_addr,
+  output reg  [127:0]       stg_wr_data,
+
+  output reg  [LANES-1:0]   chk_valid,
+  output reg  [1:0]         chk_buffer,
+  output reg  [6:0]         chk_beats,
+  output wire [5:0]         chk_counter,
+  output reg                chk_root,
+  output wire [39:0]        chk_tag,
+
+  input  wire [LANES-1:0]   buf_free_valid,
+  input  wire [LANES*2-1:0] buf_free_buffer,
+
+  output reg                cs_valid,
+  output reg  [23:0]        cs_extent,
+  output reg  [5:0]         cs_index,
+  input  wire               sb_credit,
+
+  output reg                ev_extent_hashed,
+  output reg                ev_err_order,
+  output reg                ev_err_range,
+  output reg                ev_err_long,
+  output reg                busy
+);
+
+  localparam                 BUFFERS    = 4 * LANES;
+  localparam                 CREDITS    = 24;
+  localparam                 LANE_BITS  = (LANES > 4) ? 3 : (LANES > 2) ? 2 : 1;
+  localparam [31:0]          LANE_LIMIT = LANES - 1;
+  localparam [LANE_BITS-1:0] LAST_LANE  = LANE_LIMIT[LANE_BITS-1:0];
+  localparam [LANE_BITS-1:0] ONE_LANE   = 1;
+
+  // --------------------------------------------------------------------------
+  // Local copies of configuration
+  // --------------------------------------------------------------------------
+  reg        verify_open;
+  reg        pass_open_q;
+  reg [23:0] range_mask;
+  integer    position;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      verify_open <= 1'b0;
+      pass_open_q <= 1'b0;
+      range_mask  <= 24'd0;
+    end else begin
+      verify_open <= cfg_verify & pass_open;
+      pass_open_q <= pass_open;
+      for (position = 0; position < 24; position = position + 1) begin
+        range_mask[position] <= (position >= cfg_depth);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Returned buffers and credits
+  // --------------------------------------------------------------------------
+  reg [LANES-1:0]   freed;
+  reg [LANES*2-1:0] freed_buffer;
+  reg               credit_returned;
+  reg [2:0]         freed_count;
+  integer           count_lane;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      freed           <= {LANES{1'b0}};
+      credit_returned <= 1'b0;
+    end else begin
+      freed           <= buf_free_valid;
+      credit_returned <= sb_credit;
+    end
+    freed_buffer <= buf_free_buffer;
+  end
+
+  always @(*) begin
+    freed_count = 3'd0;
+    for (count_lane = 0; count_lane < LANES; count_lane = count_lane + 1) begin
+      freed_count = freed_count + {2'd0, freed[count_lane]};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // West port
+  // --------------------------------------------------------------------------
+  reg        gate;
+  reg        needs;
+  reg        next_first;
+  reg [11:0] index;
+  reg        at_cut;
+  reg        hashing;
+  reg        release_q;
+  reg [4:0]  buffers_open;
+  reg [4:0]  credits_open;
+
+  // A beat that may start a hashed chunk is taken only when a staging buffer
+  // and a scoreboard credit are free. The check is made a cycle ahead into
+  // gate, so tready is an AND of flops at the west pins.
+  assign s_axis_tready = pt_in_ready & gate & ~block_ports;
+  assign pt_in_valid   = s_axis_tvalid & s_axis_tready;
+  assign pt_in_data    = {s_axis_tlast, s_axis_tuser, s_axis_tdata};
+
+  wire accept   = pt_in_valid;
+  wire eff_last = s_axis_tlast | at_cut;
+  wire claim    = accept & needs;
+
+  wire [4:0] buffers_base = buffers_open + {4'd0, release_q} + {2'd0, freed_count};
+  wire [4:0] credits_base = credits_open + {4'd0, release_q} + {4'd0, credit_returned};
+
+  wire room_one   = (buffers_base != 5'd0) & (credits_base != 5'd0);
+  wire room_two   = (buffers_base >  5'd1) & (credits_base >  5'd1);
+  wire room_after = needs ? room_two : room_one;
+
+  wire needs_hold    = next_first ? verify_open : (hashing & (index[5:0] == 6'd0));
+  wire boundary_next = hashing & (index[5:0] == 6'd63);
+  wire gate_hold     = ~needs_hold | room_one;
+  wire gate_last     = ~verify_open | room_after;
+  wire gate_more     = ~boundary_next | room_after;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      gate         <= 1'b0;
+      needs        <= 1'b0;
+      next_first   <= 1'b1;
+      index        <= 12'd0;
+      at_cut       <= 1'b0;
+      buffers_open <= BUFFERS[4:0];
+      credits_open <= CREDITS[4:0];
+    end else begin
+      buffers_open <= buffers_base - {4'd0, claim};
+      credits_open <= credits_base - {4'd0, claim};
+
+      if (accept) begin
+        next_first <= eff_last;
+        index      <= eff_last ? 12'd0 : index + 12'd1;
+        at_cut     <= ~eff_last & (index == 12'd4094);
+        needs      <= eff_last ? verify_open : boundary_next;
+        gate       <= eff_last ? gate_last : gate_more;
+      end else begin
+        needs      <= needs_hold;
+        gate       <= gate_hold;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage A: hashing decision
+  // --------------------------------------------------------------------------
+  reg         a_valid;
+  reg         a_first;
+  reg         a_last;
+  reg         a_long;
+  reg         a_claim;
+  reg [11:0]  a_index;
+  reg [23:0]  a_id;
+  reg [127:0] a_data;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      a_valid <= 1'b0;
+    end else begin
+      a_valid <= accept;
+    end
+
+    // Loaded every cycle and qualified by a_valid, which keeps accept off
+    // the enables of these flops at the west edge.
+    a_first <= next_first;
+    a_last  <= eff_last;
+    a_long  <= at_cut & ~s_axis_tlast;
+    a_claim <= needs;
+    a_index <= index;
+    a_id    <= s_axis_tuser[23:0];
+    a_data  <= s_axis_tdata;
+  end
+
+  reg        have_previous;
+  reg [23:0] previous_id;
+
+  wire range_ok  = ~|(a_id & range_mask);
+  wire order_ok  = ~have_previous | (a_id > previous_id);
+  wire decision  = a_claim & range_ok & order_ok;
+  wire a_hashed  = a_first ? decision : hashing;
+  wire a_starts  = a_valid & a_first;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      hashing       <= 1'b0;
+      have_previous <= 1'b0;
+      release_q     <= 1'b0;
+      ev_err_range  <= 1'b0;
+      ev_err_order  <= 1'b0;
+      ev_err_long   <= 1'b0;
+    end else begin
+      if (a_starts) begin
+        hashing <= decision;
+      end
+      have_previous <= pass_open_q & (have_previous | (a_starts & decision));
+      release_q     <= a_starts & a_claim & ~decision;
+      ev_err_range  <= a_starts & a_claim & ~range_ok;
+      ev_err_order  <= a_starts & a_claim & range_ok & ~order_ok;
+      ev_err_long   <= a_valid & a_long;
+    end
+
+    if (a_starts & decision) begin
+      previous_id <= a_id;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage B: lane allocation
+  // --------------------------------------------------------------------------
+  reg         b_valid;
+  reg         b_start;
+  reg         b_last;
+  reg [5:0]   b_beat;
+  reg [5:0]   b_chunk;
+  reg [127:0] b_data;
+  reg [23:0]  extent_id;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      b_valid <= 1'b0;
+    end else begin
+      b_valid <= a_valid & a_hashed;
+    end
+
+    if (a_valid) begin
+      b_start <= (a_index[5:0] == 6'd0);
+      b_last  <= a_last;
+      b_beat  <= a_index[5:0];
+      b_chunk <= a_index[11:6];
+      b_data  <= a_data;
+    end
+
+    if (a_starts) begin
+      extent_id <= a_id;
+    end
+  end
+
+  reg  [BUFFERS-1:0]   free_mask;
+  reg  [LANE_BITS-1:0] select_lane;
+  reg  [1:0]           select_buffer;
+  reg  [LANE_BITS-1:0] round_robin;
+  reg  [LANE_BITS-1:0] chunk_lane;
+  reg  [1:0]           chunk_buffer;
+
+  wire                 alloc        = b_valid & b_start;
+  wire [LANE_BITS-1:0] write_lane   = alloc ? select_lane : chunk_lane;
+  wire [1:0]           write_buffer = alloc ? select_buffer : chunk_buffer;
+  wire                 chunk_end    = b_valid & (b_last | (b_beat == 6'd63));
+
+  // next free mask and round-robin pointer
+  reg [BUFFERS-1:0]   mask_next;
+  reg [LANE_BITS-1:0] round_robin_next;
+  integer             mask_lane;
+  integer             mask_slot;
+
+  always @(*) begin
+    for (mask_lane = 0; mask_lane < LANES; mask_lane = mask_lane + 1) begin
+      for (mask_slot = 0; mask_slot < 4; mask_slot = mask_slot + 1) begin
+        mask_next[4*mask_lane+mask_slot] =
+            (free_mask[4*mask_lane+mask_slot]
+             & ~(alloc & (select_lane == mask_lane[LANE_BITS-1:0]) & (select_buffer == mask_slot[1:0])))
+          | (freed[mask_lane] & (freed_buffer[2*mask_lane +: 2] == mask_slot[1:0]));
+      end
+    end
+
+    if (alloc) begin
+      round_robin_next = (select_lane == LAST_LANE) ? {LANE_BITS{1'b0}} : select_lane + ONE_LANE;
+    end else begin
+      round_robin_next = round_robin;
+    end
+  end
+
+  // lane choice: first lane with a free buffer at or after the pointer
+  reg [LANES-1:0]     lane_free;
+  reg [LANES-1:0]     lane_ahead;
+  reg [2*LANES-1:0]   first_buffer;
+  reg [LANE_BITS-1:0] pick_lane;
+  reg [LANE_BITS-1:0] pick_ahead;
+  reg                 found_ahead;
+  reg [1:0]           pick_buffer;
+  integer             candidate;
+
+  always @(*) begin
+    for (candidate = 0; candidate < LANES; candidate = candidate + 1) begin
+      lane_free[candidate]  = |mask_next[4*candidate +: 4];
+      lane_ahead[candidate] = lane_free[candidate] & (candidate >= round_robin_next);
+      casez (mask_next[4*candidate +: 4])
+        4'b???1: first_buffer[2*candidate +: 2] = 2'd0;
+        4'b??10: first_buffer[2*candidate +: 2] = 2'd1;
+        4'b?100: first_buffer[2*candidate +: 2] = 2'd2;
+        default: first_buffer[2*candidate +: 2] = 2'd3;
+      endcase
+    end
+
+    pick_lane   = {LANE_BITS{1'b0}};
+    pick_ahead  = {LANE_BITS{1'b0}};
+    found_ahead = 1'b0;
+    for (candidate = LANES - 1; candidate >= 0; candidate = candidate - 1) begin
+      if (lane_free[candidate]) begin
+        pick_lane = candidate[LANE_BITS-1:0];
+      end
+      if (lane_ahead[candidate]) begin
+        pick_ahead  = candidate[LANE_BITS-1:0];
+        found_ahead = 1'b1;
+      end
+    end
+    if (found_ahead) begin
+      pick_lane = pick_ahead;
+    end
+
+    pick_buffer = 2'd0;
+    for (candidate = 0; candidate < LANES; candidate = candidate + 1) begin
+      if (pick_lane == candidate[LANE_BITS-1:0]) begin
+        pick_buffer = first_buffer[2*candidate +: 2];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      free_mask     <= {BUFFERS{1'b1}};
+      round_robin   <= {LANE_BITS{1'b0}};
+      select_lane   <= {LANE_BITS{1'b0}};
+      select_buffer <= 2'd0;
+      chunk_lane    <= {LANE_BITS{1'b0}};
+      chunk_buffer  <= 2'd0;
+    end else begin
+      free_mask     <= mask_next;
+      round_robin   <= round_robin_next;
+      select_lane   <= pick_lane;
+      select_buffer <= pick_buffer;
+      if (alloc) begin
+        chunk_lane   <= select_lane;
+        chunk_buffer <= select_buffer;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage C: staging writes and chunk starts
+  // --------------------------------------------------------------------------
+  reg                 desc_valid;
+  reg [LANE_BITS-1:0] desc_lane;
+  reg [1:0]           desc_buffer;
+  reg [6:0]           desc_beats;
+  reg [5:0]           desc_counter;
+  reg                 desc_last;
+  reg [23:0]          desc_extent;
+  integer             write_index;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      stg_wr_en        <= {LANES{1'b0}};
+      cs_valid         <= 1'b0;
+      desc_valid       <= 1'b0;
+      ev_extent_hashed <= 1'b0;
+    end else begin
+      for (write_index = 0; write_index < LANES; write_index = write_index + 1) begin
+        stg_wr_en[write_index] <= b_valid & (write_lane == write_index[LANE_BITS-1:0]);
+      end
+      cs_valid         <= alloc;
+      desc_valid       <= chunk_end;
+      ev_extent_hashed <= b_valid & b_last;
+    end
+
+    for (write_index = 0; write_index < LANES; write_index = write_index + 1) begin
+      if (b_valid & (write_lane == write_index[LANE_BITS-1:0])) begin
+        stg_wr_addr[8*write_index +: 8] <= {write_buffer, b_beat};
+      end
+    end
+
+    if (b_valid) begin
+      stg_wr_data <= b_data;
+    end
+
+    if (alloc) begin
+      cs_extent <= extent_id;
+      cs_index  <= b_chunk;
+    end
+
+    if (chunk_end) begin
+      desc_lane    <= write_lane;
+      desc_buffer  <= write_buffer;
+      desc_beats   <= {1'b0, b_beat} + 7'd1;
+      desc_counter <= b_chunk;
+      desc_last    <= b_last;
+      desc_extent  <= extent_id;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage D: chunk descriptors
+  // --------------------------------------------------------------------------
+  // The descriptor follows the last staging write by one cycle, so the lane
+  // never reads a word whose write is still in its input register.
+  reg [30:0] chk_fields;
+  integer    desc_index;
+
+  assign chk_tag     = {9'd0, chk_fields};
+  assign chk_counter = chk_fields[29:24];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      chk_valid <= {LANES{1'b0}};
+    end else begin
+      for (desc_index = 0; desc_index < LANES; desc_index = desc_index + 1) begin
+        chk_valid[desc_index] <= desc_valid & (desc_lane == desc_index[LANE_BITS-1:0]);
+      end
+    end
+
+    if (desc_valid) begin
+      chk_buffer  <= desc_buffer;
+      chk_beats   <= desc_beats;
+      chk_root    <= desc_last & (desc_counter == 6'd0);
+      chk_fields  <= {desc_last, desc_counter, desc_extent};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Busy
+  // --------------------------------------------------------------------------
+  // Busy is held for two cycles after the last descriptor, to cover the
+  // lane's input register before its own idle falls.
+  wire active = (hashing & ~next_first) | a_valid | b_valid | desc_valid
+              | (|stg_wr_en) | (|chk_valid);
+  reg  [1:0] busy_hold;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      busy_hold <= 2'd0;
+      busy      <= 1'b0;
+    end else begin
+      busy_hold <= {busy_hold[0], active};
+      busy      <= active | (|busy_hold);
+    end
+  end
+
+endmodule
+
+`default_nettype wire
