@@ -268,25 +268,52 @@ entry hold the change.
 6.3 Rules
 ---------
 
-- ``MARK(e)`` enters ``e`` in the 8-entry open-update table. A second
-  ``MARK`` of an open extent changes nothing. ``upd_ready`` is low while the
-  table is full, and in the other cases of section 3.3.
-- While ``e`` is open, no cached node that covers ``e`` hits, no fill for
-  such a node is installed, and no parent that covers ``e`` is computed.
-- A fill that was outstanding when a ``MARK`` or ``CLEAR`` covering its
-  node was accepted is never installed.
-- ``CLEAR(e)`` invalidates every cached node on the path from ``e``'s leaf
-  to the root. ``e`` stays open until that walk ends. ``CLEAR`` of an extent
-  that is not open walks the path as well.
+Records are taken in order through a one-record input register, and
+``upd_ready`` is high while that register is empty. The updater must have at
+most 8 extents between the acceptance of their ``MARK`` and of their
+``CLEAR``. Under that contract a ``MARK`` always finds a free row.
+
+- ``MARK(e)`` enters ``e`` in the 8-row open-update table. A second
+  ``MARK`` of an open extent changes nothing, except during the ``CLEAR``
+  walk of ``e`` (below).
+- ``CLEAR(e)`` frees the row of ``e`` and starts a walk, in one of two walk
+  slots, that invalidates every cached node on the path from ``e``'s leaf to
+  the root. ``e`` stays open until that walk ends. A ``CLEAR`` waits in the
+  input register (``upd_ready`` low) only while both walk slots are busy.
+  ``CLEAR`` of an extent that is not open walks the path as well.
+- A ``MARK(e)`` accepted during the walk of ``e`` takes a row again, so
+  ``e`` stays open after the walk ends.
+- An extent is open while it holds a row or a walk slot. While ``e`` is
+  open, no cached node that covers ``e`` hits, no fill for such a node is
+  installed, and no parent that covers ``e`` is computed.
+- A fill that is outstanding (from its address until it is installed or
+  dropped) when a ``MARK`` or ``CLEAR`` covering its node is accepted is
+  never installed.
 - An extent hashed while it is open, or marked after its hashing began in
   the current pass, is STALE. STALE passes to every ancestor in the pass. A
-  STALE node is never compared and never reported as ``MISMATCH``.
+  STALE node is never compared and never reported as ``MISMATCH``. A node
+  that was compared before it became STALE keeps its result and gives no
+  ``STALE`` verdict, but still passes STALE to its ancestors.
 - When the 32-entry scoreboard is full, its oldest entry retires. A node
   held by an open update retires as STALE together with every entry on its
-  path, and any other node retires after its own comparison.
+  path, and any other node retires after its own comparison. An entry whose
+  extent or parent job is still in a hash lane keeps its place until the
+  lane returns its result, and then retires as STALE without a comparison.
 - A node that became STALE by a ``MARK``, by being hashed while open, or by
   a forced retirement gives one ``STALE`` verdict. A node that is STALE only
   because a child was STALE gives none.
+- Nodes present when a pass ends retire after their comparison and never
+  pair with nodes of the next pass.
+
+6.4 Cache port order
+--------------------
+
+Each cache bank has one tag port. When several requests meet on it in one
+cycle, a fill install goes first, then a ``CLEAR`` walk write, then a
+lookup. The walk writes each set on the path invalid without reading its
+tag, so a set that holds another node is invalidated too. A lookup decides
+hit, miss or retry against the open-update table in its tag read cycle, and
+a covered lookup is retried by the scoreboard without a fill.
 
 7 Fills
 =======
