@@ -1,0 +1,480 @@
+// ==========================================================================
+// chunk_merge.v: chunk chaining values merged into extent hashes
+// ==========================================================================
+`default_nettype none
+
+module chunk_merge (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         epoch,
+
+  // chunk starts from the ingress
+  input  wire         cs_valid,
+  input  wire [23:0]  cs_extent,
+  input  wire [5:0]   cs_index,
+  output reg          sb_credit,
+
+  // open-update table
+  input  wire [9:0]   open_valid,
+  input  wire [239:0] open_extent,
+
+  // update fan-out, registered by the scoreboard
+  input  wire         mark_valid,
+  input  wire [23:0]  mark_extent,
+
+  // lane results, registered by the scoreboard
+  input  wire         res_valid,
+  input  wire [255:0] res_hash,
+  // verilator lint_off UNUSEDSIGNAL
+  input  wire [39:0]  res_tag,
+  // verilator lint_on UNUSEDSIGNAL
+
+  // parent jobs
+  output reg          job_valid,
+  input  wire         job_ready,
+  output wire [511:0] job_block,
+  output wire [7:0]   job_flags,
+  output wire [39:0]  job_tag,
+
+  // extent hashes to the tree table
+  output reg          leaf_valid,
+  input  wire         leaf_ready,
+  output reg  [23:0]  leaf_extent,
+  output wire [255:0] leaf_hash,
+  output wire         leaf_stale,
+  output wire         leaf_epoch,
+
+  // extents in flight
+  output wire [23:0]  busy_valid,
+  output wire [575:0] busy_extent,
+
+  output reg          idle
+);
+
+  localparam ENTRIES = 24;
+
+  localparam [2:0] PICK    = 3'd0;
+  localparam [2:0] KEY     = 3'd1;
+  localparam [2:0] SEARCH  = 3'd2;
+  localparam [2:0] PARTNER = 3'd3;
+  localparam [2:0] DECIDE  = 3'd4;
+  localparam [2:0] MERGE   = 3'd5;
+  localparam [2:0] LEAF    = 3'd6;
+
+  localparam [7:0] FLAGS_PARENT = 8'h14;
+  localparam [7:0] FLAG_ROOT    = 8'h08;
+
+  integer j;
+
+  // --------------------------------------------------------------------------
+  // Entries
+  // --------------------------------------------------------------------------
+  // An entry is the node [first, end) of its extent's chunk tree. left is
+  // first with its lowest set bit cleared, the start of a left partner.
+  reg [ENTRIES-1:0] entry_used;
+  reg [ENTRIES-1:0] entry_ready;
+  reg [ENTRIES-1:0] entry_chunk;
+  reg [ENTRIES-1:0] entry_last;
+  reg [ENTRIES-1:0] entry_stale;
+  reg [ENTRIES-1:0] entry_epoch;
+  reg [23:0]        entry_extent [0:ENTRIES-1];
+  reg [5:0]         entry_first  [0:ENTRIES-1];
+  reg [5:0]         entry_left   [0:ENTRIES-1];
+  reg [6:0]         entry_end    [0:ENTRIES-1];
+  reg [255:0]       entry_hash   [0:ENTRIES-1];
+
+  reg [ENTRIES-1:0] mark_match;
+  reg [ENTRIES-1:0] pending;
+
+  wire [ENTRIES-1:0] stale_now = entry_stale | mark_match;
+
+  // --------------------------------------------------------------------------
+  // Chunk start register
+  // --------------------------------------------------------------------------
+  reg        start_valid;
+  reg [23:0] start_extent;
+  reg [5:0]  start_index;
+  reg        start_epoch;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      start_valid <= 1'b0;
+    end else begin
+      start_valid <= cs_valid;
+    end
+
+    if (cs_valid) begin
+      start_extent <= cs_extent;
+      start_index  <= cs_index;
+      start_epoch  <= epoch;
+    end
+  end
+
+  // free entry and open check
+  reg [ENTRIES-1:0] free_onehot;
+  reg               start_open;
+
+  always @(*) begin
+    free_onehot = {ENTRIES{1'b0}};
+    for (j = ENTRIES - 1; j >= 0; j = j - 1) begin
+      if (!entry_used[j]) begin
+        free_onehot = {{(ENTRIES-1){1'b0}}, 1'b1} << j;
+      end
+    end
+
+    start_open = 1'b0;
+    for (j = 0; j < 10; j = j + 1) begin
+      if (open_valid[j] && (open_extent[24*j +: 24] == start_extent)) begin
+        start_open = 1'b1;
+      end
+    end
+  end
+
+  wire [ENTRIES-1:0] allocate = start_valid ? free_onehot : {ENTRIES{1'b0}};
+
+  // --------------------------------------------------------------------------
+  // Result match
+  // --------------------------------------------------------------------------
+  wire               result_chunk  = res_valid & ~res_tag[39];
+  wire               result_parent = res_valid & res_tag[39] & res_tag[38];
+  reg  [ENTRIES-1:0] result_hits;
+
+  always @(*) begin
+    for (j = 0; j < ENTRIES; j = j + 1) begin
+      result_hits[j] = (result_chunk & entry_used[j] & ~entry_ready[j] & entry_chunk[j]
+                        & (entry_extent[j] == res_tag[23:0])
+                        & (entry_first[j] == res_tag[29:24]))
+                     | (result_parent & (res_tag[4:0] == j[4:0]));
+    end
+  end
+
+  reg [ENTRIES-1:0] fill_onehot;
+  reg               fill_last;
+  reg [255:0]       fill_hash;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      fill_onehot <= {ENTRIES{1'b0}};
+    end else begin
+      fill_onehot <= result_hits;
+    end
+
+    if (res_valid) begin
+      fill_last <= res_tag[30];
+      fill_hash <= res_hash;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Event machine
+  // --------------------------------------------------------------------------
+  // Every entry that turns READY is queued once in pending. The machine
+  // takes one at a time and looks for its left or right partner, so that a
+  // merge is found by whichever of the two nodes became READY last.
+  reg [2:0]         state;
+  reg [ENTRIES-1:0] current;
+  reg [4:0]         current_index;
+  reg [23:0]        key_extent;
+  reg [5:0]         key_first;
+  reg [5:0]         key_left;
+  reg [6:0]         key_end;
+  reg               key_last;
+  reg [ENTRIES-1:0] left_hits;
+  reg [ENTRIES-1:0] right_hits;
+  reg               left_found;
+  reg [ENTRIES-1:0] left_partner;
+  reg [4:0]         left_index;
+  reg [5:0]         left_first;
+  reg               right_found;
+  reg [ENTRIES-1:0] right_partner;
+  reg [6:0]         right_end;
+  reg               right_last;
+  reg [ENTRIES-1:0] merge_left;
+  reg [ENTRIES-1:0] merge_right;
+  reg [4:0]         merge_index;
+  reg [6:0]         merge_end;
+  reg               merge_last;
+  reg               merge_root;
+
+  // lowest pending entry
+  wire [ENTRIES-1:0] pending_first = pending & ~(pending - {{(ENTRIES-1){1'b0}}, 1'b1});
+
+  // A node can have both a left and a right partner, but at most one of the
+  // two pairs may merge. Each search result is one-hot.
+  wire [ENTRIES-1:0] left_first_hit  = left_hits  & ~(left_hits  - {{(ENTRIES-1){1'b0}}, 1'b1});
+  wire [ENTRIES-1:0] right_first_hit = right_hits & ~(right_hits - {{(ENTRIES-1){1'b0}}, 1'b1});
+
+  reg [4:0]   pending_index;
+  reg [4:0]   left_hit_index;
+  reg [23:0]  select_extent;
+  reg [5:0]   select_first;
+  reg [5:0]   select_left;
+  reg [6:0]   select_end;
+  reg         select_last;
+  reg [5:0]   left_hit_first;
+  reg [6:0]   right_hit_end;
+  reg         right_hit_last;
+  reg [255:0] left_hash;
+  reg [255:0] right_hash;
+  reg [255:0] current_hash;
+
+  always @(*) begin
+    pending_index   = 5'd0;
+    left_hit_index  = 5'd0;
+    select_extent   = 24'd0;
+    select_first    = 6'd0;
+    select_left     = 6'd0;
+    select_end      = 7'd0;
+    select_last     = 1'b0;
+    left_hit_first  = 6'd0;
+    right_hit_end   = 7'd0;
+    right_hit_last  = 1'b0;
+    left_hash       = 256'd0;
+    right_hash      = 256'd0;
+    current_hash    = 256'd0;
+    for (j = 0; j < ENTRIES; j = j + 1) begin
+      pending_index   = pending_index   | ({5{pending_first[j]}} & j[4:0]);
+      left_hit_index  = left_hit_index  | ({5{left_first_hit[j]}} & j[4:0]);
+      select_extent   = select_extent   | ({24{current[j]}} & entry_extent[j]);
+      select_first    = select_first    | ({6{current[j]}} & entry_first[j]);
+      select_left     = select_left     | ({6{current[j]}} & entry_left[j]);
+      select_end      = select_end      | ({7{current[j]}} & entry_end[j]);
+      select_last     = select_last     | (current[j] & entry_last[j]);
+      left_hit_first  = left_hit_first  | ({6{left_first_hit[j]}} & entry_first[j]);
+      right_hit_end   = right_hit_end   | ({7{right_first_hit[j]}} & entry_end[j]);
+      right_hit_last  = right_hit_last  | (right_first_hit[j] & entry_last[j]);
+      left_hash       = left_hash       | ({256{merge_left[j]}} & entry_hash[j]);
+      right_hash      = right_hash      | ({256{merge_right[j]}} & entry_hash[j]);
+      current_hash    = current_hash    | ({256{current[j]}} & entry_hash[j]);
+    end
+  end
+
+  // partner search
+  reg [ENTRIES-1:0] left_search;
+  reg [ENTRIES-1:0] right_search;
+
+  always @(*) begin
+    for (j = 0; j < ENTRIES; j = j + 1) begin
+      left_search[j]  = entry_used[j] & entry_ready[j] & (key_first != 6'd0)
+                      & (entry_extent[j] == key_extent)
+                      & (entry_end[j] == {1'b0, key_first})
+                      & (entry_first[j] == key_left);
+      right_search[j] = entry_used[j] & entry_ready[j] & ~key_last
+                      & (entry_extent[j] == key_extent)
+                      & ({1'b0, entry_first[j]} == key_end)
+                      & (entry_left[j] == key_first);
+    end
+  end
+
+  // merge rule
+  wire [6:0] key_size   = key_end - {1'b0, key_first};
+  wire [6:0] left_size  = {1'b0, key_first} - {1'b0, left_first};
+  wire [6:0] right_size = right_end - key_end;
+  wire       left_merge  = left_found & (key_last | (left_size == key_size));
+  wire       right_merge = right_found & (right_last | (right_size == key_size));
+  wire       rule_merge  = left_merge | right_merge;
+  wire       rule_root   = left_merge ? (key_last & (left_first == 6'd0))
+                                      : (right_last & (key_first == 6'd0));
+  wire       rule_leaf   = (key_first == 6'd0) & key_last;
+
+  wire       merge_take  = job_valid & job_ready;
+  wire       leaf_take   = leaf_valid & leaf_ready;
+  wire       merge_stale = |(stale_now & (merge_left | merge_right));
+
+  assign job_block  = {right_hash, left_hash};
+  assign job_flags  = FLAGS_PARENT | (merge_root ? FLAG_ROOT : 8'h00);
+  assign job_tag    = {2'b11, 33'd0, merge_index};
+  assign leaf_hash  = current_hash;
+  assign leaf_stale = |(stale_now & current);
+  assign leaf_epoch = |(entry_epoch & current);
+  assign busy_valid = entry_used;
+
+  genvar g;
+  generate
+    for (g = 0; g < ENTRIES; g = g + 1) begin : g_busy
+      assign busy_extent[24*g +: 24] = entry_extent[g];
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      state      <= PICK;
+      current    <= {ENTRIES{1'b0}};
+      job_valid  <= 1'b0;
+      leaf_valid <= 1'b0;
+    end else begin
+      case (state)
+        PICK: begin
+          if (pending != {ENTRIES{1'b0}}) begin
+            current <= pending_first;
+            state   <= KEY;
+          end
+        end
+
+        KEY: begin
+          state <= SEARCH;
+        end
+
+        SEARCH: begin
+          state <= PARTNER;
+        end
+
+        PARTNER: begin
+          state <= DECIDE;
+        end
+
+        DECIDE: begin
+          if (rule_merge) begin
+            job_valid <= 1'b1;
+            state     <= MERGE;
+          end else if (rule_leaf) begin
+            leaf_valid <= 1'b1;
+            state      <= LEAF;
+          end else begin
+            state <= PICK;
+          end
+        end
+
+        MERGE: begin
+          if (job_ready) begin
+            job_valid <= 1'b0;
+            state     <= PICK;
+          end
+        end
+
+        LEAF: begin
+          if (leaf_ready) begin
+            leaf_valid <= 1'b0;
+            state      <= PICK;
+          end
+        end
+
+        default: begin
+          state <= PICK;
+        end
+      endcase
+    end
+
+    if (state == PICK) begin
+      current_index <= pending_index;
+    end
+
+    if (state == KEY) begin
+      key_extent <= select_extent;
+      key_first  <= select_first;
+      key_left   <= select_left;
+      key_end    <= select_end;
+      key_last   <= select_last;
+    end
+
+    if (state == SEARCH) begin
+      left_hits  <= left_search;
+      right_hits <= right_search;
+    end
+
+    if (state == PARTNER) begin
+      left_found    <= (left_hits != {ENTRIES{1'b0}});
+      left_partner  <= left_first_hit;
+      left_index    <= left_hit_index;
+      left_first    <= left_hit_first;
+      right_found   <= (right_hits != {ENTRIES{1'b0}});
+      right_partner <= right_first_hit;
+      right_end     <= right_hit_end;
+      right_last    <= right_hit_last;
+    end
+
+    if (state == DECIDE) begin
+      merge_left      <= left_merge ? left_partner : current;
+      merge_right     <= left_merge ? current : right_partner;
+      merge_index     <= left_merge ? left_index : current_index;
+      merge_end       <= left_merge ? key_end : right_end;
+      merge_last      <= left_merge ? key_last : right_last;
+      merge_root      <= rule_root;
+      leaf_extent     <= key_extent;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Entry updates
+  // --------------------------------------------------------------------------
+  wire [ENTRIES-1:0] merge_keep = merge_take ? merge_left  : {ENTRIES{1'b0}};
+  wire [ENTRIES-1:0] merge_free = merge_take ? merge_right : {ENTRIES{1'b0}};
+  wire [ENTRIES-1:0] leaf_free  = leaf_take  ? current     : {ENTRIES{1'b0}};
+  wire [ENTRIES-1:0] picked     = (state == PICK) ? pending_first : {ENTRIES{1'b0}};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      entry_used  <= {ENTRIES{1'b0}};
+      entry_ready <= {ENTRIES{1'b0}};
+      entry_chunk <= {ENTRIES{1'b0}};
+      entry_last  <= {ENTRIES{1'b0}};
+      entry_stale <= {ENTRIES{1'b0}};
+      mark_match  <= {ENTRIES{1'b0}};
+      pending     <= {ENTRIES{1'b0}};
+      sb_credit   <= 1'b0;
+    end else begin
+      sb_credit <= merge_take | leaf_take;
+      pending   <= (pending & ~picked & ~merge_keep & ~merge_free) | fill_onehot;
+
+      for (j = 0; j < ENTRIES; j = j + 1) begin
+        mark_match[j] <= mark_valid & entry_used[j] & ~allocate[j]
+                       & (entry_extent[j] == mark_extent);
+
+        if (allocate[j]) begin
+          entry_used[j]  <= 1'b1;
+          entry_ready[j] <= 1'b0;
+          entry_chunk[j] <= 1'b1;
+          entry_last[j]  <= 1'b0;
+          entry_stale[j] <= start_open;
+        end else if (merge_free[j] | leaf_free[j]) begin
+          entry_used[j]  <= 1'b0;
+          entry_ready[j] <= 1'b0;
+        end else if (merge_keep[j]) begin
+          entry_ready[j] <= 1'b0;
+          entry_chunk[j] <= 1'b0;
+          entry_last[j]  <= merge_last;
+          entry_stale[j] <= merge_stale;
+        end else begin
+          if (fill_onehot[j]) begin
+            entry_ready[j] <= 1'b1;
+          end
+          if (fill_onehot[j] & entry_chunk[j]) begin
+            entry_last[j] <= fill_last;
+          end
+          entry_stale[j] <= stale_now[j];
+        end
+      end
+    end
+
+    for (j = 0; j < ENTRIES; j = j + 1) begin
+      if (allocate[j]) begin
+        entry_epoch[j]  <= start_epoch;
+        entry_extent[j] <= start_extent;
+        entry_first[j]  <= start_index;
+        entry_left[j]   <= start_index & (start_index - 6'd1);
+        entry_end[j]    <= {1'b0, start_index} + 7'd1;
+      end
+      if (merge_keep[j]) begin
+        entry_end[j] <= merge_end;
+      end
+      if (fill_onehot[j]) begin
+        entry_hash[j] <= fill_hash;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Idle
+  // --------------------------------------------------------------------------
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      idle <= 1'b1;
+    end else begin
+      idle <= (entry_used == {ENTRIES{1'b0}}) & ~start_valid & ~cs_valid & ~res_valid
+            & (fill_onehot == {ENTRIES{1'b0}}) & (state == PICK);
+    end
+  end
+
+endmodule
+
+`default_nettype wire

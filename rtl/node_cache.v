@@ -1,0 +1,674 @@
+// ==========================================================================
+// node_cache.v: tree-node cache, fill slots and open-update table
+// ==========================================================================
+`default_nettype none
+
+module node_cache (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         block_ports,
+  input  wire         cache_init,
+  output reg          init_busy,
+
+  input  wire [4:0]   cfg_depth,
+
+  // update port
+  input  wire         upd_valid,
+  output reg          upd_ready,
+  // verilator lint_off UNUSEDSIGNAL
+  input  wire [127:0] upd_data,
+  // verilator lint_on UNUSEDSIGNAL
+  output reg          upd_ack,
+  output reg  [7:0]   upd_ack_tag,
+
+  // open extents and update fan-out to the scoreboard
+  output reg  [9:0]   open_valid,
+  output wire [239:0] open_extent,
+  output reg          mark_valid,
+  output reg  [23:0]  mark_extent,
+
+  // lookups from the scoreboard
+  input  wire         lk_valid,
+  output reg          lk_ready,
+  input  wire [4:0]   lk_entry,
+  input  wire [24:0]  lk_node,
+  input  wire [4:0]   lk_level,
+  input  wire [23:0]  lk_first,
+
+  // answers to the scoreboard
+  output reg          ans_valid,
+  output reg  [4:0]   ans_entry,
+  output reg  [1:0]   ans_status,
+  output reg  [255:0] ans_hash,
+
+  // fill engine
+  output reg          fill_valid,
+  input  wire         fill_ready,
+  output reg  [1:0]   fill_id,
+  output reg  [24:0]  fill_node,
+  input  wire         rsp_valid,
+  input  wire [1:0]   rsp_id,
+  input  wire         rsp_error,
+  input  wire [255:0] rsp_data,
+
+  output reg          idle,
+
+  // memory BIST
+  input  wire         mbist_en,
+  input  wire         mbist_we,
+  input  wire         mbist_re,
+  input  wire [7:0]   mbist_addr,
+  input  wire         mbist_bg,
+  output wire [11:0]  mbist_fail
+);
+
+  localparam [1:0] ANSWER_STORED     = 2'd0;
+  localparam [1:0] ANSWER_FILL_ERROR = 2'd1;
+  localparam [1:0] ANSWER_RETRY      = 2'd2;
+
+  localparam [1:0] OPCODE_MARK       = 2'd1;
+  localparam [1:0] OPCODE_CLEAR      = 2'd2;
+
+  localparam [2:0] SLOT_FREE         = 3'd0;
+  localparam [2:0] SLOT_ADDRESS      = 3'd1;
+  localparam [2:0] SLOT_READ         = 3'd2;
+  localparam [2:0] SLOT_INSTALL      = 3'd3;
+  localparam [2:0] SLOT_ANSWER       = 3'd4;
+
+  localparam [2:0] OP_NONE           = 3'd0;
+  localparam [2:0] OP_SWEEP          = 3'd1;
+  localparam [2:0] OP_INSTALL        = 3'd2;
+  localparam [2:0] OP_WALK           = 3'd3;
+  localparam [2:0] OP_LOOKUP         = 3'd4;
+
+  integer k;
+  integer r;
+  integer w;
+
+  // Node (level, first extent) covers extent e when they agree above bit level.
+  function covers;
+    input [23:0] extent;
+    input [23:0] first;
+    input [4:0]  level;
+    begin
+      covers = (((extent ^ first) & (24'hFFFFFF << level)) == 24'd0);
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Update records
+  // --------------------------------------------------------------------------
+  // Records wait in order in a two-entry queue. A record leaves the queue when
+  // the table has taken it, and the acknowledge follows a fixed three cycles
+  // later, when the scoreboard has applied the fan-out.
+  reg        queue_valid [0:1];
+  reg [1:0]  queue_opcode [0:1];
+  reg [7:0]  queue_tag    [0:1];
+  reg [23:0] queue_extent [0:1];
+
+  reg [7:0]  row_valid;
+  reg [23:0] row_extent [0:7];
+  reg [1:0]  walk_busy;
+  reg [23:0] walk_extent [0:1];
+  reg [24:0] walk_node   [0:1];
+
+  genvar g;
+  generate
+    for (g = 0; g < 8; g = g + 1) begin : g_open_rows
+      assign open_extent[24*g +: 24] = row_extent[g];
+    end
+    for (g = 0; g < 2; g = g + 1) begin : g_open_walks
+      assign open_extent[192 + 24*g +: 24] = walk_extent[g];
+    end
+  endgenerate
+
+  always @(*) begin
+    open_valid = {walk_busy, row_valid};
+  end
+
+  wire       head_valid  = queue_valid[0];
+  wire [1:0] head_opcode = queue_opcode[0];
+  wire [23:0] head_extent = queue_extent[0];
+
+  reg  [7:0] head_row_hits;
+  reg  [7:0] row_free;
+  reg  [7:0] row_take;
+  reg  [1:0] walk_take;
+
+  always @(*) begin
+    for (k = 0; k < 8; k = k + 1) begin
+      head_row_hits[k] = row_valid[k] & (row_extent[k] == head_extent);
+    end
+    row_free = ~row_valid & (row_valid + 8'd1);
+    walk_take = walk_busy[0] ? (walk_busy[1] ? 2'b00 : 2'b10) : 2'b01;
+  end
+
+  wire mark_head   = head_valid & (head_opcode == OPCODE_MARK);
+  wire clear_head  = head_valid & (head_opcode == OPCODE_CLEAR);
+  wire mark_done   = mark_head & ((head_row_hits != 8'd0) | (row_free != 8'd0));
+  wire clear_done  = clear_head & (walk_take != 2'b00);
+  wire other_done  = head_valid & ~mark_head & ~clear_head;
+  wire head_done   = ~init_busy & (mark_done | clear_done | other_done);
+
+  always @(*) begin
+    row_take = (mark_head & (head_row_hits == 8'd0)) ? row_free : 8'd0;
+  end
+
+  wire accept = upd_valid & upd_ready;
+
+  // queue
+  wire       shift_valid = head_done ? queue_valid[1] : queue_valid[0];
+  wire       keep_second = ~head_done & queue_valid[1];
+  wire       push_head   = accept & ~shift_valid;
+  wire       push_second = accept & shift_valid;
+  wire [1:0] count_next  = {1'b0, shift_valid} + {1'b0, keep_second} + {1'b0, accept};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid[0] <= 1'b0;
+      queue_valid[1] <= 1'b0;
+      upd_ready      <= 1'b0;
+    end else begin
+      queue_valid[0] <= shift_valid | push_head;
+      queue_valid[1] <= keep_second | push_second;
+      upd_ready      <= ~block_ports & ~init_busy & (count_next != 2'd2);
+    end
+
+    if (head_done) begin
+      queue_opcode[0] <= queue_opcode[1];
+      queue_tag[0]    <= queue_tag[1];
+      queue_extent[0] <= queue_extent[1];
+    end
+    if (push_head) begin
+      queue_opcode[0] <= upd_data[1:0];
+      queue_tag[0]    <= upd_data[15:8];
+      queue_extent[0] <= upd_data[55:32];
+    end
+    if (push_second) begin
+      queue_opcode[1] <= upd_data[1:0];
+      queue_tag[1]    <= upd_data[15:8];
+      queue_extent[1] <= upd_data[55:32];
+    end
+  end
+
+  // table and walks
+  reg        walk_step;
+  reg        walk_select;
+  wire [24:0] leaf_node = (25'd1 << cfg_depth) | {1'b0, head_extent};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      row_valid  <= 8'd0;
+      walk_busy  <= 2'b00;
+      mark_valid <= 1'b0;
+    end else begin
+      mark_valid <= head_done & mark_head;
+
+      for (k = 0; k < 8; k = k + 1) begin
+        if (head_done & row_take[k]) begin
+          row_valid[k] <= 1'b1;
+        end else if (head_done & clear_head & head_row_hits[k]) begin
+          row_valid[k] <= 1'b0;
+        end
+      end
+
+      for (k = 0; k < 2; k = k + 1) begin
+        if (head_done & clear_head & walk_take[k]) begin
+          walk_busy[k] <= 1'b1;
+        end else if (walk_step & (walk_select == k[0]) & (walk_node[k] == 25'd1)) begin
+          walk_busy[k] <= 1'b0;
+        end
+      end
+    end
+
+    if (head_done) begin
+      mark_extent <= head_extent;
+    end
+
+    for (k = 0; k < 8; k = k + 1) begin
+      if (head_done & row_take[k]) begin
+        row_extent[k] <= head_extent;
+      end
+    end
+
+    for (k = 0; k < 2; k = k + 1) begin
+      if (head_done & clear_head & walk_take[k]) begin
+        walk_extent[k] <= head_extent;
+        walk_node[k]   <= leaf_node;
+      end else if (walk_step & (walk_select == k[0])) begin
+        walk_node[k] <= walk_node[k] >> 1;
+      end
+    end
+  end
+
+  // acknowledge
+  reg [2:0] ack_stage;
+  reg [7:0] ack_tag_stage [0:2];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ack_stage <= 3'd0;
+      upd_ack   <= 1'b0;
+    end else begin
+      ack_stage <= {ack_stage[1:0], head_done};
+      upd_ack   <= ack_stage[2];
+    end
+
+    ack_tag_stage[0] <= queue_tag[0];
+    ack_tag_stage[1] <= ack_tag_stage[0];
+    ack_tag_stage[2] <= ack_tag_stage[1];
+    upd_ack_tag      <= ack_tag_stage[2];
+  end
+
+  // --------------------------------------------------------------------------
+  // Initialization sweep
+  // --------------------------------------------------------------------------
+  reg [7:0] sweep_set;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      init_busy <= 1'b1;
+      sweep_set <= 8'd0;
+    end else if (cache_init) begin
+      init_busy <= 1'b1;
+      sweep_set <= 8'd0;
+    end else if (init_busy & ~mbist_en) begin
+      sweep_set <= sweep_set + 8'd1;
+      if (sweep_set == 8'd255) begin
+        init_busy <= 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Fill slots
+  // --------------------------------------------------------------------------
+  reg [2:0]   slot_state [0:3];
+  reg [24:0]  slot_node  [0:3];
+  reg [4:0]   slot_entry [0:3];
+  reg [4:0]   slot_level [0:3];
+  reg [23:0]  slot_first [0:3];
+  reg [3:0]   slot_poison;
+  reg [3:0]   slot_error;
+  reg [255:0] slot_data  [0:3];
+
+  // Every queued record poisons the outstanding fills on its path, from its
+  // acceptance on, so a fill that was outstanding then is never installed.
+  reg [3:0] poison_hits;
+  reg [3:0] slot_busy;
+  reg [3:0] slot_open;
+
+  always @(*) begin
+    for (k = 0; k < 4; k = k + 1) begin
+      slot_busy[k]   = (slot_state[k] != SLOT_FREE);
+      poison_hits[k] = slot_busy[k]
+                     & ((queue_valid[0] & covers(queue_extent[0], slot_first[k], slot_level[k]))
+                      | (queue_valid[1] & covers(queue_extent[1], slot_first[k], slot_level[k])));
+      slot_open[k]   = 1'b0;
+      for (r = 0; r < 8; r = r + 1) begin
+        if (row_valid[r] && covers(row_extent[r], slot_first[k], slot_level[k])) begin
+          slot_open[k] = 1'b1;
+        end
+      end
+      for (w = 0; w < 2; w = w + 1) begin
+        if (walk_busy[w] && covers(walk_extent[w], slot_first[k], slot_level[k])) begin
+          slot_open[k] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Tag port arbitration
+  // --------------------------------------------------------------------------
+  // One operation a cycle: sweep, then fill install, then CLEAR walk, then
+  // lookup. Installs come first because the read channel is never held off.
+  reg        look_valid;
+  reg [4:0]  look_entry;
+  reg [24:0] look_node;
+  reg [4:0]  look_level;
+  reg [23:0] look_first;
+
+  reg [2:0]  op_q;
+  reg [1:0]  op_slot_q;
+
+  reg [3:0]  install_ready;
+  reg [1:0]  install_slot;
+  reg [1:0]  address_slot;
+  reg        address_found;
+
+  always @(*) begin
+    for (k = 0; k < 4; k = k + 1) begin
+      install_ready[k] = (slot_state[k] == SLOT_INSTALL);
+    end
+    install_slot = 2'd0;
+    for (k = 3; k >= 0; k = k - 1) begin
+      if (install_ready[k]) begin
+        install_slot = k[1:0];
+      end
+    end
+    address_slot  = 2'd0;
+    address_found = 1'b0;
+    for (k = 3; k >= 0; k = k - 1) begin
+      if (slot_state[k] == SLOT_ADDRESS) begin
+        address_slot  = k[1:0];
+        address_found = 1'b1;
+      end
+    end
+  end
+
+  reg [2:0] op;
+
+  always @(*) begin
+    if (mbist_en) begin
+      op = OP_NONE;
+    end else if (init_busy) begin
+      op = OP_SWEEP;
+    end else if (install_ready != 4'd0) begin
+      op = OP_INSTALL;
+    end else if (walk_busy != 2'b00) begin
+      op = OP_WALK;
+    end else if (look_valid) begin
+      op = OP_LOOKUP;
+    end else begin
+      op = OP_NONE;
+    end
+    walk_step   = (op == OP_WALK);
+    walk_select = ~walk_busy[0];
+  end
+
+  wire [24:0] install_node = slot_node[install_slot];
+  wire        install_ok   = ~slot_poison[install_slot] & ~slot_error[install_slot]
+                           & ~slot_open[install_slot] & ~poison_hits[install_slot];
+  wire [9:0]  walk_target  = walk_node[walk_select][9:0];
+
+  reg [1:0]   port_bank;
+  reg [7:0]   port_set;
+  reg         port_write;
+  reg [63:0]  port_tag;
+
+  always @(*) begin
+    port_bank  = look_node[1:0];
+    port_set   = look_node[9:2];
+    port_write = 1'b0;
+    port_tag   = 64'd0;
+    case (op)
+      OP_SWEEP: begin
+        port_set   = sweep_set;
+        port_write = 1'b1;
+      end
+      OP_INSTALL: begin
+        port_bank  = install_node[1:0];
+        port_set   = install_node[9:2];
+        port_write = install_ok;
+        port_tag   = {48'd0, 1'b1, install_node[24:10]};
+      end
+      OP_WALK: begin
+        port_bank  = walk_target[1:0];
+        port_set   = walk_target[9:2];
+        port_write = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // --------------------------------------------------------------------------
+  // Banks
+  // --------------------------------------------------------------------------
+  wire [63:0]  tag_rdata  [0:3];
+  wire [127:0] low_rdata  [0:3];
+  wire [127:0] high_rdata [0:3];
+  wire [255:0] write_data = slot_data[install_slot];
+
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : bank
+      wire selected   = (op == OP_SWEEP) | ((op != OP_NONE) & (port_bank == g));
+      wire tag_enable = selected & ((op != OP_INSTALL) | port_write);
+      wire data_write = (op == OP_INSTALL) & port_write;
+      wire data_enable = selected & ((op == OP_LOOKUP) | data_write);
+
+      sram_256x64 u_tag (
+        .clk        (clk),
+        .ce         (tag_enable),
+        .we         (port_write),
+        .addr       (port_set),
+        .wdata      (port_tag),
+        .rdata      (tag_rdata[g]),
+        .mbist_en   (mbist_en),
+        .mbist_we   (mbist_we),
+        .mbist_re   (mbist_re),
+        .mbist_addr (mbist_addr),
+        .mbist_bg   (mbist_bg),
+        .mbist_fail (mbist_fail[g])
+      );
+
+      sram_256x128 u_data_lo (
+        .clk        (clk),
+        .ce         (data_enable),
+        .we         (data_write),
+        .addr       (port_set),
+        .wdata      (write_data[127:0]),
+        .rdata      (low_rdata[g]),
+        .mbist_en   (mbist_en),
+        .mbist_we   (mbist_we),
+        .mbist_re   (mbist_re),
+        .mbist_addr (mbist_addr),
+        .mbist_bg   (mbist_bg),
+        .mbist_fail (mbist_fail[4 + 2*g])
+      );
+
+      sram_256x128 u_data_hi (
+        .clk        (clk),
+        .ce         (data_enable),
+        .we         (data_write),
+        .addr       (port_set),
+        .wdata      (write_data[255:128]),
+        .rdata      (high_rdata[g]),
+        .mbist_en   (mbist_en),
+        .mbist_we   (mbist_we),
+        .mbist_re   (mbist_re),
+        .mbist_addr (mbist_addr),
+        .mbist_bg   (mbist_bg),
+        .mbist_fail (mbist_fail[5 + 2*g])
+      );
+    end
+  endgenerate
+
+  // --------------------------------------------------------------------------
+  // Lookup input register
+  // --------------------------------------------------------------------------
+  wire look_take  = lk_valid & lk_ready;
+  wire look_grant = (op == OP_LOOKUP);
+  wire look_next  = (look_valid & ~look_grant) | look_take;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      look_valid <= 1'b0;
+      lk_ready   <= 1'b0;
+    end else begin
+      look_valid <= look_next;
+      lk_ready   <= ~look_next & ~init_busy & ~block_ports;
+    end
+
+    if (look_take) begin
+      look_entry <= lk_entry;
+      look_node  <= lk_node;
+      look_level <= lk_level;
+      look_first <= lk_first;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read stage
+  // --------------------------------------------------------------------------
+  reg [4:0]  read_entry;
+  reg [24:0] read_node;
+  reg [4:0]  read_level;
+  reg [23:0] read_first;
+  reg [1:0]  read_bank;
+  reg        read_ok;
+  reg        read_error;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      op_q <= OP_NONE;
+    end else begin
+      op_q <= op;
+    end
+
+    op_slot_q <= install_slot;
+    if (look_grant) begin
+      read_entry <= look_entry;
+      read_node  <= look_node;
+      read_level <= look_level;
+      read_first <= look_first;
+      read_bank  <= look_node[1:0];
+    end
+    if (op == OP_INSTALL) begin
+      read_ok    <= install_ok;
+      read_error <= slot_error[install_slot];
+    end
+  end
+
+  reg read_open;
+
+  always @(*) begin
+    read_open = 1'b0;
+    for (k = 0; k < 8; k = k + 1) begin
+      if (row_valid[k] && covers(row_extent[k], read_first, read_level)) begin
+        read_open = 1'b1;
+      end
+    end
+    for (k = 0; k < 2; k = k + 1) begin
+      if (walk_busy[k] && covers(walk_extent[k], read_first, read_level)) begin
+        read_open = 1'b1;
+      end
+    end
+  end
+
+  reg  [1:0] free_slot;
+  reg        free_found;
+
+  always @(*) begin
+    free_slot  = 2'd0;
+    free_found = 1'b0;
+    for (k = 3; k >= 0; k = k - 1) begin
+      if (slot_state[k] == SLOT_FREE) begin
+        free_slot  = k[1:0];
+        free_found = 1'b1;
+      end
+    end
+  end
+
+  wire [15:0] read_tag   = tag_rdata[read_bank][15:0];
+  wire        read_hit   = read_tag[15] & (read_tag[14:0] == read_node[24:10]);
+  wire        lookup_now = (op_q == OP_LOOKUP);
+  wire        install_now = (op_q == OP_INSTALL);
+  wire        miss_fill  = lookup_now & ~read_open & ~read_hit & free_found;
+
+  // --------------------------------------------------------------------------
+  // Answers
+  // --------------------------------------------------------------------------
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ans_valid <= 1'b0;
+    end else begin
+      ans_valid <= (lookup_now & ~miss_fill) | install_now;
+    end
+
+    if (lookup_now) begin
+      ans_entry <= read_entry;
+      if (read_open | ~read_hit) begin
+        ans_status <= ANSWER_RETRY;
+      end else begin
+        ans_status <= ANSWER_STORED;
+      end
+      ans_hash <= {high_rdata[read_bank], low_rdata[read_bank]};
+    end else if (install_now) begin
+      ans_entry <= slot_entry[op_slot_q];
+      if (read_error) begin
+        ans_status <= ANSWER_FILL_ERROR;
+      end else if (read_ok) begin
+        ans_status <= ANSWER_STORED;
+      end else begin
+        ans_status <= ANSWER_RETRY;
+      end
+      ans_hash <= slot_data[op_slot_q];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Fill slot state
+  // --------------------------------------------------------------------------
+  wire fill_take = fill_valid & fill_ready;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      for (k = 0; k < 4; k = k + 1) begin
+        slot_state[k] <= SLOT_FREE;
+      end
+      slot_poison <= 4'd0;
+      fill_valid  <= 1'b0;
+    end else begin
+      for (k = 0; k < 4; k = k + 1) begin
+        if (miss_fill & (free_slot == k[1:0])) begin
+          slot_state[k]  <= SLOT_ADDRESS;
+          slot_poison[k] <= 1'b0;
+        end else begin
+          if (poison_hits[k]) begin
+            slot_poison[k] <= 1'b1;
+          end
+          if (fill_take & (fill_id == k[1:0])) begin
+            slot_state[k] <= SLOT_READ;
+          end else if (rsp_valid & (rsp_id == k[1:0]) & (slot_state[k] == SLOT_READ)) begin
+            slot_state[k] <= SLOT_INSTALL;
+          end else if ((op == OP_INSTALL) & (install_slot == k[1:0])) begin
+            slot_state[k] <= SLOT_ANSWER;
+          end else if (install_now & (op_slot_q == k[1:0])) begin
+            slot_state[k] <= SLOT_FREE;
+          end
+        end
+      end
+
+      if (fill_take) begin
+        fill_valid <= 1'b0;
+      end else if (~fill_valid & address_found & ~block_ports) begin
+        fill_valid <= 1'b1;
+      end
+    end
+
+    if (~fill_valid & address_found) begin
+      fill_id   <= address_slot;
+      fill_node <= slot_node[address_slot];
+    end
+
+    for (k = 0; k < 4; k = k + 1) begin
+      if (miss_fill & (free_slot == k[1:0])) begin
+        slot_node[k]  <= read_node;
+        slot_entry[k] <= read_entry;
+        slot_level[k] <= read_level;
+        slot_first[k] <= read_first;
+      end
+      if (rsp_valid & (rsp_id == k[1:0])) begin
+        slot_error[k] <= rsp_error;
+        slot_data[k]  <= rsp_data;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Idle
+  // --------------------------------------------------------------------------
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= ~init_busy & ~look_valid & (op_q == OP_NONE) & ~ans_valid & (slot_busy == 4'd0)
+            & ~queue_valid[0] & ~queue_valid[1] & (walk_busy == 2'b00) & (ack_stage == 3'd0) & ~upd_ack;
+    end
+  end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,662 @@
+// ==========================================================================
+// sb_tree.v: tree ordering table of the scoreboard
+// ==========================================================================
+`default_nettype none
+
+module sb_tree (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire [4:0]   cfg_depth,
+  input  wire         pass_open,
+  input  wire         pass_start,
+  input  wire         pass_end,
+  input  wire         epoch,
+
+  // extent starts
+  input  wire         start_valid,
+  input  wire [23:0]  start_extent,
+
+  // open-update table and fan-out
+  input  wire [9:0]   open_valid,
+  input  wire [239:0] open_extent,
+  input  wire         mark_valid,
+  input  wire [23:0]  mark_extent,
+
+  // extents still in the chunk table
+  input  wire [23:0]  busy_valid,
+  input  wire [575:0] busy_extent,
+
+  // extent hashes
+  input  wire         leaf_valid,
+  output wire         leaf_ready,
+  input  wire [23:0]  leaf_extent,
+  input  wire [255:0] leaf_hash,
+  input  wire         leaf_stale,
+  input  wire         leaf_epoch,
+
+  // parent results
+  input  wire         res_valid,
+  input  wire [255:0] res_hash,
+  input  wire [4:0]   res_entry,
+
+  // parent jobs
+  output reg          job_valid,
+  input  wire         job_ready,
+  output wire [511:0] job_block,
+  output wire [7:0]   job_flags,
+  output wire [39:0]  job_tag,
+
+  // lookups and answers
+  output reg          lk_valid,
+  input  wire         lk_ready,
+  output reg  [4:0]   lk_entry,
+  output reg  [24:0]  lk_node,
+  output reg  [4:0]   lk_level,
+  output reg  [23:0]  lk_first,
+  input  wire         ans_valid,
+  input  wire [4:0]   ans_entry,
+  input  wire [1:0]   ans_status,
+  input  wire [255:0] ans_hash,
+
+  // comparisons and STALE verdicts
+  output reg          cmp_valid,
+  output reg          cmp_stale,
+  output reg  [4:0]   cmp_entry,
+  output reg  [4:0]   cmp_level,
+  output reg  [23:0]  cmp_extent,
+  output reg          cmp_child_failed,
+  output reg          cmp_fill_error,
+  output reg  [255:0] cmp_computed,
+  output reg  [255:0] cmp_stored,
+  input  wire         done_valid,
+  input  wire [4:0]   done_entry,
+  input  wire         done_failed,
+
+  output reg          idle
+);
+
+  localparam ENTRIES = 32;
+
+  localparam [2:0] IN_LANE = 3'd0;
+  localparam [2:0] NEED    = 3'd1;
+  localparam [2:0] LOOKUP  = 3'd2;
+  localparam [2:0] COMPARE = 3'd3;
+  localparam [2:0] DONE    = 3'd4;
+
+  localparam [1:0] ANSWER_FILL_ERROR = 2'd1;
+  localparam [1:0] ANSWER_RETRY      = 2'd2;
+
+  localparam [3:0] IDLE          = 4'd0;
+  localparam [3:0] ALLOCATE      = 4'd1;
+  localparam [3:0] FORCE_KEY     = 4'd2;
+  localparam [3:0] FORCE_CHECK   = 4'd3;
+  localparam [3:0] FORCE_ACT     = 4'd4;
+  localparam [3:0] CANDIDATE_KEY = 4'd6;
+  localparam [3:0] SEARCH        = 4'd7;
+  localparam [3:0] DECIDE        = 4'd8;
+  localparam [3:0] RELEASE       = 4'd9;
+
+  localparam [7:0] FLAGS_TREE = 8'h1B;
+
+  integer j;
+  integer m;
+
+  function covers;
+    input [23:0] extent;
+    input [23:0] first;
+    input [4:0]  level;
+    begin
+      covers = (((extent ^ first) & (24'hFFFFFF << level)) == 24'd0);
+    end
+  endfunction
+
+  function [4:0] encode;
+    input [ENTRIES-1:0] onehot;
+    integer b;
+    begin
+      encode = 5'd0;
+      for (b = 0; b < ENTRIES; b = b + 1) begin
+        encode = encode | ({5{onehot[b]}} & b[4:0]);
+      end
+    end
+  endfunction
+
+  function [ENTRIES-1:0] lowest;
+    input [ENTRIES-1:0] vector;
+    begin
+      lowest = vector & ~(vector - {{(ENTRIES-1){1'b0}}, 1'b1});
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Entries
+  // --------------------------------------------------------------------------
+  reg [ENTRIES-1:0] used;
+  reg [2:0]         state [0:ENTRIES-1];
+  reg [4:0]         level [0:ENTRIES-1];
+  reg [23:0]        first [0:ENTRIES-1];
+  reg [255:0]       hash  [0:ENTRIES-1];
+  reg [ENTRIES-1:0] stale;
+  reg [ENTRIES-1:0] own;
+  reg [ENTRIES-1:0] compared;
+  reg [ENTRIES-1:0] failed;
+  reg [ENTRIES-1:0] child_failed;
+  reg [ENTRIES-1:0] reported;
+  reg [ENTRIES-1:0] orphan;
+  reg [ENTRIES-1:0] evict;
+  reg [ENTRIES-1:0] older [0:ENTRIES-1];
+  reg [ENTRIES-1:0] mark_match;
+
+  wire [ENTRIES-1:0] stale_now = stale | mark_match;
+
+  reg [ENTRIES-1:0] is_done;
+  reg [ENTRIES-1:0] is_need;
+  reg [ENTRIES-1:0] due;
+  reg [ENTRIES-1:0] oldest_now;
+
+  always @(*) begin
+    for (j = 0; j < ENTRIES; j = j + 1) begin
+      is_done[j] = used[j] & (state[j] == DONE);
+      is_need[j] = used[j] & (state[j] == NEED);
+      due[j]     = is_done[j] & stale[j] & own[j] & ~compared[j] & ~reported[j];
+      oldest_now[j] = used[j] & ((older[j] & used) == {ENTRIES{1'b0}});
+    end
+  end
+
+  // A mark in its compare stage is checked directly by any entry that is
+  // created or widened in that cycle, because the registered match misses it.
+  wire        mark_stage_valid  = mark_valid;
+  wire [23:0] mark_stage_extent = mark_extent;
+
+  // --------------------------------------------------------------------------
+  // Extent order within the pass
+  // --------------------------------------------------------------------------
+  reg        highest_valid;
+  reg [23:0] highest_extent;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      highest_valid <= 1'b0;
+    end else if (pass_start) begin
+      highest_valid <= 1'b0;
+    end else if (start_valid) begin
+      highest_valid <= 1'b1;
+    end
+
+    if (start_valid) begin
+      highest_extent <= start_extent;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sequencer
+  // --------------------------------------------------------------------------
+  reg [3:0]         sequence_state;
+  reg [ENTRIES-1:0] oldest;
+  reg [ENTRIES-1:0] candidate;
+  reg [4:0]         candidate_index;
+  reg [4:0]         pointer;
+  reg [4:0]         key_level;
+  reg [23:0]        key_first;
+  reg [2:0]         key_state;
+  reg               key_stale;
+  reg               key_done_free;
+  reg               key_leave;
+  reg [ENTRIES-1:0] sibling;
+  reg               sibling_ready;
+  reg               pending_any;
+  reg               parent_open;
+  reg               arrivals;
+  reg               force_open;
+  reg [ENTRIES-1:0] force_path;
+  reg               release_stale;
+  reg [ENTRIES-1:0] release_left;
+  reg [ENTRIES-1:0] release_right;
+
+  wire full        = (used == {ENTRIES{1'b1}});
+  wire [ENTRIES-1:0] free_entry = lowest(~used);
+
+  // candidates: evicted entries first, then a rotating scan
+  wire [ENTRIES-1:0] ready_nodes  = is_done & ~due;
+  wire [ENTRIES-1:0] evicted      = ready_nodes & evict;
+  wire [ENTRIES-1:0] above        = ready_nodes & ~(({ENTRIES{1'b1}}) >> (5'd31 - pointer));
+  wire [ENTRIES-1:0] scan_pick    = (evicted != {ENTRIES{1'b0}}) ? lowest(evicted)
+                                  : (above != {ENTRIES{1'b0}}) ? lowest(above) : lowest(ready_nodes);
+
+  // key mux
+  reg [4:0]   select_level;
+  reg [23:0]  select_first;
+  reg [2:0]   select_state;
+  reg         select_stale;
+  reg         select_leave;
+  reg         select_due;
+
+  always @(*) begin
+    select_level = 5'd0;
+    select_first = 24'd0;
+    select_state = 3'd0;
+    select_stale = 1'b0;
+    select_leave = 1'b0;
+    select_due   = 1'b0;
+    for (j = 0; j < ENTRIES; j = j + 1) begin
+      select_level = select_level | ({5{candidate[j]}} & level[j]);
+      select_first = select_first | ({24{candidate[j]}} & first[j]);
+      select_state = select_state | ({3{candidate[j]}} & state[j]);
+      select_stale = select_stale | (candidate[j] & stale_now[j]);
+      select_leave = select_leave | (candidate[j] & (orphan[j] | evict[j]));
+      select_due   = select_due   | (candidate[j] & due[j]);
+    end
+  end
+
+  // sibling, pending nodes and open updates
+  wire [23:0] level_mask     = 24'hFFFFFF << key_level;
+  wire [23:0] sibling_first  = key_first ^ (24'd1 << key_level);
+  wire [23:0] sibling_last   = sibling_first | ~level_mask;
+  wire [23:0] parent_first   = key_first & ~(24'd1 << key_level);
+  wire [4:0]  parent_level   = key_level + 5'd1;
+  wire        key_is_left    = ~|(key_first & (24'd1 << key_level));
+
+  reg [ENTRIES-1:0] sibling_hits;
+  reg               pending_hits;
+  reg               open_hits;
+  reg               force_hits;
+  reg [ENTRIES-1:0] path_hits;
+
+  always @(*) begin
+    pending_hits = 1'b0;
+    for (j = 0; j < ENTRIES; j = j + 1) begin
+      sibling_hits[j] = used[j] & ~orphan[j] & ~evict[j] & (level[j] == key_level)
+                      & (first[j] == sibling_first);
+      if (used[j] && !orphan[j] && !evict[j] && (level[j] < key_level)
+          && ((first[j] & level_mask) == sibling_first)) begin
+        pending_hits = 1'b1;
+      end
+      path_hits[j] = used[j]
+                   & (((level[j] >= key_level) & covers(key_first, first[j], level[j]))
+                    | ((level[j] <  key_level) & covers(first[j], key_first, key_level)));
+    end
+    for (j = 0; j < 24; j = j + 1) begin
+      if (busy_valid[j] && ((busy_extent[24*j +: 24] & level_mask) == sibling_first)) begin
+        pending_hits = 1'b1;
+      end
+    end
+    open_hits  = 1'b0;
+    force_hits = 1'b0;
+    for (j = 0; j < 10; j = j + 1) begin
+      if (open_valid[j] && covers(open_extent[24*j +: 24], parent_first, parent_level)) begin
+        open_hits = 1'b1;
+      end
+      if (open_valid[j] && covers(open_extent[24*j +: 24], key_first, key_level)) begin
+        force_hits = 1'b1;
+      end
+    end
+  end
+
+  reg [4:0] depth;
+
+  always @(posedge clk) begin
+    depth <= cfg_depth;
+  end
+
+  // sibling fields at decision time
+  wire sibling_stale  = |(sibling & stale_now);
+  wire left_stale     = |(release_left & stale_now);
+  wire right_stale    = |(release_right & stale_now);
+  wire left_failed    = |(release_left & failed);
+  wire right_failed   = |(release_right & failed);
+
+  wire can_arrive  = pending_any | (key_is_left & arrivals);
+  wire do_retire   = key_leave | (key_level == depth) | (~(|sibling) & ~can_arrive);
+  wire do_release  = ~key_leave & (key_level != depth) & key_is_left & (|sibling) & sibling_ready
+                   & (key_stale | sibling_stale | ~parent_open);
+
+  wire release_take  = (sequence_state == RELEASE) & (release_stale | (job_valid & job_ready));
+  wire retire_now    = (sequence_state == DECIDE) & do_retire;
+  wire allocate_now  = (sequence_state == ALLOCATE);
+  wire force_retire  = (sequence_state == FORCE_ACT) & (key_state == DONE) & key_done_free;
+  wire force_stale   = (sequence_state == FORCE_ACT) & (key_state != DONE) & (key_stale | force_open);
+  wire force_evict   = (sequence_state == FORCE_ACT) & ~force_retire & ~force_stale;
+
+  assign leaf_ready = allocate_now;
+
+  reg [ENTRIES-1:0] allocated;
+
+  always @(*) begin
+    allocated = allocate_now ? free_entry : {ENTRIES{1'b0}};
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      sequence_state <= IDLE;
+      pointer        <= 5'd0;
+      job_valid      <= 1'b0;
+      candidate      <= {ENTRIES{1'b0}};
+    end else begin
+      case (sequence_state)
+        IDLE: begin
+          if (leaf_valid & ~full) begin
+            sequence_state <= ALLOCATE;
+          end else if (leaf_valid & ~|(oldest & evict)) begin
+            candidate      <= oldest;
+            sequence_state <= FORCE_KEY;
+          end else if (ready_nodes != {ENTRIES{1'b0}}) begin
+            candidate      <= scan_pick;
+            pointer        <= encode(scan_pick);
+            sequence_state <= CANDIDATE_KEY;
+          end
+        end
+
+        ALLOCATE: begin
+          sequence_state <= IDLE;
+        end
+
+        FORCE_KEY: begin
+          sequence_state <= FORCE_CHECK;
+        end
+
+        FORCE_CHECK: begin
+          sequence_state <= FORCE_ACT;
+        end
+
+        FORCE_ACT: begin
+          sequence_state <= IDLE;
+        end
+
+        CANDIDATE_KEY: begin
+          sequence_state <= SEARCH;
+        end
+
+        SEARCH: begin
+          sequence_state <= DECIDE;
+        end
+
+        DECIDE: begin
+          if (do_release) begin
+            job_valid      <= ~(key_stale | sibling_stale);
+            sequence_state <= RELEASE;
+          end else begin
+            sequence_state <= IDLE;
+          end
+        end
+
+        RELEASE: begin
+          if (release_take) begin
+            job_valid      <= 1'b0;
+            sequence_state <= IDLE;
+          end
+        end
+
+        default: begin
+          sequence_state <= IDLE;
+        end
+      endcase
+    end
+
+    if (sequence_state == CANDIDATE_KEY || sequence_state == FORCE_KEY) begin
+      candidate_index <= encode(candidate);
+      key_level       <= select_level;
+      key_first       <= select_first;
+      key_state       <= select_state;
+      key_stale       <= select_stale;
+      key_leave       <= select_leave;
+      key_done_free   <= ~select_due;
+    end
+
+    if (sequence_state == SEARCH) begin
+      sibling       <= sibling_hits;
+      sibling_ready <= |(sibling_hits & ready_nodes);
+      pending_any   <= pending_hits;
+      parent_open   <= open_hits;
+      arrivals      <= pass_open & (~highest_valid | (highest_extent < sibling_last));
+    end
+
+    if (sequence_state == FORCE_CHECK) begin
+      force_open <= force_hits;
+      force_path <= path_hits | candidate;
+    end
+
+    if (sequence_state == DECIDE) begin
+      release_left  <= candidate;
+      release_right <= sibling;
+      release_stale <= key_stale | sibling_stale;
+    end
+  end
+
+  // parent job
+  reg [255:0] left_hash;
+  reg [255:0] right_hash;
+
+  always @(*) begin
+    left_hash  = 256'd0;
+    right_hash = 256'd0;
+    for (j = 0; j < ENTRIES; j = j + 1) begin
+      left_hash  = left_hash  | ({256{release_left[j]}}  & hash[j]);
+      right_hash = right_hash | ({256{release_right[j]}} & hash[j]);
+    end
+  end
+
+  assign job_block = {right_hash, left_hash};
+  assign job_flags = FLAGS_TREE;
+  assign job_tag   = {2'b10, 33'd0, candidate_index};
+
+  wire parent_marked = mark_stage_valid & covers(mark_stage_extent, parent_first, parent_level);
+  wire leaf_marked   = mark_stage_valid & (mark_stage_extent == leaf_extent);
+  wire leaf_open_now = |(open_valid & open_leaf_hits);
+
+  reg [9:0] open_leaf_hits;
+
+  always @(*) begin
+    for (j = 0; j < 10; j = j + 1) begin
+      open_leaf_hits[j] = (open_extent[24*j +: 24] == leaf_extent);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Lookup issue
+  // --------------------------------------------------------------------------
+  reg               look_busy;
+  reg [ENTRIES-1:0] look_pick;
+  wire [ENTRIES-1:0] look_ready = is_need & ~stale_now;
+  wire [ENTRIES-1:0] look_first = lowest(look_ready);
+  wire               look_start = ~look_busy & ~lk_valid & (look_ready != {ENTRIES{1'b0}});
+  wire [ENTRIES-1:0] look_taken = look_start ? look_first : {ENTRIES{1'b0}};
+
+  reg [4:0]  look_level;
+  reg [23:0] look_extent;
+
+  always @(*) begin
+    look_level  = 5'd0;
+    look_extent = 24'd0;
+    for (j = 0; j < ENTRIES; j = j + 1) begin
+      look_level  = look_level  | ({5{look_pick[j]}} & level[j]);
+      look_extent = look_extent | ({24{look_pick[j]}} & first[j]);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      look_busy <= 1'b0;
+      lk_valid  <= 1'b0;
+    end else begin
+      if (look_start) begin
+        look_busy <= 1'b1;
+      end else if (look_busy) begin
+        look_busy <= 1'b0;
+      end
+      if (look_busy) begin
+        lk_valid <= 1'b1;
+      end else if (lk_ready) begin
+        lk_valid <= 1'b0;
+      end
+    end
+
+    if (look_start) begin
+      look_pick <= look_first;
+    end
+
+    if (look_busy) begin
+      lk_entry <= encode(look_pick);
+      lk_level <= look_level;
+      lk_first <= look_extent;
+      lk_node  <= (25'd1 << (depth - look_level)) | {1'b0, look_extent >> look_level};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Answers, comparisons and STALE verdicts
+  // --------------------------------------------------------------------------
+  wire [ENTRIES-1:0] answer_hit   = ans_valid ? ({{(ENTRIES-1){1'b0}}, 1'b1} << ans_entry) : {ENTRIES{1'b0}};
+  wire               answer_retry = (ans_status == ANSWER_RETRY);
+  wire               answer_stale = |(answer_hit & stale_now);
+  wire               forward      = ans_valid & ~answer_retry & ~answer_stale;
+  wire [ENTRIES-1:0] verdict_pick = forward ? {ENTRIES{1'b0}} : lowest(due);
+  wire               verdict_now  = (verdict_pick != {ENTRIES{1'b0}});
+  wire [ENTRIES-1:0] compare_pick = forward ? answer_hit : verdict_pick;
+
+  reg [4:0]   compare_level;
+  reg [23:0]  compare_first;
+  reg         compare_child;
+  reg [255:0] compare_hash;
+
+  always @(*) begin
+    compare_level = 5'd0;
+    compare_first = 24'd0;
+    compare_child = 1'b0;
+    compare_hash  = 256'd0;
+    for (j = 0; j < ENTRIES; j = j + 1) begin
+      compare_level = compare_level | ({5{compare_pick[j]}} & level[j]);
+      compare_first = compare_first | ({24{compare_pick[j]}} & first[j]);
+      compare_child = compare_child | (compare_pick[j] & child_failed[j]);
+      compare_hash  = compare_hash  | ({256{compare_pick[j]}} & hash[j]);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cmp_valid <= 1'b0;
+    end else begin
+      cmp_valid <= forward | verdict_now;
+    end
+
+    if (forward | verdict_now) begin
+      cmp_stale        <= ~forward;
+      cmp_entry        <= encode(compare_pick);
+      cmp_level        <= compare_level;
+      cmp_extent       <= compare_first;
+      cmp_child_failed <= compare_child;
+      cmp_fill_error   <= (ans_status == ANSWER_FILL_ERROR);
+      cmp_computed     <= compare_hash;
+      cmp_stored       <= ans_hash;
+    end
+  end
+
+  wire [ENTRIES-1:0] done_hit = done_valid ? ({{(ENTRIES-1){1'b0}}, 1'b1} << done_entry) : {ENTRIES{1'b0}};
+  wire [ENTRIES-1:0] result_hit = res_valid ? ({{(ENTRIES-1){1'b0}}, 1'b1} << res_entry) : {ENTRIES{1'b0}};
+
+  // --------------------------------------------------------------------------
+  // Entry updates
+  // --------------------------------------------------------------------------
+  wire [ENTRIES-1:0] retired   = (retire_now ? candidate : {ENTRIES{1'b0}})
+                               | (force_retire ? candidate : {ENTRIES{1'b0}})
+                               | (release_take ? release_right : {ENTRIES{1'b0}});
+  wire [ENTRIES-1:0] parents   = release_take ? release_left : {ENTRIES{1'b0}};
+  wire [ENTRIES-1:0] forced    = force_stale ? force_path : {ENTRIES{1'b0}};
+  wire [ENTRIES-1:0] created   = allocated | parents;
+  wire               new_stale = allocate_now ? (leaf_stale | leaf_marked | leaf_open_now)
+                                              : (left_stale | right_stale | parent_marked);
+  wire               new_own   = allocate_now | ~(left_stale | right_stale);
+  wire               release_orphan = |((release_left | release_right) & orphan);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      used              <= {ENTRIES{1'b0}};
+      mark_match        <= {ENTRIES{1'b0}};
+    end else begin
+
+      for (j = 0; j < ENTRIES; j = j + 1) begin
+        mark_match[j] <= mark_stage_valid & used[j] & ~created[j]
+                       & covers(mark_stage_extent, first[j], level[j]);
+
+        if (created[j]) begin
+          used[j]         <= 1'b1;
+          state[j]        <= new_stale ? (allocate_now ? DONE : (release_stale ? DONE : IN_LANE)) : (allocate_now ? NEED : IN_LANE);
+          stale[j]        <= new_stale;
+          own[j]          <= new_stale & new_own;
+          compared[j]     <= 1'b0;
+          failed[j]       <= 1'b0;
+          child_failed[j] <= ~allocate_now & (left_failed | right_failed);
+          reported[j]     <= 1'b0;
+          orphan[j]       <= pass_end | (allocate_now ? (leaf_epoch != epoch) : release_orphan);
+          evict[j]        <= 1'b0;
+        end else if (retired[j]) begin
+          used[j] <= 1'b0;
+        end else begin
+          // state
+          if (result_hit[j] & (state[j] == IN_LANE)) begin
+            state[j] <= NEED;
+          end else if (look_taken[j]) begin
+            state[j] <= LOOKUP;
+          end else if (is_need[j] & stale_now[j]) begin
+            state[j] <= DONE;
+          end else if (answer_hit[j] & (state[j] == LOOKUP)) begin
+            state[j] <= answer_retry ? NEED : (stale_now[j] ? DONE : COMPARE);
+          end else if (done_hit[j] & (state[j] == COMPARE)) begin
+            state[j]    <= DONE;
+            compared[j] <= 1'b1;
+            failed[j]   <= done_failed;
+          end
+
+          // flags
+          stale[j]    <= stale_now[j] | forced[j];
+          own[j]      <= own[j] | ((mark_match[j] | forced[j]) & ~stale[j]);
+          reported[j] <= reported[j] | verdict_pick[j];
+          orphan[j]   <= orphan[j] | pass_end;
+          evict[j]    <= evict[j] | forced[j] | (force_evict & candidate[j]);
+        end
+      end
+    end
+
+    for (j = 0; j < ENTRIES; j = j + 1) begin
+      if (allocated[j]) begin
+        level[j] <= 5'd0;
+        first[j] <= leaf_extent;
+        hash[j]  <= leaf_hash;
+      end
+      if (parents[j]) begin
+        level[j] <= parent_level;
+      end
+      if (result_hit[j]) begin
+        hash[j] <= res_hash;
+      end
+    end
+  end
+
+  // age order
+  always @(posedge clk) begin
+    for (j = 0; j < ENTRIES; j = j + 1) begin
+      for (m = 0; m < ENTRIES; m = m + 1) begin
+        if (created[j]) begin
+          older[j][m] <= used[m] & ~created[m] & (m != j);
+        end else if (created[m]) begin
+          older[j][m] <= 1'b0;
+        end
+      end
+    end
+    oldest <= oldest_now;
+  end
+
+  // --------------------------------------------------------------------------
+  // Idle
+  // --------------------------------------------------------------------------
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      idle <= 1'b1;
+    end else begin
+      idle <= (used == {ENTRIES{1'b0}}) & (sequence_state == IDLE) & ~leaf_valid
+            & ~look_busy & ~lk_valid & ~cmp_valid & ~ans_valid & ~done_valid;
+    end
+  end
+
+endmodule
+
+`default_nettype wire

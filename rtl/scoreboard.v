@@ -1,0 +1,323 @@
+// ==========================================================================
+// scoreboard.v: chunk merge and tree ordering for parent release
+// ==========================================================================
+`default_nettype none
+
+module scoreboard #(
+  parameter LANES = 4
+) (
+  input  wire                 clk,
+  input  wire                 rst_n,
+
+  input  wire [4:0]           cfg_depth,
+  input  wire                 pass_open,
+  input  wire                 pass_start,
+  input  wire                 pass_end,
+
+  // chunk starts
+  input  wire                 cs_valid,
+  input  wire [23:0]          cs_extent,
+  input  wire [5:0]           cs_index,
+  output wire                 sb_credit,
+
+  // lane results
+  input  wire [LANES-1:0]     res_valid,
+  output reg  [LANES-1:0]     res_ready,
+  input  wire [LANES*256-1:0] res_hash,
+  input  wire [LANES*40-1:0]  res_tag,
+
+  // parent jobs
+  output reg  [LANES-1:0]     job_valid,
+  input  wire [LANES-1:0]     job_ready,
+  output reg  [511:0]         job_block,
+  output reg  [7:0]           job_flags,
+  output reg  [39:0]          job_tag,
+
+  // open-update table and fan-out
+  input  wire [9:0]           open_valid,
+  input  wire [239:0]         open_extent,
+  input  wire                 mark_valid,
+  input  wire [23:0]          mark_extent,
+
+  // node cache
+  output wire                 lk_valid,
+  input  wire                 lk_ready,
+  output wire [4:0]           lk_entry,
+  output wire [24:0]          lk_node,
+  output wire [4:0]           lk_level,
+  output wire [23:0]          lk_first,
+  input  wire                 ans_valid,
+  input  wire [4:0]           ans_entry,
+  input  wire [1:0]           ans_status,
+  input  wire [255:0]         ans_hash,
+
+  // localizer
+  output wire                 cmp_valid,
+  output wire                 cmp_stale,
+  output wire [4:0]           cmp_entry,
+  output wire [4:0]           cmp_level,
+  output wire [23:0]          cmp_extent,
+  output wire                 cmp_child_failed,
+  output wire                 cmp_fill_error,
+  output wire [255:0]         cmp_computed,
+  output wire [255:0]         cmp_stored,
+  input  wire                 done_valid,
+  input  wire [4:0]           done_entry,
+  input  wire                 done_failed,
+
+  output reg                  idle
+);
+
+  integer lane;
+
+  // --------------------------------------------------------------------------
+  // Pass epoch and update fan-out register
+  // --------------------------------------------------------------------------
+  reg        epoch;
+  reg        mark_q_valid;
+  reg [23:0] mark_q_extent;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      epoch        <= 1'b0;
+      mark_q_valid <= 1'b0;
+    end else begin
+      if (pass_end) begin
+        epoch <= ~epoch;
+      end
+      mark_q_valid <= mark_valid;
+    end
+
+    mark_q_extent <= mark_extent;
+  end
+
+  // --------------------------------------------------------------------------
+  // Result intake
+  // --------------------------------------------------------------------------
+  // One lane result a cycle. res_ready is a one-hot flop aimed at a lane that
+  // already shows a result, with a rotating start.
+  reg  [2:0]       result_pointer;
+  reg  [LANES-1:0] result_pick;
+  reg              result_found;
+  reg              intake_valid;
+  reg  [255:0]     intake_hash;
+  reg  [39:0]      intake_tag;
+
+  wire             result_take = |(res_valid & res_ready);
+
+  always @(*) begin
+    result_pick  = {LANES{1'b0}};
+    result_found = 1'b0;
+    for (lane = 0; lane < 2 * LANES; lane = lane + 1) begin
+      if (!result_found && (lane >= result_pointer) && res_valid[lane % LANES]) begin
+        result_pick[lane % LANES] = 1'b1;
+        result_found             = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      res_ready      <= {LANES{1'b0}};
+      result_pointer <= 3'd0;
+      intake_valid   <= 1'b0;
+    end else begin
+      res_ready    <= result_take ? {LANES{1'b0}} : result_pick;
+      intake_valid <= result_take;
+      if (result_take) begin
+        result_pointer <= (result_pointer == LANES - 1) ? 3'd0 : result_pointer + 3'd1;
+      end
+    end
+
+    for (lane = 0; lane < LANES; lane = lane + 1) begin
+      if (res_valid[lane] & res_ready[lane]) begin
+        intake_hash <= res_hash[256*lane +: 256];
+        intake_tag  <= res_tag[40*lane +: 40];
+      end
+    end
+  end
+
+  wire intake_tree  = intake_valid & intake_tag[39] & ~intake_tag[38];
+  wire intake_chunk = intake_valid & ~intake_tree;
+
+  // --------------------------------------------------------------------------
+  // Chunk merge table
+  // --------------------------------------------------------------------------
+  wire         merge_job_valid;
+  wire         merge_job_ready;
+  wire [511:0] merge_job_block;
+  wire [7:0]   merge_job_flags;
+  wire [39:0]  merge_job_tag;
+  wire         leaf_valid;
+  wire         leaf_ready;
+  wire [23:0]  leaf_extent;
+  wire [255:0] leaf_hash;
+  wire         leaf_stale;
+  wire         leaf_epoch;
+  wire [23:0]  busy_valid;
+  wire [575:0] busy_extent;
+  wire         merge_idle;
+
+  chunk_merge u_chunk_merge (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .epoch       (epoch),
+    .cs_valid    (cs_valid),
+    .cs_extent   (cs_extent),
+    .cs_index    (cs_index),
+    .sb_credit   (sb_credit),
+    .open_valid  (open_valid),
+    .open_extent (open_extent),
+    .mark_valid  (mark_q_valid),
+    .mark_extent (mark_q_extent),
+    .res_valid   (intake_chunk),
+    .res_hash    (intake_hash),
+    .res_tag     (intake_tag),
+    .job_valid   (merge_job_valid),
+    .job_ready   (merge_job_ready),
+    .job_block   (merge_job_block),
+    .job_flags   (merge_job_flags),
+    .job_tag     (merge_job_tag),
+    .leaf_valid  (leaf_valid),
+    .leaf_ready  (leaf_ready),
+    .leaf_extent (leaf_extent),
+    .leaf_hash   (leaf_hash),
+    .leaf_stale  (leaf_stale),
+    .leaf_epoch  (leaf_epoch),
+    .busy_valid  (busy_valid),
+    .busy_extent (busy_extent),
+    .idle        (merge_idle)
+  );
+
+  // --------------------------------------------------------------------------
+  // Tree ordering table
+  // --------------------------------------------------------------------------
+  wire         tree_job_valid;
+  wire         tree_job_ready;
+  wire [511:0] tree_job_block;
+  wire [7:0]   tree_job_flags;
+  wire [39:0]  tree_job_tag;
+  wire         tree_idle;
+
+  sb_tree u_tree (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .cfg_depth        (cfg_depth),
+    .pass_open        (pass_open),
+    .pass_start       (pass_start),
+    .pass_end         (pass_end),
+    .epoch            (epoch),
+    .start_valid      (cs_valid & (cs_index == 6'd0)),
+    .start_extent     (cs_extent),
+    .open_valid       (open_valid),
+    .open_extent      (open_extent),
+    .mark_valid       (mark_q_valid),
+    .mark_extent      (mark_q_extent),
+    .busy_valid       (busy_valid),
+    .busy_extent      (busy_extent),
+    .leaf_valid       (leaf_valid),
+    .leaf_ready       (leaf_ready),
+    .leaf_extent      (leaf_extent),
+    .leaf_hash        (leaf_hash),
+    .leaf_stale       (leaf_stale),
+    .leaf_epoch       (leaf_epoch),
+    .res_valid        (intake_tree),
+    .res_hash         (intake_hash),
+    .res_entry        (intake_tag[4:0]),
+    .job_valid        (tree_job_valid),
+    .job_ready        (tree_job_ready),
+    .job_block        (tree_job_block),
+    .job_flags        (tree_job_flags),
+    .job_tag          (tree_job_tag),
+    .lk_valid         (lk_valid),
+    .lk_ready         (lk_ready),
+    .lk_entry         (lk_entry),
+    .lk_node          (lk_node),
+    .lk_level         (lk_level),
+    .lk_first         (lk_first),
+    .ans_valid        (ans_valid),
+    .ans_entry        (ans_entry),
+    .ans_status       (ans_status),
+    .ans_hash         (ans_hash),
+    .cmp_valid        (cmp_valid),
+    .cmp_stale        (cmp_stale),
+    .cmp_entry        (cmp_entry),
+    .cmp_level        (cmp_level),
+    .cmp_extent       (cmp_extent),
+    .cmp_child_failed (cmp_child_failed),
+    .cmp_fill_error   (cmp_fill_error),
+    .cmp_computed     (cmp_computed),
+    .cmp_stored       (cmp_stored),
+    .done_valid       (done_valid),
+    .done_entry       (done_entry),
+    .done_failed      (done_failed),
+    .idle             (tree_idle)
+  );
+
+  // --------------------------------------------------------------------------
+  // Lane job register
+  // --------------------------------------------------------------------------
+  reg job_pending;
+  reg prefer_tree;
+
+  wire job_taken = |(job_valid & job_ready);
+  wire load_tree = ~job_pending & tree_job_valid & (prefer_tree | ~merge_job_valid);
+  wire load_merge = ~job_pending & merge_job_valid & ~load_tree;
+
+  assign tree_job_ready  = load_tree;
+  assign merge_job_ready = load_merge;
+
+  reg [LANES-1:0] lane_pick;
+  reg             lane_found;
+
+  always @(*) begin
+    lane_pick  = {LANES{1'b0}};
+    lane_found = 1'b0;
+    for (lane = 0; lane < LANES; lane = lane + 1) begin
+      if (!lane_found && job_ready[lane]) begin
+        lane_pick[lane] = 1'b1;
+        lane_found      = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      job_pending <= 1'b0;
+      job_valid   <= {LANES{1'b0}};
+      prefer_tree <= 1'b0;
+    end else begin
+      if (load_tree | load_merge) begin
+        job_pending <= 1'b1;
+        prefer_tree <= ~load_tree;
+      end else if (job_taken) begin
+        job_pending <= 1'b0;
+      end
+      job_valid <= (job_pending & ~job_taken) ? lane_pick : {LANES{1'b0}};
+    end
+
+    if (load_tree) begin
+      job_block <= tree_job_block;
+      job_flags <= tree_job_flags;
+      job_tag   <= tree_job_tag;
+    end else if (load_merge) begin
+      job_block <= merge_job_block;
+      job_flags <= merge_job_flags;
+      job_tag   <= merge_job_tag;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Idle
+  // --------------------------------------------------------------------------
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      idle <= 1'b1;
+    end else begin
+      idle <= merge_idle & tree_idle & ~job_pending & ~intake_valid & ~(|res_valid) & ~cs_valid;
+    end
+  end
+
+endmodule
+
+`default_nettype wire
