@@ -321,8 +321,9 @@ a covered lookup is retried by the scoreboard without a fill.
 A lookup that misses the cache, for a node that no open update covers,
 issues one AXI4 read of 32 bytes at ``NODE_BASE + 32 * n``: ``ARLEN`` 0,
 ``ARSIZE`` 5, ``ARBURST`` INCR. Up to four fills are outstanding, with IDs 0
-to 3, and their data may return in any order. ``m_axi_rready`` is always
-high outside reset and MBIST. A response with ``RRESP`` other than OKAY
+to 3, and their data may return in any order. ``m_axi_rready`` is high
+except during core reset, MBIST and the initialization sweep, when no fill
+can be outstanding. A response with ``RRESP`` other than OKAY
 gives a ``FILL_ERROR`` verdict for that node and is not installed.
 
 The cache is direct-mapped: node ``n`` lies in bank ``n[1:0]``, set

@@ -85,22 +85,24 @@ module node_cache (
   integer r;
   integer w;
 
-  // Node (level, first extent) covers extent e when they agree above bit level.
+  // Node (level, first extent) covers extent e when they agree above bit
+  // level. Callers keep the mask of the level in a register.
   function covers;
     input [23:0] extent;
     input [23:0] first;
-    input [4:0]  level;
+    input [23:0] mask;
     begin
-      covers = (((extent ^ first) & (24'hFFFFFF << level)) == 24'd0);
+      covers = (((extent ^ first) & mask) == 24'd0);
     end
   endfunction
 
   // --------------------------------------------------------------------------
   // Update records
   // --------------------------------------------------------------------------
-  // Records wait in order in a two-entry queue. A record leaves the queue when
-  // the table has taken it, and the acknowledge follows a fixed three cycles
-  // later, when the scoreboard has applied the fan-out.
+  // Records wait in order in a two-entry queue. The head is checked against
+  // the table in one cycle and acted on in the next, and the acknowledge
+  // follows a fixed three cycles later, when the scoreboard has applied the
+  // fan-out.
   reg        queue_valid [0:1];
   reg [1:0]  queue_opcode [0:1];
   reg [7:0]  queue_tag    [0:1];
@@ -132,26 +134,50 @@ module node_cache (
 
   reg  [7:0] head_row_hits;
   reg  [7:0] row_free;
-  reg  [7:0] row_take;
-  reg  [1:0] walk_take;
+  reg  [1:0] walk_free;
 
   always @(*) begin
     for (k = 0; k < 8; k = k + 1) begin
       head_row_hits[k] = row_valid[k] & (row_extent[k] == head_extent);
     end
-    row_free = ~row_valid & (row_valid + 8'd1);
-    walk_take = walk_busy[0] ? (walk_busy[1] ? 2'b00 : 2'b10) : 2'b01;
+    row_free  = ~row_valid & (row_valid + 8'd1);
+    walk_free = walk_busy[0] ? (walk_busy[1] ? 2'b00 : 2'b10) : 2'b01;
   end
+
+  // head check
+  // The table only changes when a record is taken, so a check made in the
+  // previous cycle holds unless that cycle took the head. A walk slot that
+  // frees meanwhile is seen one cycle late, which only delays a CLEAR.
+  reg  [7:0] check_row_hits;
+  reg  [7:0] check_row_free;
+  reg        check_go;
+  reg  [1:0] walk_take;
+  wire       head_done;
 
   wire mark_head   = head_valid & (head_opcode == OPCODE_MARK);
   wire clear_head  = head_valid & (head_opcode == OPCODE_CLEAR);
-  wire mark_done   = mark_head & ((head_row_hits != 8'd0) | (row_free != 8'd0));
-  wire clear_done  = clear_head & (walk_take != 2'b00);
-  wire other_done  = head_valid & ~mark_head & ~clear_head;
-  wire head_done   = ~init_busy & (mark_done | clear_done | other_done);
+  wire mark_room   = mark_head & ((head_row_hits != 8'd0) | (row_free != 8'd0));
+  wire clear_room  = clear_head & (walk_free != 2'b00);
+  wire other_room  = ~mark_head & ~clear_head;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      check_go <= 1'b0;
+    end else begin
+      check_go <= head_valid & ~head_done & (mark_room | clear_room | other_room);
+    end
+
+    check_row_hits <= head_row_hits;
+    check_row_free <= row_free;
+    walk_take      <= walk_free;
+  end
+
+  assign head_done = check_go & ~init_busy;
+
+  reg  [7:0] row_take;
 
   always @(*) begin
-    row_take = (mark_head & (head_row_hits == 8'd0)) ? row_free : 8'd0;
+    row_take = (mark_head & (check_row_hits == 8'd0)) ? check_row_free : 8'd0;
   end
 
   wire accept = upd_valid & upd_ready;
@@ -207,7 +233,7 @@ module node_cache (
       for (k = 0; k < 8; k = k + 1) begin
         if (head_done & row_take[k]) begin
           row_valid[k] <= 1'b1;
-        end else if (head_done & clear_head & head_row_hits[k]) begin
+        end else if (head_done & clear_head & check_row_hits[k]) begin
           row_valid[k] <= 1'b0;
         end
       end
@@ -286,8 +312,8 @@ module node_cache (
   reg [2:0]   slot_state [0:3];
   reg [24:0]  slot_node  [0:3];
   reg [4:0]   slot_entry [0:3];
-  reg [4:0]   slot_level [0:3];
   reg [23:0]  slot_first [0:3];
+  reg [23:0]  slot_mask  [0:3];
   reg [3:0]   slot_poison;
   reg [3:0]   slot_error;
   reg [255:0] slot_data  [0:3];
@@ -297,25 +323,33 @@ module node_cache (
   reg [3:0] poison_hits;
   reg [3:0] slot_busy;
   reg [3:0] slot_open;
+  reg [3:0] slot_covered;
 
   always @(*) begin
     for (k = 0; k < 4; k = k + 1) begin
       slot_busy[k]   = (slot_state[k] != SLOT_FREE);
       poison_hits[k] = slot_busy[k]
-                     & ((queue_valid[0] & covers(queue_extent[0], slot_first[k], slot_level[k]))
-                      | (queue_valid[1] & covers(queue_extent[1], slot_first[k], slot_level[k])));
+                     & ((queue_valid[0] & covers(queue_extent[0], slot_first[k], slot_mask[k]))
+                      | (queue_valid[1] & covers(queue_extent[1], slot_first[k], slot_mask[k])));
       slot_open[k]   = 1'b0;
       for (r = 0; r < 8; r = r + 1) begin
-        if (row_valid[r] && covers(row_extent[r], slot_first[k], slot_level[k])) begin
+        if (row_valid[r] && covers(row_extent[r], slot_first[k], slot_mask[k])) begin
           slot_open[k] = 1'b1;
         end
       end
       for (w = 0; w < 2; w = w + 1) begin
-        if (walk_busy[w] && covers(walk_extent[w], slot_first[k], slot_level[k])) begin
+        if (walk_busy[w] && covers(walk_extent[w], slot_first[k], slot_mask[k])) begin
           slot_open[k] = 1'b1;
         end
       end
     end
+  end
+
+  // The table check of an install uses the table of the previous cycle. A
+  // row or walk that appeared since came from a queued record, which has
+  // already set the poison bit of every busy slot it covers.
+  always @(posedge clk) begin
+    slot_covered <= slot_open;
   end
 
   // --------------------------------------------------------------------------
@@ -326,8 +360,8 @@ module node_cache (
   reg        look_valid;
   reg [4:0]  look_entry;
   reg [24:0] look_node;
-  reg [4:0]  look_level;
   reg [23:0] look_first;
+  reg [23:0] look_mask;
 
   reg [2:0]  op_q;
   reg [1:0]  op_slot_q;
@@ -379,19 +413,19 @@ module node_cache (
 
   wire [24:0] install_node = slot_node[install_slot];
   wire        install_ok   = ~slot_poison[install_slot] & ~slot_error[install_slot]
-                           & ~slot_open[install_slot] & ~poison_hits[install_slot];
+                           & ~slot_covered[install_slot] & ~poison_hits[install_slot];
   wire [9:0]  walk_target  = walk_node[walk_select][9:0];
 
   reg [1:0]   port_bank;
   reg [7:0]   port_set;
   reg         port_write;
-  reg [63:0]  port_tag;
+  reg [15:0]  port_tag;
 
   always @(*) begin
     port_bank  = look_node[1:0];
     port_set   = look_node[9:2];
     port_write = 1'b0;
-    port_tag   = 64'd0;
+    port_tag   = 16'd0;
     case (op)
       OP_SWEEP: begin
         port_set   = sweep_set;
@@ -401,7 +435,7 @@ module node_cache (
         port_bank  = install_node[1:0];
         port_set   = install_node[9:2];
         port_write = install_ok;
-        port_tag   = {48'd0, 1'b1, install_node[24:10]};
+        port_tag   = {1'b1, install_node[24:10]};
       end
       OP_WALK: begin
         port_bank  = walk_target[1:0];
@@ -416,24 +450,75 @@ module node_cache (
   // --------------------------------------------------------------------------
   // Banks
   // --------------------------------------------------------------------------
+  // The port decision is registered per macro, so every control and address
+  // pin is driven by a flop placed next to its macro. Each access reaches
+  // its macro one cycle after arbitration.
   wire [63:0]  tag_rdata  [0:3];
   wire [127:0] low_rdata  [0:3];
   wire [127:0] high_rdata [0:3];
-  wire [255:0] write_data = slot_data[install_slot];
 
   generate
     for (g = 0; g < 4; g = g + 1) begin : bank
-      wire selected   = (op == OP_SWEEP) | ((op != OP_NONE) & (port_bank == g));
-      wire tag_enable = selected & ((op != OP_INSTALL) | port_write);
-      wire data_write = (op == OP_INSTALL) & port_write;
+      wire selected    = (op == OP_SWEEP) | ((op != OP_NONE) & (port_bank == g));
+      wire tag_enable  = selected & ((op != OP_INSTALL) | port_write);
+      wire data_write  = (op == OP_INSTALL) & port_write;
       wire data_enable = selected & ((op == OP_LOOKUP) | data_write);
+
+      reg        tag_enable_q;
+      reg        tag_write_q;
+      reg [7:0]  tag_set_q;
+      reg [15:0] tag_word_q;
+      reg        low_enable_q;
+      reg        low_write_q;
+      reg [7:0]  low_set_q;
+      reg        high_enable_q;
+      reg        high_write_q;
+      reg [7:0]  high_set_q;
+      reg [3:0]  data_slot_q;
+      reg [255:0] write_data;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          tag_enable_q  <= 1'b0;
+          tag_write_q   <= 1'b0;
+          low_enable_q  <= 1'b0;
+          low_write_q   <= 1'b0;
+          high_enable_q <= 1'b0;
+          high_write_q  <= 1'b0;
+        end else begin
+          tag_enable_q  <= tag_enable;
+          tag_write_q   <= port_write;
+          low_enable_q  <= data_enable;
+          low_write_q   <= data_write;
+          high_enable_q <= data_enable;
+          high_write_q  <= data_write;
+        end
+
+        tag_set_q   <= port_set;
+        tag_word_q  <= port_tag;
+        low_set_q   <= port_set;
+        high_set_q  <= port_set;
+        for (k = 0; k < 4; k = k + 1) begin
+          data_slot_q[k] <= (install_slot == k[1:0]);
+        end
+      end
+
+      // write data mux
+      always @(*) begin
+        write_data = 256'd0;
+        for (k = 0; k < 4; k = k + 1) begin
+          if (data_slot_q[k]) begin
+            write_data = write_data | slot_data[k];
+          end
+        end
+      end
 
       sram_256x64 u_tag (
         .clk        (clk),
-        .ce         (tag_enable),
-        .we         (port_write),
-        .addr       (port_set),
-        .wdata      (port_tag),
+        .ce         (tag_enable_q),
+        .we         (tag_write_q),
+        .addr       (tag_set_q),
+        .wdata      ({48'd0, tag_word_q}),
         .rdata      (tag_rdata[g]),
         .mbist_en   (mbist_en),
         .mbist_we   (mbist_we),
@@ -445,9 +530,9 @@ module node_cache (
 
       sram_256x128 u_data_lo (
         .clk        (clk),
-        .ce         (data_enable),
-        .we         (data_write),
-        .addr       (port_set),
+        .ce         (low_enable_q),
+        .we         (low_write_q),
+        .addr       (low_set_q),
         .wdata      (write_data[127:0]),
         .rdata      (low_rdata[g]),
         .mbist_en   (mbist_en),
@@ -460,9 +545,9 @@ module node_cache (
 
       sram_256x128 u_data_hi (
         .clk        (clk),
-        .ce         (data_enable),
-        .we         (data_write),
-        .addr       (port_set),
+        .ce         (high_enable_q),
+        .we         (high_write_q),
+        .addr       (high_set_q),
         .wdata      (write_data[255:128]),
         .rdata      (high_rdata[g]),
         .mbist_en   (mbist_en),
@@ -494,19 +579,20 @@ module node_cache (
     if (look_take) begin
       look_entry <= lk_entry;
       look_node  <= lk_node;
-      look_level <= lk_level;
       look_first <= lk_first;
+      look_mask  <= 24'hFFFFFF << lk_level;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Read stage
+  // Port stage
   // --------------------------------------------------------------------------
+  // The macros are addressed in this cycle. A lookup is checked against the
+  // open-update table here, in its tag read cycle.
   reg [4:0]  read_entry;
   reg [24:0] read_node;
-  reg [4:0]  read_level;
   reg [23:0] read_first;
-  reg [1:0]  read_bank;
+  reg [23:0] read_mask;
   reg        read_ok;
   reg        read_error;
 
@@ -521,9 +607,8 @@ module node_cache (
     if (look_grant) begin
       read_entry <= look_entry;
       read_node  <= look_node;
-      read_level <= look_level;
       read_first <= look_first;
-      read_bank  <= look_node[1:0];
+      read_mask  <= look_mask;
     end
     if (op == OP_INSTALL) begin
       read_ok    <= install_ok;
@@ -536,36 +621,87 @@ module node_cache (
   always @(*) begin
     read_open = 1'b0;
     for (k = 0; k < 8; k = k + 1) begin
-      if (row_valid[k] && covers(row_extent[k], read_first, read_level)) begin
+      if (row_valid[k] && covers(row_extent[k], read_first, read_mask)) begin
         read_open = 1'b1;
       end
     end
     for (k = 0; k < 2; k = k + 1) begin
-      if (walk_busy[k] && covers(walk_extent[k], read_first, read_level)) begin
+      if (walk_busy[k] && covers(walk_extent[k], read_first, read_mask)) begin
         read_open = 1'b1;
       end
     end
   end
 
-  reg  [1:0] free_slot;
-  reg        free_found;
+  // --------------------------------------------------------------------------
+  // Read stage
+  // --------------------------------------------------------------------------
+  reg [2:0]  op_q2;
+  reg [1:0]  answer_slot;
+  reg        answer_ok;
+  reg        answer_error;
+  reg [4:0]  answer_entry;
+  reg [24:0] answer_node;
+  reg [23:0] answer_first;
+  reg [23:0] answer_mask;
+  reg        answer_open;
+  reg [3:0]  answer_bank;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      op_q2 <= OP_NONE;
+    end else begin
+      op_q2 <= op_q;
+    end
+
+    answer_slot  <= op_slot_q;
+    answer_ok    <= read_ok;
+    answer_error <= read_error;
+    answer_entry <= read_entry;
+    answer_node  <= read_node;
+    answer_first <= read_first;
+    answer_mask  <= read_mask;
+    answer_open  <= read_open;
+    for (k = 0; k < 4; k = k + 1) begin
+      answer_bank[k] <= (read_node[1:0] == k[1:0]);
+    end
+  end
+
+  reg         read_hit;
+  reg [255:0] read_hash;
 
   always @(*) begin
-    free_slot  = 2'd0;
-    free_found = 1'b0;
-    for (k = 3; k >= 0; k = k - 1) begin
-      if (slot_state[k] == SLOT_FREE) begin
-        free_slot  = k[1:0];
-        free_found = 1'b1;
+    read_hit  = 1'b0;
+    read_hash = 256'd0;
+    for (k = 0; k < 4; k = k + 1) begin
+      if (answer_bank[k]) begin
+        read_hit  = read_hit | (tag_rdata[k][15] & (tag_rdata[k][14:0] == answer_node[24:10]));
+        read_hash = read_hash | {high_rdata[k], low_rdata[k]};
       end
     end
   end
 
-  wire [15:0] read_tag   = tag_rdata[read_bank][15:0];
-  wire        read_hit   = read_tag[15] & (read_tag[14:0] == read_node[24:10]);
-  wire        lookup_now = (op_q == OP_LOOKUP);
-  wire        install_now = (op_q == OP_INSTALL);
-  wire        miss_fill  = lookup_now & ~read_open & ~read_hit & free_found;
+  // free slots
+  // A miss takes its slot one cycle after the decision, so the slot that the
+  // previous miss is taking does not count as free.
+  reg        alloc_valid;
+  reg [1:0]  free_slot;
+  reg [2:0]  free_count;
+
+  always @(*) begin
+    free_slot  = 2'd0;
+    free_count = 3'd0;
+    for (k = 3; k >= 0; k = k - 1) begin
+      if (slot_state[k] == SLOT_FREE) begin
+        free_slot  = k[1:0];
+        free_count = free_count + 3'd1;
+      end
+    end
+  end
+
+  wire free_found  = (free_count > {2'd0, alloc_valid});
+  wire lookup_now  = (op_q2 == OP_LOOKUP);
+  wire install_now = (op_q2 == OP_INSTALL);
+  wire miss_fill   = lookup_now & ~answer_open & ~read_hit & free_found;
 
   // --------------------------------------------------------------------------
   // Answers
@@ -578,25 +714,51 @@ module node_cache (
     end
 
     if (lookup_now) begin
-      ans_entry <= read_entry;
-      if (read_open | ~read_hit) begin
+      ans_entry <= answer_entry;
+      if (answer_open | ~read_hit) begin
         ans_status <= ANSWER_RETRY;
       end else begin
         ans_status <= ANSWER_STORED;
       end
-      ans_hash <= {high_rdata[read_bank], low_rdata[read_bank]};
+      ans_hash <= read_hash;
     end else if (install_now) begin
-      ans_entry <= slot_entry[op_slot_q];
-      if (read_error) begin
+      ans_entry <= slot_entry[answer_slot];
+      if (answer_error) begin
         ans_status <= ANSWER_FILL_ERROR;
-      end else if (read_ok) begin
+      end else if (answer_ok) begin
         ans_status <= ANSWER_STORED;
       end else begin
         ans_status <= ANSWER_RETRY;
       end
-      ans_hash <= slot_data[op_slot_q];
+      ans_hash <= slot_data[answer_slot];
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Fill allocation
+  // --------------------------------------------------------------------------
+  // A slot starts poisoned when a queued record covers its node, because the
+  // slot becomes busy two cycles after the lookup's table check.
+  reg [4:0]  alloc_entry;
+  reg [24:0] alloc_node;
+  reg [23:0] alloc_first;
+  reg [23:0] alloc_mask;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_valid <= 1'b0;
+    end else begin
+      alloc_valid <= miss_fill;
+    end
+
+    alloc_entry <= answer_entry;
+    alloc_node  <= answer_node;
+    alloc_first <= answer_first;
+    alloc_mask  <= answer_mask;
+  end
+
+  wire alloc_poison = (queue_valid[0] & covers(queue_extent[0], alloc_first, alloc_mask))
+                    | (queue_valid[1] & covers(queue_extent[1], alloc_first, alloc_mask));
 
   // --------------------------------------------------------------------------
   // Fill slot state
@@ -612,9 +774,9 @@ module node_cache (
       fill_valid  <= 1'b0;
     end else begin
       for (k = 0; k < 4; k = k + 1) begin
-        if (miss_fill & (free_slot == k[1:0])) begin
+        if (alloc_valid & (free_slot == k[1:0])) begin
           slot_state[k]  <= SLOT_ADDRESS;
-          slot_poison[k] <= 1'b0;
+          slot_poison[k] <= alloc_poison;
         end else begin
           if (poison_hits[k]) begin
             slot_poison[k] <= 1'b1;
@@ -625,7 +787,7 @@ module node_cache (
             slot_state[k] <= SLOT_INSTALL;
           end else if ((op == OP_INSTALL) & (install_slot == k[1:0])) begin
             slot_state[k] <= SLOT_ANSWER;
-          end else if (install_now & (op_slot_q == k[1:0])) begin
+          end else if (install_now & (answer_slot == k[1:0])) begin
             slot_state[k] <= SLOT_FREE;
           end
         end
@@ -644,11 +806,11 @@ module node_cache (
     end
 
     for (k = 0; k < 4; k = k + 1) begin
-      if (miss_fill & (free_slot == k[1:0])) begin
-        slot_node[k]  <= read_node;
-        slot_entry[k] <= read_entry;
-        slot_level[k] <= read_level;
-        slot_first[k] <= read_first;
+      if (alloc_valid & (free_slot == k[1:0])) begin
+        slot_node[k]  <= alloc_node;
+        slot_entry[k] <= alloc_entry;
+        slot_first[k] <= alloc_first;
+        slot_mask[k]  <= alloc_mask;
       end
       if (rsp_valid & (rsp_id == k[1:0])) begin
         slot_error[k] <= rsp_error;
@@ -664,8 +826,9 @@ module node_cache (
     if (!rst_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= ~init_busy & ~look_valid & (op_q == OP_NONE) & ~ans_valid & (slot_busy == 4'd0)
-            & ~queue_valid[0] & ~queue_valid[1] & (walk_busy == 2'b00) & (ack_stage == 3'd0) & ~upd_ack;
+      idle <= ~init_busy & ~look_valid & (op_q == OP_NONE) & (op_q2 == OP_NONE) & ~alloc_valid & ~ans_valid
+            & (slot_busy == 4'd0) & ~queue_valid[0] & ~queue_valid[1] & (walk_busy == 2'b00)
+            & (ack_stage == 3'd0) & ~upd_ack;
     end
   end
 
