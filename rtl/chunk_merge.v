@@ -6,6 +6,7 @@
 module chunk_merge (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         test_en,
   input  wire         epoch,
 
   // chunk starts from the ingress
@@ -29,10 +30,11 @@ module chunk_merge (
   input  wire [39:0]  res_tag,
   // verilator lint_on UNUSEDSIGNAL
 
-  // parent jobs
+  // parent jobs, read out one half at a time
   output reg          job_valid,
   input  wire         job_ready,
-  output wire [511:0] job_block,
+  input  wire         job_half,
+  output wire [255:0] job_data,
   output wire [7:0]   job_flags,
   output wire [39:0]  job_tag,
 
@@ -81,7 +83,6 @@ module chunk_merge (
   reg [5:0]         entry_first  [0:ENTRIES-1];
   reg [5:0]         entry_left   [0:ENTRIES-1];
   reg [6:0]         entry_end    [0:ENTRIES-1];
-  reg [255:0]       entry_hash   [0:ENTRIES-1];
 
   reg [ENTRIES-1:0] mark_match;
   reg [ENTRIES-1:0] pending;
@@ -150,7 +151,6 @@ module chunk_merge (
 
   reg [ENTRIES-1:0] fill_onehot;
   reg               fill_last;
-  reg [255:0]       fill_hash;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -161,7 +161,6 @@ module chunk_merge (
 
     if (res_valid) begin
       fill_last <= res_tag[30];
-      fill_hash <= res_hash;
     end
   end
 
@@ -214,9 +213,6 @@ module chunk_merge (
   reg [5:0]   left_hit_first;
   reg [6:0]   right_hit_end;
   reg         right_hit_last;
-  reg [255:0] left_hash;
-  reg [255:0] right_hash;
-  reg [255:0] current_hash;
 
   always @(*) begin
     pending_index   = 5'd0;
@@ -229,9 +225,6 @@ module chunk_merge (
     left_hit_first  = 6'd0;
     right_hit_end   = 7'd0;
     right_hit_last  = 1'b0;
-    left_hash       = 256'd0;
-    right_hash      = 256'd0;
-    current_hash    = 256'd0;
     for (j = 0; j < ENTRIES; j = j + 1) begin
       pending_index   = pending_index   | ({5{pending_first[j]}} & j[4:0]);
       left_hit_index  = left_hit_index  | ({5{left_first_hit[j]}} & j[4:0]);
@@ -243,9 +236,6 @@ module chunk_merge (
       left_hit_first  = left_hit_first  | ({6{left_first_hit[j]}} & entry_first[j]);
       right_hit_end   = right_hit_end   | ({7{right_first_hit[j]}} & entry_end[j]);
       right_hit_last  = right_hit_last  | (right_first_hit[j] & entry_last[j]);
-      left_hash       = left_hash       | ({256{merge_left[j]}} & entry_hash[j]);
-      right_hash      = right_hash      | ({256{merge_right[j]}} & entry_hash[j]);
-      current_hash    = current_hash    | ({256{current[j]}} & entry_hash[j]);
     end
   end
 
@@ -281,10 +271,8 @@ module chunk_merge (
   wire       leaf_take   = leaf_valid & leaf_ready;
   wire       merge_stale = |(stale_now & (merge_left | merge_right));
 
-  assign job_block  = {right_hash, left_hash};
   assign job_flags  = FLAGS_PARENT | (merge_root ? FLAG_ROOT : 8'h00);
   assign job_tag    = {2'b11, 33'd0, merge_index};
-  assign leaf_hash  = current_hash;
   assign leaf_stale = |(stale_now & current);
   assign leaf_epoch = |(entry_epoch & current);
   assign busy_valid = entry_used;
@@ -395,6 +383,47 @@ module chunk_merge (
   end
 
   // --------------------------------------------------------------------------
+  // Extent hashes
+  // --------------------------------------------------------------------------
+  // A hash is written in the cycle its lane result shows, one cycle ahead of
+  // the flag update, so that the intake register is the only write source.
+  wire [256*ENTRIES-1:0] entry_hash;
+
+  generate
+    for (g = 0; g < ENTRIES; g = g + 1) begin : g_hash
+      wire        hash_clk;
+      reg [255:0] hash;
+
+      clock_gate u_hash_gate (
+        .clk         (clk),
+        .enable      (result_hits[g]),
+        .test_enable (test_en),
+        .gclk        (hash_clk)
+      );
+
+      always @(posedge hash_clk) begin
+        hash <= res_hash;
+      end
+
+      assign entry_hash[256*g +: 256] = hash;
+    end
+  endgenerate
+
+  // shared read port
+  wire [ENTRIES-1:0] read_pick = (state == MERGE) ? (job_half ? merge_right : merge_left) : current;
+  reg  [255:0]       read_data;
+
+  always @(*) begin
+    read_data = 256'd0;
+    for (j = 0; j < ENTRIES; j = j + 1) begin
+      read_data = read_data | ({256{read_pick[j]}} & entry_hash[256*j +: 256]);
+    end
+  end
+
+  assign job_data  = read_data;
+  assign leaf_hash = read_data;
+
+  // --------------------------------------------------------------------------
   // Entry updates
   // --------------------------------------------------------------------------
   wire [ENTRIES-1:0] merge_keep = merge_take ? merge_left  : {ENTRIES{1'b0}};
@@ -456,9 +485,6 @@ module chunk_merge (
       end
       if (merge_keep[j]) begin
         entry_end[j] <= merge_end;
-      end
-      if (fill_onehot[j]) begin
-        entry_hash[j] <= fill_hash;
       end
     end
   end

@@ -389,6 +389,7 @@ scoreboard #(
 ) u_scoreboard (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
+    .test_en          (test_en),
     .cfg_depth        (cfg_depth),
     .pass_open        (pass_open),
     .pass_start       (pass_start),

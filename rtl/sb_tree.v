@@ -6,6 +6,7 @@
 module sb_tree (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         test_en,
   input  wire [4:0]   cfg_depth,
   input  wire         pass_open,
   input  wire         pass_start,
@@ -39,10 +40,12 @@ module sb_tree (
   input  wire [255:0] res_hash,
   input  wire [4:0]   res_entry,
 
-  // parent jobs
+  // parent jobs, read out one half at a time
   output reg          job_valid,
   input  wire         job_ready,
-  output wire [511:0] job_block,
+  input  wire         job_half,
+  output wire         job_read_ok,
+  output wire [255:0] job_data,
   output wire [7:0]   job_flags,
   output wire [39:0]  job_tag,
 
@@ -66,7 +69,7 @@ module sb_tree (
   output reg  [23:0]  cmp_extent,
   output reg          cmp_child_failed,
   output reg          cmp_fill_error,
-  output reg  [255:0] cmp_computed,
+  output wire [255:0] cmp_computed,
   output reg  [255:0] cmp_stored,
   input  wire         done_valid,
   input  wire [4:0]   done_entry,
@@ -135,7 +138,6 @@ module sb_tree (
   reg [2:0]         state [0:ENTRIES-1];
   reg [4:0]         level [0:ENTRIES-1];
   reg [23:0]        first [0:ENTRIES-1];
-  reg [255:0]       hash  [0:ENTRIES-1];
   reg [ENTRIES-1:0] stale;
   reg [ENTRIES-1:0] own;
   reg [ENTRIES-1:0] compared;
@@ -144,7 +146,7 @@ module sb_tree (
   reg [ENTRIES-1:0] reported;
   reg [ENTRIES-1:0] orphan;
   reg [ENTRIES-1:0] evict;
-  reg [ENTRIES-1:0] older [0:ENTRIES-1];
+  reg [ENTRIES*(ENTRIES-1)/2-1:0] newer;
   reg [ENTRIES-1:0] mark_match;
 
   wire [ENTRIES-1:0] stale_now = stale | mark_match;
@@ -152,14 +154,26 @@ module sb_tree (
   reg [ENTRIES-1:0] is_done;
   reg [ENTRIES-1:0] is_need;
   reg [ENTRIES-1:0] due;
+  reg [ENTRIES-1:0] older;
   reg [ENTRIES-1:0] oldest_now;
 
+  // Only one of each pair of age bits is kept: newer holds, for j above m,
+  // whether entry j was created after entry m.
   always @(*) begin
     for (j = 0; j < ENTRIES; j = j + 1) begin
       is_done[j] = used[j] & (state[j] == DONE);
       is_need[j] = used[j] & (state[j] == NEED);
       due[j]     = is_done[j] & stale[j] & own[j] & ~compared[j] & ~reported[j];
-      oldest_now[j] = used[j] & ((older[j] & used) == {ENTRIES{1'b0}});
+      for (m = 0; m < ENTRIES; m = m + 1) begin
+        if (m < j) begin
+          older[m] = newer[j * (j - 1) / 2 + m];
+        end else if (m > j) begin
+          older[m] = ~newer[m * (m - 1) / 2 + j];
+        end else begin
+          older[m] = 1'b0;
+        end
+      end
+      oldest_now[j] = used[j] & ((older & used) == {ENTRIES{1'b0}});
     end
   end
 
@@ -256,24 +270,38 @@ module sb_tree (
   wire [4:0]  parent_level   = key_level + 5'd1;
   wire        key_is_left    = ~|(key_first & (24'd1 << key_level));
 
+  // The sibling, pending and path checks share one difference per entry.
+  // A level of 24 or more leaves no key bit inside the 24-bit extent.
+  wire [23:0] key_bit      = 24'd1 << key_level;
+  wire [23:0] above_mask   = level_mask & ~key_bit;
+  wire        key_beyond   = (key_level >= 5'd24);
+  wire        key_low_zero = ((key_first & ~level_mask) == 24'd0);
+
   reg [ENTRIES-1:0] sibling_hits;
   reg               pending_hits;
   reg               open_hits;
   reg               force_hits;
   reg [ENTRIES-1:0] path_hits;
+  reg [23:0]        difference;
+  reg               above_zero;
+  reg               low_zero;
+  reg               at_key;
+  reg               searchable;
 
   always @(*) begin
     pending_hits = 1'b0;
     for (j = 0; j < ENTRIES; j = j + 1) begin
-      sibling_hits[j] = used[j] & ~orphan[j] & ~evict[j] & (level[j] == key_level)
-                      & (first[j] == sibling_first);
-      if (used[j] && !orphan[j] && !evict[j] && (level[j] < key_level)
-          && ((first[j] & level_mask) == sibling_first)) begin
+      difference = first[j] ^ key_first;
+      above_zero = ((difference & above_mask) == 24'd0);
+      low_zero   = ((difference & ~level_mask) == 24'd0);
+      at_key     = (|(difference & key_bit)) | key_beyond;
+      searchable = used[j] & ~orphan[j] & ~evict[j];
+
+      sibling_hits[j] = searchable & (level[j] == key_level) & above_zero & at_key & low_zero;
+      if (searchable && (level[j] < key_level) && above_zero && at_key && key_low_zero) begin
         pending_hits = 1'b1;
       end
-      path_hits[j] = used[j]
-                   & (((level[j] >= key_level) & covers(key_first, first[j], level[j]))
-                    | ((level[j] <  key_level) & covers(first[j], key_first, key_level)));
+      path_hits[j] = used[j] & ((difference & (24'hFFFFFF << level[j]) & level_mask) == 24'd0);
     end
     for (j = 0; j < 24; j = j + 1) begin
       if (busy_valid[j] && ((busy_extent[24*j +: 24] & level_mask) == sibling_first)) begin
@@ -312,7 +340,7 @@ module sb_tree (
 
   wire release_take  = (sequence_state == RELEASE) & (release_stale | (job_valid & job_ready));
   wire retire_now    = (sequence_state == DECIDE) & do_retire;
-  wire allocate_now  = (sequence_state == ALLOCATE);
+  wire allocate_now  = (sequence_state == ALLOCATE) & ~res_valid;
   wire force_retire  = (sequence_state == FORCE_ACT) & (key_state == DONE) & key_done_free;
   wire force_stale   = (sequence_state == FORCE_ACT) & (key_state != DONE) & (key_stale | force_open);
   wire force_evict   = (sequence_state == FORCE_ACT) & ~force_retire & ~force_stale;
@@ -347,7 +375,9 @@ module sb_tree (
         end
 
         ALLOCATE: begin
-          sequence_state <= IDLE;
+          if (allocate_now) begin
+            sequence_state <= IDLE;
+          end
         end
 
         FORCE_KEY: begin
@@ -423,19 +453,6 @@ module sb_tree (
   end
 
   // parent job
-  reg [255:0] left_hash;
-  reg [255:0] right_hash;
-
-  always @(*) begin
-    left_hash  = 256'd0;
-    right_hash = 256'd0;
-    for (j = 0; j < ENTRIES; j = j + 1) begin
-      left_hash  = left_hash  | ({256{release_left[j]}}  & hash[j]);
-      right_hash = right_hash | ({256{release_right[j]}} & hash[j]);
-    end
-  end
-
-  assign job_block = {right_hash, left_hash};
   assign job_flags = FLAGS_TREE;
   assign job_tag   = {2'b10, 33'd0, candidate_index};
 
@@ -516,42 +533,102 @@ module sb_tree (
   reg [4:0]   compare_level;
   reg [23:0]  compare_first;
   reg         compare_child;
-  reg [255:0] compare_hash;
 
   always @(*) begin
     compare_level = 5'd0;
     compare_first = 24'd0;
     compare_child = 1'b0;
-    compare_hash  = 256'd0;
     for (j = 0; j < ENTRIES; j = j + 1) begin
       compare_level = compare_level | ({5{compare_pick[j]}} & level[j]);
       compare_first = compare_first | ({24{compare_pick[j]}} & first[j]);
       compare_child = compare_child | (compare_pick[j] & child_failed[j]);
-      compare_hash  = compare_hash  | ({256{compare_pick[j]}} & hash[j]);
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Node hashes
+  // --------------------------------------------------------------------------
+  // An allocation waits for a cycle without a parent result, so every hash
+  // register has the one write bus below.
+  wire [ENTRIES-1:0] result_hit = res_valid ? ({{(ENTRIES-1){1'b0}}, 1'b1} << res_entry) : {ENTRIES{1'b0}};
+  wire [ENTRIES-1:0] hash_write = allocated | result_hit;
+  wire [255:0]       write_hash = res_valid ? res_hash : leaf_hash;
+  wire [256*ENTRIES-1:0] hash;
+
+  genvar g;
+  generate
+    for (g = 0; g < ENTRIES; g = g + 1) begin : g_hash
+      wire        hash_clk;
+      reg [255:0] value;
+
+      clock_gate u_hash_gate (
+        .clk         (clk),
+        .enable      (hash_write[g]),
+        .test_enable (test_en),
+        .gclk        (hash_clk)
+      );
+
+      always @(posedge hash_clk) begin
+        value <= write_hash;
+      end
+
+      assign hash[256*g +: 256] = value;
+    end
+  endgenerate
+
+  // Shared read port. Answers and verdicts cannot wait, so a job half is
+  // read only in a cycle without a comparison.
+  wire               compare_now = forward | verdict_now;
+  wire [ENTRIES-1:0] read_pick   = compare_now ? compare_pick : (job_half ? release_right : release_left);
+  reg  [255:0]       read_data;
+
+  always @(*) begin
+    read_data = 256'd0;
+    for (j = 0; j < ENTRIES; j = j + 1) begin
+      read_data = read_data | ({256{read_pick[j]}} & hash[256*j +: 256]);
+    end
+  end
+
+  assign job_data    = read_data;
+  assign job_read_ok = ~compare_now;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       cmp_valid <= 1'b0;
     end else begin
-      cmp_valid <= forward | verdict_now;
+      cmp_valid <= compare_now;
     end
 
-    if (forward | verdict_now) begin
+    if (compare_now) begin
       cmp_stale        <= ~forward;
       cmp_entry        <= encode(compare_pick);
       cmp_level        <= compare_level;
       cmp_extent       <= compare_first;
       cmp_child_failed <= compare_child;
       cmp_fill_error   <= (ans_status == ANSWER_FILL_ERROR);
-      cmp_computed     <= compare_hash;
-      cmp_stored       <= ans_hash;
     end
   end
 
+  // Compared hashes. The computed hash is held as its complement, because
+  // the kit flops only have an inverted output.
+  wire        compare_clk;
+  reg [255:0] computed_n;
+
+  assign cmp_computed = ~computed_n;
+
+  clock_gate u_compare_gate (
+    .clk         (clk),
+    .enable      (compare_now),
+    .test_enable (test_en),
+    .gclk        (compare_clk)
+  );
+
+  always @(posedge compare_clk) begin
+    computed_n <= ~read_data;
+    cmp_stored <= ans_hash;
+  end
+
   wire [ENTRIES-1:0] done_hit = done_valid ? ({{(ENTRIES-1){1'b0}}, 1'b1} << done_entry) : {ENTRIES{1'b0}};
-  wire [ENTRIES-1:0] result_hit = res_valid ? ({{(ENTRIES-1){1'b0}}, 1'b1} << res_entry) : {ENTRIES{1'b0}};
 
   // --------------------------------------------------------------------------
   // Entry updates
@@ -620,25 +697,21 @@ module sb_tree (
       if (allocated[j]) begin
         level[j] <= 5'd0;
         first[j] <= leaf_extent;
-        hash[j]  <= leaf_hash;
       end
       if (parents[j]) begin
         level[j] <= parent_level;
-      end
-      if (result_hit[j]) begin
-        hash[j] <= res_hash;
       end
     end
   end
 
   // age order
   always @(posedge clk) begin
-    for (j = 0; j < ENTRIES; j = j + 1) begin
-      for (m = 0; m < ENTRIES; m = m + 1) begin
+    for (j = 1; j < ENTRIES; j = j + 1) begin
+      for (m = 0; m < j; m = m + 1) begin
         if (created[j]) begin
-          older[j][m] <= used[m] & ~created[m] & (m != j);
+          newer[j * (j - 1) / 2 + m] <= 1'b1;
         end else if (created[m]) begin
-          older[j][m] <= 1'b0;
+          newer[j * (j - 1) / 2 + m] <= 1'b0;
         end
       end
     end

@@ -8,6 +8,7 @@ module scoreboard #(
 ) (
   input  wire                 clk,
   input  wire                 rst_n,
+  input  wire                 test_en,
 
   input  wire [4:0]           cfg_depth,
   input  wire                 pass_open,
@@ -29,7 +30,7 @@ module scoreboard #(
   // parent jobs
   output reg  [LANES-1:0]     job_valid,
   input  wire [LANES-1:0]     job_ready,
-  output reg  [511:0]         job_block,
+  output wire [511:0]         job_block,
   output reg  [7:0]           job_flags,
   output reg  [39:0]          job_tag,
 
@@ -128,13 +129,32 @@ module scoreboard #(
         result_pointer <= (result_pointer == LANES - 1) ? 3'd0 : result_pointer + 3'd1;
       end
     end
+  end
 
+  // intake register
+  reg  [255:0] result_hash;
+  reg  [39:0]  result_tag;
+  wire         intake_clk;
+
+  always @(*) begin
+    result_hash = 256'd0;
+    result_tag  = 40'd0;
     for (lane = 0; lane < LANES; lane = lane + 1) begin
-      if (res_valid[lane] & res_ready[lane]) begin
-        intake_hash <= res_hash[256*lane +: 256];
-        intake_tag  <= res_tag[40*lane +: 40];
-      end
+      result_hash = result_hash | ({256{res_ready[lane]}} & res_hash[256*lane +: 256]);
+      result_tag  = result_tag  | ({40{res_ready[lane]}} & res_tag[40*lane +: 40]);
     end
+  end
+
+  clock_gate u_intake_gate (
+    .clk         (clk),
+    .enable      (result_take),
+    .test_enable (test_en),
+    .gclk        (intake_clk)
+  );
+
+  always @(posedge intake_clk) begin
+    intake_hash <= result_hash;
+    intake_tag  <= result_tag;
   end
 
   wire intake_tree  = intake_valid & intake_tag[39] & ~intake_tag[38];
@@ -143,9 +163,10 @@ module scoreboard #(
   // --------------------------------------------------------------------------
   // Chunk merge table
   // --------------------------------------------------------------------------
+  reg          job_loading;
   wire         merge_job_valid;
   wire         merge_job_ready;
-  wire [511:0] merge_job_block;
+  wire [255:0] merge_job_data;
   wire [7:0]   merge_job_flags;
   wire [39:0]  merge_job_tag;
   wire         leaf_valid;
@@ -161,6 +182,7 @@ module scoreboard #(
   chunk_merge u_chunk_merge (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_en     (test_en),
     .epoch       (epoch),
     .cs_valid    (cs_valid),
     .cs_extent   (cs_extent),
@@ -175,7 +197,8 @@ module scoreboard #(
     .res_tag     (intake_tag),
     .job_valid   (merge_job_valid),
     .job_ready   (merge_job_ready),
-    .job_block   (merge_job_block),
+    .job_half    (job_loading),
+    .job_data    (merge_job_data),
     .job_flags   (merge_job_flags),
     .job_tag     (merge_job_tag),
     .leaf_valid  (leaf_valid),
@@ -193,8 +216,9 @@ module scoreboard #(
   // Tree ordering table
   // --------------------------------------------------------------------------
   wire         tree_job_valid;
-  wire         tree_job_ready;
-  wire [511:0] tree_job_block;
+  reg          tree_job_ready;
+  wire         tree_job_read_ok;
+  wire [255:0] tree_job_data;
   wire [7:0]   tree_job_flags;
   wire [39:0]  tree_job_tag;
   wire         tree_idle;
@@ -202,6 +226,7 @@ module scoreboard #(
   sb_tree u_tree (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_en          (test_en),
     .cfg_depth        (cfg_depth),
     .pass_open        (pass_open),
     .pass_start       (pass_start),
@@ -226,7 +251,9 @@ module scoreboard #(
     .res_entry        (intake_tag[4:0]),
     .job_valid        (tree_job_valid),
     .job_ready        (tree_job_ready),
-    .job_block        (tree_job_block),
+    .job_half         (job_loading),
+    .job_read_ok      (tree_job_read_ok),
+    .job_data         (tree_job_data),
     .job_flags        (tree_job_flags),
     .job_tag          (tree_job_tag),
     .lk_valid         (lk_valid),
@@ -257,15 +284,25 @@ module scoreboard #(
   // --------------------------------------------------------------------------
   // Lane job register
   // --------------------------------------------------------------------------
+  // Each table has one read port, so a job is loaded in two steps: the left
+  // half, then the right half. The tree table sees its job_ready one cycle
+  // after the right half, which keeps its port arbitration off the entry
+  // updates. The chunk table needs no arbitration and is released at once.
   reg job_pending;
+  reg job_from_tree;
   reg prefer_tree;
 
-  wire job_taken = |(job_valid & job_ready);
-  wire load_tree = ~job_pending & tree_job_valid & (prefer_tree | ~merge_job_valid);
-  wire load_merge = ~job_pending & merge_job_valid & ~load_tree;
+  wire job_taken   = |(job_valid & job_ready);
+  wire job_idle    = ~job_pending & ~job_loading;
+  wire start_tree  = job_idle & tree_job_valid & (prefer_tree | ~merge_job_valid);
+  wire start_merge = job_idle & merge_job_valid & ~start_tree;
+  wire load_left   = (start_tree & tree_job_read_ok) | start_merge;
+  wire load_right  = job_loading & (~job_from_tree | tree_job_read_ok);
+  wire source_tree = job_loading ? job_from_tree : start_tree;
 
-  assign tree_job_ready  = load_tree;
-  assign merge_job_ready = load_merge;
+  wire [255:0] job_data = source_tree ? tree_job_data : merge_job_data;
+
+  assign merge_job_ready = job_loading & ~job_from_tree;
 
   reg [LANES-1:0] lane_pick;
   reg             lane_found;
@@ -283,29 +320,68 @@ module scoreboard #(
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      job_pending <= 1'b0;
-      job_valid   <= {LANES{1'b0}};
-      prefer_tree <= 1'b0;
+      job_pending    <= 1'b0;
+      job_loading    <= 1'b0;
+      job_valid      <= {LANES{1'b0}};
+      prefer_tree    <= 1'b0;
+      tree_job_ready <= 1'b0;
     end else begin
-      if (load_tree | load_merge) begin
+      if (load_left) begin
+        job_loading <= 1'b1;
+        prefer_tree <= ~start_tree;
+      end else if (load_right) begin
+        job_loading <= 1'b0;
+      end
+
+      if (load_right) begin
         job_pending <= 1'b1;
-        prefer_tree <= ~load_tree;
       end else if (job_taken) begin
         job_pending <= 1'b0;
       end
-      job_valid <= (job_pending & ~job_taken) ? lane_pick : {LANES{1'b0}};
+
+      tree_job_ready <= load_right & job_from_tree;
+      job_valid      <= (job_pending & ~job_taken) ? lane_pick : {LANES{1'b0}};
     end
 
-    if (load_tree) begin
-      job_block <= tree_job_block;
-      job_flags <= tree_job_flags;
-      job_tag   <= tree_job_tag;
-    end else if (load_merge) begin
-      job_block <= merge_job_block;
-      job_flags <= merge_job_flags;
-      job_tag   <= merge_job_tag;
+    if (load_left) begin
+      job_from_tree <= start_tree;
+      job_flags     <= start_tree ? tree_job_flags : merge_job_flags;
+      job_tag       <= start_tree ? tree_job_tag : merge_job_tag;
     end
   end
+
+  // job halves
+  wire left_clk;
+  wire right_clk;
+
+  clock_gate u_left_gate (
+    .clk         (clk),
+    .enable      (load_left),
+    .test_enable (test_en),
+    .gclk        (left_clk)
+  );
+
+  clock_gate u_right_gate (
+    .clk         (clk),
+    .enable      (load_right),
+    .test_enable (test_en),
+    .gclk        (right_clk)
+  );
+
+  // The kit flops only have an inverted output, so the job halves hold the
+  // complement. This saves an inverter per bit at the port.
+  reg [255:0] job_left_n;
+  reg [255:0] job_right_n;
+
+  always @(posedge left_clk) begin
+    job_left_n <= ~job_data;
+  end
+
+  always @(posedge right_clk) begin
+    job_right_n <= ~job_data;
+  end
+
+  assign job_block = ~{job_right_n, job_left_n};
 
   // --------------------------------------------------------------------------
   // Idle
@@ -314,7 +390,7 @@ module scoreboard #(
     if (!rst_n) begin
       idle <= 1'b1;
     end else begin
-      idle <= merge_idle & tree_idle & ~job_pending & ~intake_valid & ~(|res_valid) & ~cs_valid;
+      idle <= merge_idle & tree_idle & ~job_pending & ~job_loading & ~intake_valid & ~(|res_valid) & ~cs_valid;
     end
   end
 
