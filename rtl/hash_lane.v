@@ -382,12 +382,16 @@ module hash_lane (
     // and only while no descriptor is waiting. The offered slot's free tail
     // entry takes job_block in every offered cycle, so job_valid only sets
     // the entry valid and does not fan out to the data.
+    //
+    // The scoreboard registers job_valid from job_ready, so job_ready must
+    // stay asserted while a slot waits. Only the slot that takes a job in
+    // this cycle is dropped, because its queue count rises a cycle later.
+    wire         job_take = job_valid & job_ready;
     wire [1:0]   job_eligible;
-    assign job_eligible[0] = ~read_active[0] & (count0 == 2'd0) & ~order_ready & ~(job_ready & ~job_slot);
-    assign job_eligible[1] = ~read_active[1] & (count1 == 2'd0) & ~order_ready & ~(job_ready &  job_slot);
+    assign job_eligible[0] = ~read_active[0] & (count0 == 2'd0) & ~order_ready & ~(job_take & ~job_slot);
+    assign job_eligible[1] = ~read_active[1] & (count1 == 2'd0) & ~order_ready & ~(job_take &  job_slot);
 
     wire         job_pick = job_eligible[1] & (~job_eligible[0] | (slot_busy[0] & ~slot_busy[1]));
-    wire         job_take = job_valid & job_ready;
 
     always @(posedge clk) begin
         if (!rst_n) begin
