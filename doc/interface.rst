@@ -186,9 +186,12 @@ verdict.
 Every computed tree node is compared with its stored copy, unless it is
 STALE. A parent is computed once both children are computed and compared
 and no open update lies under it. A node whose sibling can no longer arrive
-in the pass (the sibling is a left node, or an extent above the sibling's
-range has arrived, or the pass has ended) is compared and retires without
-a parent. The root (node 1) is compared and retires.
+in the pass is compared and retires without a parent. That is the case once
+no extent of the sibling's range is still being hashed, and either an
+extent above the sibling's range has started or the pass has ended. Because
+extents finish hashing out of order, a started extent counts as being
+hashed until its leaf has been computed. The root (node 1) is compared and
+retires.
 
 5.2 Verdict kinds
 -----------------
@@ -231,6 +234,11 @@ Beat       Bits      Field
 0          127:112   0
 1          127:0     computed hash bits 127:0 (0 for ``FILL_ERROR``)
 =========  ========  ====================================================
+
+``PASS_ID`` is the pass number when the record is formed. A node of a pass
+that a ``PASS_START`` ended can be compared after the new pass has begun, so
+software that ties each verdict to its pass waits for ``STATUS.DRAINED``
+before it writes ``PASS_START``.
 
 The verdict queue holds 64 records. When it is full, a new verdict is
 dropped and counted in ``VRD_DROPPED``. Verdicts leave in the order in which

@@ -434,13 +434,12 @@ always @(posedge core_clk) begin
     bench_error("m_axi_arvalid high while the core is in reset");
   if (checks_enabled && core_state == CORE_BLOCKED && core_rst_low && m_axi_rready)
     bench_error("m_axi_rready high during core reset");
-  // rready is checked from a few cycles after the reset synchronizer
-  // releases, through the initialization sweep, and reported once a run
-  if (checks_enabled && !core_rst_low && !mbist_window && core_cycle - core_release_cycle > 4
+  // rready may stay low through reset, MBIST and the initialization sweep,
+  // when no fill can be outstanding; reported once a run
+  if (checks_enabled && core_state == CORE_RUNNING && !core_rst_low && !mbist_window
       && !m_axi_rready && !rready_reported) begin
-    bench_error($sformatf("m_axi_rready low outside reset and MBIST, %0d cycles after core reset release%s",
-                          core_cycle - core_release_cycle,
-                          core_state == CORE_BLOCKED ? ", during the initialization sweep" : ""));
+    bench_error($sformatf("m_axi_rready low outside reset, MBIST and the sweep, %0d cycles after core reset release",
+                          core_cycle - core_release_cycle));
     rready_reported = 1'b1;
   end
   if (checks_enabled && core_state == CORE_RUNNING && ar_previous_valid && !ar_previous_ready
