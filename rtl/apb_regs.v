@@ -12,7 +12,7 @@ module apb_regs (
   input  wire         apb_pwrite,
   input  wire [31:0]  apb_pwdata,
   output reg  [31:0]  apb_prdata,
-  output reg          apb_pready,
+  output wire         apb_pready,
   output reg          apb_pslverr,
 
   input  wire         clk,
@@ -123,9 +123,12 @@ module apb_regs (
   reg [2:0]   count_select;
   reg         count_req;
   reg [2:0]   state;
+  reg         apb_ready;
 
+  // An access phase seen in IDLE starts a transfer as well. After presetn
+  // the slave leaves reset one pclk cycle late and can miss the SETUP cycle.
   wire command_busy  = command_req | command_ack_p;
-  wire setup         = apb_psel & ~apb_penable & (state == IDLE);
+  wire setup         = apb_psel & (state == IDLE);
   wire complete      = apb_psel & apb_penable & (state == RESPOND);
   wire wants_command = hit_ctrl & (|apb_pwdata[3:1]);
 
@@ -160,7 +163,7 @@ module apb_regs (
   always @(posedge pclk) begin
     if (!prst_n) begin
       state        <= IDLE;
-      apb_pready   <= 1'b0;
+      apb_ready    <= 1'b0;
       apb_pslverr  <= 1'b0;
       apb_prdata   <= 32'd0;
       count_req    <= 1'b0;
@@ -171,7 +174,7 @@ module apb_regs (
           if (setup) begin
             if (~listed | (apb_pwrite & guarded & verify)) begin
               state       <= RESPOND;
-              apb_pready  <= 1'b1;
+              apb_ready   <= 1'b1;
               apb_pslverr <= 1'b1;
               apb_prdata  <= 32'd0;
             end else if (apb_pwrite & wants_command & command_busy) begin
@@ -180,7 +183,7 @@ module apb_regs (
               count_select <= word[2:0];
               if (core_in_reset) begin
                 state       <= RESPOND;
-                apb_pready  <= 1'b1;
+                apb_ready   <= 1'b1;
                 apb_pslverr <= 1'b1;
                 apb_prdata  <= 32'd0;
               end else if (count_ack_p) begin
@@ -191,7 +194,7 @@ module apb_regs (
               end
             end else begin
               state       <= RESPOND;
-              apb_pready  <= 1'b1;
+              apb_ready   <= 1'b1;
               apb_pslverr <= 1'b0;
               apb_prdata  <= apb_pwrite ? 32'd0 : read_value;
             end
@@ -201,7 +204,7 @@ module apb_regs (
         WAIT_COMMAND: begin
           if (~command_busy) begin
             state       <= RESPOND;
-            apb_pready  <= 1'b1;
+            apb_ready   <= 1'b1;
             apb_pslverr <= 1'b0;
             apb_prdata  <= 32'd0;
           end
@@ -210,7 +213,7 @@ module apb_regs (
         WAIT_COUNT_IDLE: begin
           if (core_in_reset) begin
             state       <= RESPOND;
-            apb_pready  <= 1'b1;
+            apb_ready   <= 1'b1;
             apb_pslverr <= 1'b1;
             apb_prdata  <= 32'd0;
           end else if (~count_ack_p) begin
@@ -224,13 +227,13 @@ module apb_regs (
           if (core_in_reset) begin
             state       <= RESPOND;
             count_req   <= 1'b0;
-            apb_pready  <= 1'b1;
+            apb_ready   <= 1'b1;
             apb_pslverr <= 1'b1;
             apb_prdata  <= 32'd0;
           end else if (count_ack_p) begin
             state       <= RESPOND;
             count_req   <= 1'b0;
-            apb_pready  <= 1'b1;
+            apb_ready   <= 1'b1;
             apb_pslverr <= 1'b0;
             apb_prdata  <= count_hold;
           end
@@ -238,12 +241,14 @@ module apb_regs (
 
         default: begin
           state       <= IDLE;
-          apb_pready  <= 1'b0;
+          apb_ready   <= 1'b0;
           apb_pslverr <= 1'b0;
         end
       endcase
     end
   end
+
+  assign apb_pready = apb_ready & prst_n;
 
   // register writes and pass commands
   always @(posedge pclk) begin

@@ -101,7 +101,7 @@ module node_cache (
   // --------------------------------------------------------------------------
   // Records wait in order in a two-entry queue. The head is checked against
   // the table in one cycle and acted on in the next, and the acknowledge
-  // follows a fixed three cycles later, when the scoreboard has applied the
+  // follows a fixed two cycles later, when the scoreboard has applied the
   // fan-out.
   reg        queue_valid [0:1];
   reg [1:0]  queue_opcode [0:1];
@@ -268,22 +268,24 @@ module node_cache (
   end
 
   // acknowledge
-  reg [2:0] ack_stage;
-  reg [7:0] ack_tag_stage [0:2];
+  // The scoreboard registers mark_valid and then matches it into its
+  // entries, so the entries hold a MARK in the cycle in which upd_ack is
+  // high. A shorter pipe would acknowledge ahead of the entries.
+  reg [1:0] ack_stage;
+  reg [7:0] ack_tag_stage [0:1];
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      ack_stage <= 3'd0;
+      ack_stage <= 2'd0;
       upd_ack   <= 1'b0;
     end else begin
-      ack_stage <= {ack_stage[1:0], head_done};
-      upd_ack   <= ack_stage[2];
+      ack_stage <= {ack_stage[0], head_done};
+      upd_ack   <= ack_stage[1];
     end
 
     ack_tag_stage[0] <= queue_tag[0];
     ack_tag_stage[1] <= ack_tag_stage[0];
-    ack_tag_stage[2] <= ack_tag_stage[1];
-    upd_ack_tag      <= ack_tag_stage[2];
+    upd_ack_tag      <= ack_tag_stage[1];
   end
 
   // --------------------------------------------------------------------------
@@ -828,7 +830,7 @@ module node_cache (
     end else begin
       idle <= ~init_busy & ~look_valid & (op_q == OP_NONE) & (op_q2 == OP_NONE) & ~alloc_valid & ~ans_valid
             & (slot_busy == 4'd0) & ~queue_valid[0] & ~queue_valid[1] & (walk_busy == 2'b00)
-            & (ack_stage == 3'd0) & ~upd_ack;
+            & (ack_stage == 2'd0) & ~upd_ack;
     end
   end
 
