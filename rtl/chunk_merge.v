@@ -47,7 +47,10 @@ module chunk_merge (
   output wire         leaf_epoch,
 
   // extents in flight
+  output wire         first_valid,
+  output wire [23:0]  first_extent,
   output wire [23:0]  busy_valid,
+  output wire [23:0]  busy_epoch,
   output wire [575:0] busy_extent,
 
   output reg          idle
@@ -276,6 +279,12 @@ module chunk_merge (
   assign leaf_stale = |(stale_now & current);
   assign leaf_epoch = |(entry_epoch & current);
   assign busy_valid = entry_used;
+  assign busy_epoch = entry_epoch;
+
+  // Extent starts are passed on from the start register, so that the tree
+  // table sees a new extent in the same cycle as its busy entry.
+  assign first_valid  = start_valid & (start_index == 6'd0);
+  assign first_extent = start_extent;
 
   genvar g;
   generate

@@ -25,6 +25,7 @@ module sb_tree (
 
   // extents still in the chunk table
   input  wire [23:0]  busy_valid,
+  input  wire [23:0]  busy_epoch,
   input  wire [575:0] busy_extent,
 
   // extent hashes
@@ -145,6 +146,7 @@ module sb_tree (
   reg [ENTRIES-1:0] child_failed;
   reg [ENTRIES-1:0] reported;
   reg [ENTRIES-1:0] orphan;
+  reg [ENTRIES-1:0] pass_epoch;
   reg [ENTRIES-1:0] evict;
   reg [ENTRIES*(ENTRIES-1)/2-1:0] newer;
   reg [ENTRIES-1:0] mark_match;
@@ -216,6 +218,10 @@ module sb_tree (
   reg               key_stale;
   reg               key_done_free;
   reg               key_leave;
+  reg               key_orphan;
+  reg               key_epoch;
+  reg               key_void;
+  reg               pass_end_last;
   reg [ENTRIES-1:0] sibling;
   reg               sibling_ready;
   reg               pending_any;
@@ -243,22 +249,28 @@ module sb_tree (
   reg [2:0]   select_state;
   reg         select_stale;
   reg         select_leave;
+  reg         select_orphan;
+  reg         select_epoch;
   reg         select_due;
 
   always @(*) begin
-    select_level = 5'd0;
-    select_first = 24'd0;
-    select_state = 3'd0;
-    select_stale = 1'b0;
-    select_leave = 1'b0;
-    select_due   = 1'b0;
+    select_level  = 5'd0;
+    select_first  = 24'd0;
+    select_state  = 3'd0;
+    select_stale  = 1'b0;
+    select_leave  = 1'b0;
+    select_orphan = 1'b0;
+    select_epoch  = 1'b0;
+    select_due    = 1'b0;
     for (j = 0; j < ENTRIES; j = j + 1) begin
-      select_level = select_level | ({5{candidate[j]}} & level[j]);
-      select_first = select_first | ({24{candidate[j]}} & first[j]);
-      select_state = select_state | ({3{candidate[j]}} & state[j]);
-      select_stale = select_stale | (candidate[j] & stale_now[j]);
-      select_leave = select_leave | (candidate[j] & (orphan[j] | evict[j]));
-      select_due   = select_due   | (candidate[j] & due[j]);
+      select_level  = select_level  | ({5{candidate[j]}} & level[j]);
+      select_first  = select_first  | ({24{candidate[j]}} & first[j]);
+      select_state  = select_state  | ({3{candidate[j]}} & state[j]);
+      select_stale  = select_stale  | (candidate[j] & stale_now[j]);
+      select_leave  = select_leave  | (candidate[j] & evict[j]);
+      select_orphan = select_orphan | (candidate[j] & orphan[j]);
+      select_epoch  = select_epoch  | (candidate[j] & pass_epoch[j]);
+      select_due    = select_due    | (candidate[j] & due[j]);
     end
   end
 
@@ -295,7 +307,7 @@ module sb_tree (
       above_zero = ((difference & above_mask) == 24'd0);
       low_zero   = ((difference & ~level_mask) == 24'd0);
       at_key     = (|(difference & key_bit)) | key_beyond;
-      searchable = used[j] & ~orphan[j] & ~evict[j];
+      searchable = used[j] & ~evict[j] & (orphan[j] == key_orphan) & (pass_epoch[j] == key_epoch);
 
       sibling_hits[j] = searchable & (level[j] == key_level) & above_zero & at_key & low_zero;
       if (searchable && (level[j] < key_level) && above_zero && at_key && key_low_zero) begin
@@ -304,7 +316,8 @@ module sb_tree (
       path_hits[j] = used[j] & ((difference & (24'hFFFFFF << level[j]) & level_mask) == 24'd0);
     end
     for (j = 0; j < 24; j = j + 1) begin
-      if (busy_valid[j] && ((busy_extent[24*j +: 24] & level_mask) == sibling_first)) begin
+      if (busy_valid[j] && (busy_epoch[j] == key_epoch)
+          && ((busy_extent[24*j +: 24] & level_mask) == sibling_first)) begin
         pending_hits = 1'b1;
       end
     end
@@ -334,8 +347,8 @@ module sb_tree (
   wire right_failed   = |(release_right & failed);
 
   wire can_arrive  = pending_any | (key_is_left & arrivals);
-  wire do_retire   = key_leave | (key_level == depth) | (~(|sibling) & ~can_arrive);
-  wire do_release  = ~key_leave & (key_level != depth) & key_is_left & (|sibling) & sibling_ready
+  wire do_retire   = ~key_void & (key_leave | (key_level == depth) | (~(|sibling) & ~can_arrive));
+  wire do_release  = ~key_void & ~key_leave & (key_level != depth) & key_is_left & (|sibling) & sibling_ready
                    & (key_stale | sibling_stale | ~parent_open);
 
   wire release_take  = (sequence_state == RELEASE) & (release_stale | (job_valid & job_ready));
@@ -429,15 +442,22 @@ module sb_tree (
       key_state       <= select_state;
       key_stale       <= select_stale;
       key_leave       <= select_leave;
+      key_orphan      <= select_orphan;
+      key_epoch       <= select_epoch;
       key_done_free   <= ~select_due;
     end
+
+    // A pass end in the key cycle changes every entry's orphan bit behind
+    // the captured key, so that decision is dropped and taken again later.
+    pass_end_last <= pass_end;
 
     if (sequence_state == SEARCH) begin
       sibling       <= sibling_hits;
       sibling_ready <= |(sibling_hits & ready_nodes);
       pending_any   <= pending_hits;
       parent_open   <= open_hits;
-      arrivals      <= pass_open & (~highest_valid | (highest_extent < sibling_last));
+      arrivals      <= pass_open & ~key_orphan & (~highest_valid | (highest_extent < sibling_last));
+      key_void      <= pass_end_last;
     end
 
     if (sequence_state == FORCE_CHECK) begin
@@ -643,6 +663,7 @@ module sb_tree (
                                               : (left_stale | right_stale | parent_marked);
   wire               new_own   = allocate_now | ~(left_stale | right_stale);
   wire               release_orphan = |((release_left | release_right) & orphan);
+  wire               release_epoch  = |(release_left & pass_epoch);
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -664,6 +685,7 @@ module sb_tree (
           child_failed[j] <= ~allocate_now & (left_failed | right_failed);
           reported[j]     <= 1'b0;
           orphan[j]       <= pass_end | (allocate_now ? (leaf_epoch != epoch) : release_orphan);
+          pass_epoch[j]   <= allocate_now ? leaf_epoch : release_epoch;
           evict[j]        <= 1'b0;
         end else if (retired[j]) begin
           used[j] <= 1'b0;

@@ -175,41 +175,47 @@ module scoreboard #(
   wire [255:0] leaf_hash;
   wire         leaf_stale;
   wire         leaf_epoch;
+  wire         first_valid;
+  wire [23:0]  first_extent;
   wire [23:0]  busy_valid;
+  wire [23:0]  busy_epoch;
   wire [575:0] busy_extent;
   wire         merge_idle;
 
   chunk_merge u_chunk_merge (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_en     (test_en),
-    .epoch       (epoch),
-    .cs_valid    (cs_valid),
-    .cs_extent   (cs_extent),
-    .cs_index    (cs_index),
-    .sb_credit   (sb_credit),
-    .open_valid  (open_valid),
-    .open_extent (open_extent),
-    .mark_valid  (mark_q_valid),
-    .mark_extent (mark_q_extent),
-    .res_valid   (intake_chunk),
-    .res_hash    (intake_hash),
-    .res_tag     (intake_tag),
-    .job_valid   (merge_job_valid),
-    .job_ready   (merge_job_ready),
-    .job_half    (job_loading),
-    .job_data    (merge_job_data),
-    .job_flags   (merge_job_flags),
-    .job_tag     (merge_job_tag),
-    .leaf_valid  (leaf_valid),
-    .leaf_ready  (leaf_ready),
-    .leaf_extent (leaf_extent),
-    .leaf_hash   (leaf_hash),
-    .leaf_stale  (leaf_stale),
-    .leaf_epoch  (leaf_epoch),
-    .busy_valid  (busy_valid),
-    .busy_extent (busy_extent),
-    .idle        (merge_idle)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_en      (test_en),
+    .epoch        (epoch),
+    .cs_valid     (cs_valid),
+    .cs_extent    (cs_extent),
+    .cs_index     (cs_index),
+    .sb_credit    (sb_credit),
+    .open_valid   (open_valid),
+    .open_extent  (open_extent),
+    .mark_valid   (mark_q_valid),
+    .mark_extent  (mark_q_extent),
+    .res_valid    (intake_chunk),
+    .res_hash     (intake_hash),
+    .res_tag      (intake_tag),
+    .job_valid    (merge_job_valid),
+    .job_ready    (merge_job_ready),
+    .job_half     (job_loading),
+    .job_data     (merge_job_data),
+    .job_flags    (merge_job_flags),
+    .job_tag      (merge_job_tag),
+    .leaf_valid   (leaf_valid),
+    .leaf_ready   (leaf_ready),
+    .leaf_extent  (leaf_extent),
+    .leaf_hash    (leaf_hash),
+    .leaf_stale   (leaf_stale),
+    .leaf_epoch   (leaf_epoch),
+    .first_valid  (first_valid),
+    .first_extent (first_extent),
+    .busy_valid   (busy_valid),
+    .busy_epoch   (busy_epoch),
+    .busy_extent  (busy_extent),
+    .idle         (merge_idle)
   );
 
   // --------------------------------------------------------------------------
@@ -232,13 +238,14 @@ module scoreboard #(
     .pass_start       (pass_start),
     .pass_end         (pass_end),
     .epoch            (epoch),
-    .start_valid      (cs_valid & (cs_index == 6'd0)),
-    .start_extent     (cs_extent),
+    .start_valid      (first_valid),
+    .start_extent     (first_extent),
     .open_valid       (open_valid),
     .open_extent      (open_extent),
     .mark_valid       (mark_q_valid),
     .mark_extent      (mark_q_extent),
     .busy_valid       (busy_valid),
+    .busy_epoch       (busy_epoch),
     .busy_extent      (busy_extent),
     .leaf_valid       (leaf_valid),
     .leaf_ready       (leaf_ready),
@@ -288,11 +295,19 @@ module scoreboard #(
   // half, then the right half. The tree table sees its job_ready one cycle
   // after the right half, which keeps its port arbitration off the entry
   // updates. The chunk table needs no arbitration and is released at once.
+  //
+  // The offer is registered from job_ready, so it can reach a lane in a cycle
+  // in which that lane's ready has dropped. The offer stays on its lane while
+  // the lane was ready in this or the previous cycle, because a lane whose
+  // ready toggles would otherwise never be hit.
   reg job_pending;
   reg job_from_tree;
   reg prefer_tree;
 
+  reg [LANES-1:0] ready_last;
+
   wire job_taken   = |(job_valid & job_ready);
+  wire job_hold    = |(job_valid & (job_ready | ready_last));
   wire job_idle    = ~job_pending & ~job_loading;
   wire start_tree  = job_idle & tree_job_valid & (prefer_tree | ~merge_job_valid);
   wire start_merge = job_idle & merge_job_valid & ~start_tree;
@@ -325,6 +340,7 @@ module scoreboard #(
       job_valid      <= {LANES{1'b0}};
       prefer_tree    <= 1'b0;
       tree_job_ready <= 1'b0;
+      ready_last     <= {LANES{1'b0}};
     end else begin
       if (load_left) begin
         job_loading <= 1'b1;
@@ -340,7 +356,12 @@ module scoreboard #(
       end
 
       tree_job_ready <= load_right & job_from_tree;
-      job_valid      <= (job_pending & ~job_taken) ? lane_pick : {LANES{1'b0}};
+      ready_last     <= job_ready;
+      if (~job_pending | job_taken) begin
+        job_valid <= {LANES{1'b0}};
+      end else if (~job_hold) begin
+        job_valid <= lane_pick;
+      end
     end
 
     if (load_left) begin
