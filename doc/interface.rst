@@ -310,8 +310,9 @@ most 8 extents between the acceptance of their ``MARK`` and of their
 - A node that became STALE by a ``MARK``, by being hashed while open, or by
   a forced retirement gives one ``STALE`` verdict. A node that is STALE only
   because a child was STALE gives none.
-- Nodes present when a pass ends retire after their comparison and never
-  pair with nodes of the next pass.
+- When a pass ends, a node whose sibling is still being hashed waits for
+  it, and every other node retires after its comparison. Nodes never pair
+  with nodes of the next pass.
 
 6.4 Cache port order
 --------------------
@@ -365,7 +366,8 @@ Address   Name              Acc   Fields
 ...       ...               ...   ...
 0x03C     ``KEY7``          RW    key bytes 31:28
 0x040     ``PASS_ID``       R     pass number (counter read)
-0x044     ``EXTENTS``       R     extents hashed (counter read)
+0x044     ``EXTENTS``       R     extents taken for hashing, counted at their
+                                  first beat (counter read)
 0x048     ``MISMATCHES``    R     ``MISMATCH`` verdicts (counter read)
 0x04C     ``TREE_FAULTS``   R     ``TREE_FAULT`` verdicts (counter read)
 0x050     ``STALES``        R     ``STALE`` verdicts (counter read)

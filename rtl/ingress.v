@@ -179,6 +179,7 @@ module ingress #(
   reg         a_claim;
   reg [11:0]  a_index;
   reg [23:0]  a_id;
+  reg         a_wide;
   reg [127:0] a_data;
 
   always @(posedge clk) begin
@@ -196,13 +197,14 @@ module ingress #(
     a_claim <= needs;
     a_index <= index;
     a_id    <= s_axis_tuser[23:0];
+    a_wide  <= |s_axis_tuser[31:24];
     a_data  <= s_axis_tdata;
   end
 
   reg        have_previous;
   reg [23:0] previous_id;
 
-  wire range_ok  = ~|(a_id & range_mask);
+  wire range_ok  = ~a_wide & ~|(a_id & range_mask);
   wire order_ok  = ~have_previous | (a_id > previous_id);
   wire decision  = a_claim & range_ok & order_ok;
   wire a_hashed  = a_first ? decision : hashing;
@@ -216,6 +218,7 @@ module ingress #(
       ev_err_range  <= 1'b0;
       ev_err_order  <= 1'b0;
       ev_err_long   <= 1'b0;
+      ev_extent_hashed <= 1'b0;
     end else begin
       if (a_starts) begin
         hashing <= decision;
@@ -225,6 +228,7 @@ module ingress #(
       ev_err_range  <= a_starts & a_claim & ~range_ok;
       ev_err_order  <= a_starts & a_claim & range_ok & ~order_ok;
       ev_err_long   <= a_valid & a_long;
+      ev_extent_hashed <= a_starts & decision;
     end
 
     if (a_starts & decision) begin
@@ -381,14 +385,12 @@ module ingress #(
       stg_wr_en        <= {LANES{1'b0}};
       cs_valid         <= 1'b0;
       desc_valid       <= 1'b0;
-      ev_extent_hashed <= 1'b0;
     end else begin
       for (write_index = 0; write_index < LANES; write_index = write_index + 1) begin
         stg_wr_en[write_index] <= b_valid & (write_lane == write_index[LANE_BITS-1:0]);
       end
       cs_valid         <= alloc;
       desc_valid       <= chunk_end;
-      ev_extent_hashed <= b_valid & b_last;
     end
 
     for (write_index = 0; write_index < LANES; write_index = write_index + 1) begin
