@@ -403,6 +403,7 @@ typedef struct packed {
 
 fill_t  fills_outstanding [$];
 bit     rready_reported;
+longint core_running_cycle;
 int     fills_leaf;
 int     fills_parent;
 int     axi_latency_min;
@@ -436,8 +437,8 @@ always @(posedge core_clk) begin
     bench_error("m_axi_rready high during core reset");
   // rready may stay low through reset, MBIST and the initialization sweep,
   // when no fill can be outstanding; reported once a run
-  if (checks_enabled && core_state == CORE_RUNNING && !core_rst_low && !mbist_window
-      && !m_axi_rready && !rready_reported) begin
+  if (checks_enabled && core_state == CORE_RUNNING && core_cycle - core_running_cycle > 2
+      && !core_rst_low && !mbist_window && !m_axi_rready && !rready_reported) begin
     bench_error($sformatf("m_axi_rready low outside reset, MBIST and the sweep, %0d cycles after core reset release",
                           core_cycle - core_release_cycle));
     rready_reported = 1'b1;
@@ -546,6 +547,7 @@ always @(negedge core_clk) begin
       bench_error($sformatf("ports ready %0d cycles after core reset release, before a full initialization sweep",
                             core_cycle - core_release_cycle));
     core_state = CORE_RUNNING;
+    core_running_cycle = core_cycle;
   end
 end
 

@@ -251,6 +251,35 @@ static task check_pass_verdicts(input int pass_id, input bit drops_expected, inp
   end
   verdicts_received = others;
 
+  // A record carries the pass number current when it is formed, so a node
+  // of a pass that PASS_START ended can come with the next number. Such a
+  // record counts here when it matches a verdict this pass still expects.
+  others.delete();
+  while (verdicts_received.size() > 0) begin
+    verdict_record_t r;
+    bit claimed;
+    r = verdicts_received.pop_front();
+    claimed = 1'b0;
+    if (record_pass(r) == 16'(pass_id + 1)) begin
+      int wanted;
+      int taken;
+      wanted = 0;
+      taken  = 0;
+      foreach (expected[j])
+        if (expected[j].kind == record_kind(r) && expected[j].node == 64'(record_node(r)))
+          wanted++;
+      foreach (received[j])
+        if (record_kind(received[j]) == record_kind(r) && record_node(received[j]) == record_node(r))
+          taken++;
+      claimed = taken < wanted;
+    end
+    if (claimed)
+      received.push_back(r);
+    else
+      others.push_back(r);
+  end
+  verdicts_received = others;
+
   foreach (stale_allowances[i])
     if (stale_allowances[i].pass_id == 16'(pass_id)) begin
       allowances.push_back(stale_allowances[i]);
