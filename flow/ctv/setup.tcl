@@ -1,0 +1,84 @@
+# ==========================================================================
+# setup.tcl: ctv settings for every layout stage
+# ==========================================================================
+
+set design      ctv
+set platform    $::env(PLATFORM_DIR)
+set build       $::env(BUILD_DIR)
+set netlist     $build/synth/ctv.v
+set flow_sdc    constraints/ctv_func.sdc
+
+# Runs repeat exactly only with a fixed thread count
+set_thread_count 4
+
+# --------------------------------------------------------------------------
+# Libraries
+# --------------------------------------------------------------------------
+
+set tech_lef    $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs   [lmap vt {R L SL} { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macros      {fakeram_256x64 fakeram_256x128 fakeram7_64x256}
+# Cells that repair must not pick, as in synthesis. The fractional cells
+# crowd the pins, DFFHQx4 has no scan twin, and the scan flops and clock
+# gates enter only by hand.
+set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx3* DFFLQ* DHL* DLL*}
+set slow_libs   {}
+foreach vt {LVT RVT SLVT} {
+    foreach group {SIMPLE AO OA INVBUF} {
+        lappend slow_libs [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz] 0]
+    }
+    lappend slow_libs [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib] 0]
+}
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+
+set utilization     0.62
+set aspect_ratio    2.0
+set core_margin     2.16
+set site            asap7sc7p5t
+set row_height      0.27
+set site_width      0.054
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+
+set macro_halo      2.0
+set back_gap        4.0
+set south_strip     21.6
+set lane_west       21.6
+set egress_width    54.0
+set cache_west      32.4
+set cache_channel   21.6
+set queue_gap       10.8
+set corridor_min    21.6
+
+# --------------------------------------------------------------------------
+# Pins and layers
+# --------------------------------------------------------------------------
+
+set pin_hor_layers  M4
+set pin_ver_layers  M5
+set signal_layers   M2-M7
+set clock_layers    M4-M7
+set max_signal_layer M7
+
+# --------------------------------------------------------------------------
+# Taps and power grid
+# --------------------------------------------------------------------------
+
+set tap_cell        TAPCELL_ASAP7_75t_R
+set tap_distance    25
+set top_grid_layer  M9
+set mesh_pitch      10.0
+set mesh_width      1.6
+set bump_pitch      50.0
+set bump_pad        16.0
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+
+set place_density   0.70

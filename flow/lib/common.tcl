@@ -1,0 +1,66 @@
+# ==========================================================================
+# common.tcl: library loading and stage database handling
+# ==========================================================================
+
+proc read_libraries {} {
+    global tech_lef cell_lefs macros slow_libs platform dont_use
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+    foreach macro $macros {
+        read_lef $platform/lef/$macro.lef
+    }
+    foreach lib $slow_libs {
+        read_liberty $lib
+    }
+    foreach macro $macros {
+        read_liberty $platform/lib/NLDM/$macro.lib
+    }
+    set_dont_use $dont_use
+}
+
+proc timing_setup {} {
+    global flow_sdc platform
+    read_sdc $flow_sdc
+    source $platform/setRC.tcl
+}
+
+proc routing_layers {} {
+    global signal_layers clock_layers
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc open_stage {stage} {
+    global build
+    read_libraries
+    read_db $build/$stage.odb
+    timing_setup
+    routing_layers
+}
+
+proc save_stage {stage} {
+    global build
+    write_db  $build/$stage.odb
+    write_def $build/$stage.def
+}
+
+# Round down to a grid in microns
+proc snap {value grid} {
+    expr {floor($value / $grid + 1e-6) * $grid}
+}
+
+# Bump array: centre of the lower-left bump and the bump count in x and y.
+# The array is centred on the core, with every pad over it.
+proc bump_array {} {
+    global bump_pitch bump_pad
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    set width  [expr {[$core dx] / double($dbu)}]
+    set height [expr {[$core dy] / double($dbu)}]
+    set columns [expr {int(floor(($width - $bump_pad) / $bump_pitch)) + 1}]
+    set rows    [expr {int(floor(($height - $bump_pad) / $bump_pitch)) + 1}]
+    list [expr {[$core xMin] / double($dbu) + ($width - ($columns - 1) * $bump_pitch) / 2.0}] \
+         [expr {[$core yMin] / double($dbu) + ($height - ($rows - 1) * $bump_pitch) / 2.0}] $columns $rows
+}
