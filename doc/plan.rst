@@ -501,9 +501,10 @@ point farthest from a rail's bumps lies under a bump of the other rail.
 Each reset is asserted asynchronously and released through a two-stage
 ``reset_sync`` in its own domain. All other flops reset synchronously, because
 no ASAP7 scan flop has an asynchronous reset. The exception is the TAP
-controller, its instruction register and the MBIST control register, which
-the ``tck`` synchronizer's output clears asynchronously, so that the TAP is
-in Test-Logic-Reset as soon as ``trst_n`` falls, even with ``tck`` stopped.
+controller, its instruction register, the MBIST control register and the
+``tdo_en`` output flop, which the ``tck`` synchronizer's output clears
+asynchronously, so that the TAP is in Test-Logic-Reset and releases ``tdo``
+as soon as ``trst_n`` falls, even with ``tck`` stopped.
 The minimum low time of each reset, and the effect of each reset alone, are
 given in the interface specification, section 11. This section derives the
 minimum lengths. Each must be long enough for every clock, pipeline and
@@ -536,7 +537,7 @@ handshake that the reset clears.
   core sees it within three ``core_clk`` cycles.
 
 ``trst_n``
-  The three asynchronously cleared registers act as soon as the synchronizer
+  The four asynchronously cleared registers act as soon as the synchronizer
   output falls. The other ``tck`` flops (the data shift registers, the
   ``tdo`` flop, which changes on the falling edge, and the status
   synchronizer) reset synchronously and need a rising and a falling edge
@@ -555,8 +556,9 @@ initialization sweep of section 3.
 ---------
 
 Every flop is on a scan chain except the six flops of the reset synchronizers
-and the ten asynchronously cleared TAP flops (four of the controller, four of
-the instruction register and two of the MBIST control register). Flops are
+and the eleven asynchronously cleared TAP flops (four of the controller, four
+of the instruction register, two of the MBIST control register and the
+``tdo_en`` flop). Flops are
 swapped to ``SDFHx1`` after the floorplan, with ``SE`` on ``scan_en``, and the
 16 chains are stitched in placement order after global placement. Each chain
 holds ``floor(N/16)`` or ``ceil(N/16)`` flops, which is about 2,500 for

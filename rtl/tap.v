@@ -161,17 +161,24 @@ module tap #(
   // --------------------------------------------------------------------------
   always @(negedge tck) begin
     if (!trst_n_sync) begin
-      tdo          <= 1'b0;
+      tdo <= 1'b0;
+    end else begin
+      tdo <= (state == SHIFT_IR) ? instruction_shift[0] : data_shift[0];
+    end
+  end
+
+  // The enable clears asynchronously with the controller, so the pin is
+  // released as soon as trst_n falls, even with tck stopped, and tdo_en
+  // leaves a falling-edge flop with no reset term in its output path.
+  always @(negedge tck or negedge trst_n_sync) begin
+    if (!trst_n_sync) begin
       shift_enable <= 1'b0;
     end else begin
-      tdo          <= (state == SHIFT_IR) ? instruction_shift[0] : data_shift[0];
       shift_enable <= (state == SHIFT_IR) || (state == SHIFT_DR);
     end
   end
 
-  // The enable flop resets only on a tck edge, so the reset also masks it
-  // to release the pin at once when trst_n falls.
-  assign tdo_en = shift_enable & trst_n_sync;
+  assign tdo_en = shift_enable;
 
 endmodule
 
