@@ -113,11 +113,12 @@ module axi_fill (
       rsp_valid    <= response;
     end
 
-    if (response) begin
-      rsp_id    <= m_axi_rid[1:0];
-      rsp_error <= (m_axi_rresp != 2'b00);
-      rsp_data  <= m_axi_rdata;
-    end
+    // The response fields take the R channel every cycle and count only
+    // while rsp_valid is high. Only rsp_valid depends on m_axi_rvalid, to
+    // keep the input delay off the 256 data flops.
+    rsp_id    <= m_axi_rid[1:0];
+    rsp_error <= (m_axi_rresp != 2'b00);
+    rsp_data  <= m_axi_rdata;
   end
 
   // --------------------------------------------------------------------------

@@ -57,12 +57,49 @@ module localizer (
 
   localparam [6:0] QUEUE_DEPTH       = 7'd64;
 
+  integer k;
+
   // --------------------------------------------------------------------------
-  // Stage 1: hash compare
+  // Stage 1: arrival
   // --------------------------------------------------------------------------
+  // The requests cross from the tree on a long route, so every field is
+  // registered here before any logic. The hashes load on every cycle to keep
+  // cmp_valid off their enables.
+  reg         arrival_valid;
+  reg         arrival_stale;
+  reg [4:0]   arrival_entry;
+  reg [4:0]   arrival_level;
+  reg [23:0]  arrival_extent;
+  reg         arrival_child_failed;
+  reg         arrival_fill_error;
+  reg [255:0] arrival_computed;
+  reg [255:0] arrival_stored;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_valid <= 1'b0;
+    end else begin
+      arrival_valid <= cmp_valid;
+    end
+
+    arrival_stale        <= cmp_stale;
+    arrival_entry        <= cmp_entry;
+    arrival_level        <= cmp_level;
+    arrival_extent       <= cmp_extent;
+    arrival_child_failed <= cmp_child_failed;
+    arrival_fill_error   <= cmp_fill_error;
+    arrival_computed     <= cmp_computed;
+    arrival_stored       <= cmp_stored;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 2: hash compare
+  // --------------------------------------------------------------------------
+  // The compare is registered as eight 32-bit groups and the groups are
+  // ORed in the verdict stage.
   reg         compare_valid;
   reg         compare_stale;
-  reg         compare_differs;
+  reg [7:0]   compare_groups;
   reg [4:0]   compare_entry;
   reg [4:0]   compare_level;
   reg [23:0]  compare_extent;
@@ -75,25 +112,29 @@ module localizer (
     if (!rst_n) begin
       compare_valid <= 1'b0;
     end else begin
-      compare_valid <= cmp_valid;
+      compare_valid <= arrival_valid;
     end
 
-    if (cmp_valid) begin
-      compare_stale        <= cmp_stale;
-      compare_differs      <= (cmp_computed != cmp_stored);
-      compare_entry        <= cmp_entry;
-      compare_level        <= cmp_level;
-      compare_extent       <= cmp_extent;
-      compare_node         <= (25'd1 << (cfg_depth - cmp_level)) | {1'b0, cmp_extent >> cmp_level};
-      compare_child_failed <= cmp_child_failed;
-      compare_fill_error   <= cmp_fill_error;
-      compare_hash         <= cmp_computed[127:0];
+    if (arrival_valid) begin
+      compare_stale        <= arrival_stale;
+      for (k = 0; k < 8; k = k + 1) begin
+        compare_groups[k]  <= (arrival_computed[32*k +: 32] != arrival_stored[32*k +: 32]);
+      end
+      compare_entry        <= arrival_entry;
+      compare_level        <= arrival_level;
+      compare_extent       <= arrival_extent;
+      compare_node         <= (25'd1 << (cfg_depth - arrival_level)) | {1'b0, arrival_extent >> arrival_level};
+      compare_child_failed <= arrival_child_failed;
+      compare_fill_error   <= arrival_fill_error;
+      compare_hash         <= arrival_computed[127:0];
     end
   end
 
   // --------------------------------------------------------------------------
-  // Stage 2: verdict decision
+  // Stage 3: verdict decision
   // --------------------------------------------------------------------------
+  wire compare_differs = (compare_groups != 8'd0);
+
   wire stored_ok   = ~compare_fill_error;
   wire fill_error  = compare_fill_error;
   wire checked     = compare_valid & ~compare_stale;
@@ -176,6 +217,11 @@ module localizer (
 
   wire [255:0] queue_rdata;
 
+  // Both counts are formed ahead of vrd_ready, which selects between them
+  // late because the port input arrives late in the cycle.
+  wire [6:0] held_staying = held + {6'd0, push};
+  wire [6:0] held_leaving = held + {6'd0, push} - 7'd1;
+
   // Writes win the single port. A read waits for a cycle without a write.
   sram_64x256 u_queue (
     .clk        (clk),
@@ -207,7 +253,7 @@ module localizer (
       if (pop) begin
         read_pointer <= read_pointer + 6'd1;
       end
-      held           <= held + {6'd0, push} - {6'd0, leaving};
+      held           <= leaving ? held_leaving : held_staying;
       unread         <= unread + {6'd0, push} - {6'd0, pop};
       read_pending   <= pop;
       ev_vrd_dropped <= record_valid & full;
@@ -246,7 +292,7 @@ module localizer (
     if (!rst_n) begin
       idle <= 1'b1;
     end else begin
-      idle <= ~cmp_valid & ~compare_valid & ~record_valid & ~done_valid & (held == 7'd0);
+      idle <= ~cmp_valid & ~arrival_valid & ~compare_valid & ~record_valid & ~done_valid & (held == 7'd0);
     end
   end
 

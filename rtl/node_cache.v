@@ -80,6 +80,7 @@ module node_cache (
   localparam [2:0] OP_INSTALL        = 3'd2;
   localparam [2:0] OP_WALK           = 3'd3;
   localparam [2:0] OP_LOOKUP         = 3'd4;
+  localparam [2:0] OP_WRITE          = 3'd5;
 
   integer k;
   integer r;
@@ -200,17 +201,18 @@ module node_cache (
       upd_ready      <= ~block_ports & ~init_busy & (count_next != 2'd2);
     end
 
-    if (head_done) begin
+    // An entry that will be empty loads the port whether or not a record is
+    // offered, so upd_valid reaches only the two valid flops.
+    if (~shift_valid) begin
+      queue_opcode[0] <= upd_data[1:0];
+      queue_tag[0]    <= upd_data[15:8];
+      queue_extent[0] <= upd_data[55:32];
+    end else if (head_done) begin
       queue_opcode[0] <= queue_opcode[1];
       queue_tag[0]    <= queue_tag[1];
       queue_extent[0] <= queue_extent[1];
     end
-    if (push_head) begin
-      queue_opcode[0] <= upd_data[1:0];
-      queue_tag[0]    <= upd_data[15:8];
-      queue_extent[0] <= upd_data[55:32];
-    end
-    if (push_second) begin
+    if (shift_valid & ~keep_second) begin
       queue_opcode[1] <= upd_data[1:0];
       queue_tag[1]    <= upd_data[15:8];
       queue_extent[1] <= upd_data[55:32];
@@ -359,6 +361,8 @@ module node_cache (
   // --------------------------------------------------------------------------
   // One operation a cycle: sweep, then fill install, then CLEAR walk, then
   // lookup. Installs come first because the read channel is never held off.
+  // An install is decided in one cycle and written in the next, so the
+  // poison check and the bank controls each get their own cycle.
   reg        look_valid;
   reg [4:0]  look_entry;
   reg [24:0] look_node;
@@ -368,15 +372,14 @@ module node_cache (
   reg [2:0]  op_q;
   reg [1:0]  op_slot_q;
 
+  // install_ready is a registered copy of the SLOT_INSTALL states, so the
+  // arbitration reads flops rather than decoding slot_state.
   reg [3:0]  install_ready;
   reg [1:0]  install_slot;
   reg [1:0]  address_slot;
   reg        address_found;
 
   always @(*) begin
-    for (k = 0; k < 4; k = k + 1) begin
-      install_ready[k] = (slot_state[k] == SLOT_INSTALL);
-    end
     install_slot = 2'd0;
     for (k = 3; k >= 0; k = k - 1) begin
       if (install_ready[k]) begin
@@ -393,13 +396,19 @@ module node_cache (
     end
   end
 
-  reg [2:0] op;
+  reg [2:0]  op;
+  reg        write_pending;
+  reg        write_ok;
+  reg [24:0] write_node;
+  reg [1:0]  write_slot;
 
   always @(*) begin
     if (mbist_en) begin
       op = OP_NONE;
     end else if (init_busy) begin
       op = OP_SWEEP;
+    end else if (write_pending) begin
+      op = OP_WRITE;
     end else if (install_ready != 4'd0) begin
       op = OP_INSTALL;
     end else if (walk_busy != 2'b00) begin
@@ -418,6 +427,22 @@ module node_cache (
                            & ~slot_covered[install_slot] & ~poison_hits[install_slot];
   wire [9:0]  walk_target  = walk_node[walk_select][9:0];
 
+  // install write
+  // The write fields load on every cycle and are used only in the cycle
+  // after OP_INSTALL. A sweep that starts in the write cycle drops the
+  // write, which is safe because the sweep clears that set anyway.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= (op == OP_INSTALL);
+    end
+
+    write_ok   <= install_ok;
+    write_node <= install_node;
+    write_slot <= install_slot;
+  end
+
   reg [1:0]   port_bank;
   reg [7:0]   port_set;
   reg         port_write;
@@ -433,11 +458,11 @@ module node_cache (
         port_set   = sweep_set;
         port_write = 1'b1;
       end
-      OP_INSTALL: begin
-        port_bank  = install_node[1:0];
-        port_set   = install_node[9:2];
-        port_write = install_ok;
-        port_tag   = {1'b1, install_node[24:10]};
+      OP_WRITE: begin
+        port_bank  = write_node[1:0];
+        port_set   = write_node[9:2];
+        port_write = write_ok;
+        port_tag   = {1'b1, write_node[24:10]};
       end
       OP_WALK: begin
         port_bank  = walk_target[1:0];
@@ -461,9 +486,10 @@ module node_cache (
 
   generate
     for (g = 0; g < 4; g = g + 1) begin : bank
-      wire selected    = (op == OP_SWEEP) | ((op != OP_NONE) & (port_bank == g));
-      wire tag_enable  = selected & ((op != OP_INSTALL) | port_write);
-      wire data_write  = (op == OP_INSTALL) & port_write;
+      wire access      = (op == OP_WALK) | (op == OP_LOOKUP) | (op == OP_WRITE);
+      wire selected    = (op == OP_SWEEP) | (access & (port_bank == g));
+      wire tag_enable  = selected & ((op != OP_WRITE) | port_write);
+      wire data_write  = (op == OP_WRITE) & port_write;
       wire data_enable = selected & ((op == OP_LOOKUP) | data_write);
 
       reg        tag_enable_q;
@@ -501,7 +527,7 @@ module node_cache (
         low_set_q   <= port_set;
         high_set_q  <= port_set;
         for (k = 0; k < 4; k = k + 1) begin
-          data_slot_q[k] <= (install_slot == k[1:0]);
+          data_slot_q[k] <= (write_slot == k[1:0]);
         end
       end
 
@@ -647,6 +673,8 @@ module node_cache (
   reg [23:0] answer_mask;
   reg        answer_open;
   reg [3:0]  answer_bank;
+  reg        answer_take;
+  reg        answer_install;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -654,6 +682,9 @@ module node_cache (
     end else begin
       op_q2 <= op_q;
     end
+
+    answer_take    <= (op_q == OP_LOOKUP) | (op_q == OP_INSTALL);
+    answer_install <= (op_q == OP_INSTALL);
 
     answer_slot  <= op_slot_q;
     answer_ok    <= read_ok;
@@ -668,15 +699,33 @@ module node_cache (
     end
   end
 
-  reg         read_hit;
+  // tag compare per bank
+  // Every bank keeps its own copy of the node tag, loaded only by reads of
+  // that bank, so the compare sits next to its macro and the copies are not
+  // merged by synthesis.
+  wire [3:0] bank_hit;
+
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : compare
+      reg [14:0] node_tag;
+
+      always @(posedge clk) begin
+        if (read_node[1:0] == g) begin
+          node_tag <= read_node[24:10];
+        end
+      end
+
+      assign bank_hit[g] = answer_bank[g] & tag_rdata[g][15] & (tag_rdata[g][14:0] == node_tag);
+    end
+  endgenerate
+
+  wire        read_hit = (bank_hit != 4'd0);
   reg [255:0] read_hash;
 
   always @(*) begin
-    read_hit  = 1'b0;
     read_hash = 256'd0;
     for (k = 0; k < 4; k = k + 1) begin
       if (answer_bank[k]) begin
-        read_hit  = read_hit | (tag_rdata[k][15] & (tag_rdata[k][14:0] == answer_node[24:10]));
         read_hash = read_hash | {high_rdata[k], low_rdata[k]};
       end
     end
@@ -722,7 +771,6 @@ module node_cache (
       end else begin
         ans_status <= ANSWER_STORED;
       end
-      ans_hash <= read_hash;
     end else if (install_now) begin
       ans_entry <= slot_entry[answer_slot];
       if (answer_error) begin
@@ -732,7 +780,13 @@ module node_cache (
       end else begin
         ans_status <= ANSWER_RETRY;
       end
-      ans_hash <= slot_data[answer_slot];
+    end
+
+    // hash select
+    // The hash registers take their select and enable from flops of their
+    // own rather than from the decoded op_q2, to keep their fan-out shallow.
+    if (answer_take) begin
+      ans_hash <= answer_install ? slot_data[answer_slot] : read_hash;
     end
   end
 
@@ -772,25 +826,31 @@ module node_cache (
       for (k = 0; k < 4; k = k + 1) begin
         slot_state[k] <= SLOT_FREE;
       end
-      slot_poison <= 4'd0;
+      install_ready <= 4'd0;
+      slot_poison   <= 4'd0;
       fill_valid  <= 1'b0;
     end else begin
       for (k = 0; k < 4; k = k + 1) begin
         if (alloc_valid & (free_slot == k[1:0])) begin
-          slot_state[k]  <= SLOT_ADDRESS;
-          slot_poison[k] <= alloc_poison;
+          slot_state[k]    <= SLOT_ADDRESS;
+          install_ready[k] <= 1'b0;
+          slot_poison[k]   <= alloc_poison;
         end else begin
           if (poison_hits[k]) begin
             slot_poison[k] <= 1'b1;
           end
           if (fill_take & (fill_id == k[1:0])) begin
-            slot_state[k] <= SLOT_READ;
+            slot_state[k]    <= SLOT_READ;
+            install_ready[k] <= 1'b0;
           end else if (rsp_valid & (rsp_id == k[1:0]) & (slot_state[k] == SLOT_READ)) begin
-            slot_state[k] <= SLOT_INSTALL;
+            slot_state[k]    <= SLOT_INSTALL;
+            install_ready[k] <= 1'b1;
           end else if ((op == OP_INSTALL) & (install_slot == k[1:0])) begin
-            slot_state[k] <= SLOT_ANSWER;
+            slot_state[k]    <= SLOT_ANSWER;
+            install_ready[k] <= 1'b0;
           end else if (install_now & (answer_slot == k[1:0])) begin
-            slot_state[k] <= SLOT_FREE;
+            slot_state[k]    <= SLOT_FREE;
+            install_ready[k] <= 1'b0;
           end
         end
       end
