@@ -8,6 +8,8 @@ SDC     := constraints/ctv_func.sdc
 
 include tools/tools.mk
 
+.DEFAULT_GOAL := all
+
 RTL         := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 FLOW_LIB    := flow/lib/common.tcl flow/lib/scan.tcl flow/lib/report.tcl
@@ -19,7 +21,7 @@ PICTURE_WIDTH := 1200
 
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan place picture early bumps checks check-cases clean FORCE
+.PHONY: all synth floorplan place picture early bumps checks check-cases equiv clean FORCE
 
 all: place
 
@@ -77,6 +79,8 @@ $(BUILD)/placed.def: $(BUILD)/place.sha256 $(BUILD)/floorplan.def
 	$(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/place.log flow/ctv/place.tcl > /dev/null \
 		|| { tail -20 $(BUILD)/logs/place.log; exit 1; }
 	@grep -h "^place:\|^tns\|^worst" $(BUILD)/logs/place.log
+
+$(BUILD)/placed.v: $(BUILD)/placed.def
 
 # The picture is drawn at three times its width, because the viewer leaves
 # out cells smaller than a pixel, and then scaled down to 16 colours.

@@ -2,7 +2,7 @@
 # ctv.toml: sign-off configuration of the ctv block
 # ==========================================================================
 
-include = ["signoff/ctv.limits.toml"]
+include = ["signoff/ctv.limits.toml", "signoff/ctv_bumps.toml"]
 design  = "design.json"
 
 [files]

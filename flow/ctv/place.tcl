@@ -27,6 +27,10 @@ buffer_ports
 # fans out to every scan flop, so its net is repaired with the others.
 repair_design -case_ports
 
+# Placed timing is judged with sized cells, as the clock tree stage will see
+# them, so setup is repaired here too.
+repair_timing -setup -setup_margin 0 -copy_registers off
+
 # --------------------------------------------------------------------------
 # Detailed placement
 # --------------------------------------------------------------------------

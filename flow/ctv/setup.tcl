@@ -19,9 +19,11 @@ set tech_lef    $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs   [lmap vt {R L SL} { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
 set macros      {fakeram_256x64 fakeram_256x128 fakeram7_64x256}
 # Cells that repair must not pick, as in synthesis. The fractional cells
-# crowd the pins, DFFHQx4 has no scan twin, and the scan flops and clock
-# gates enter only by hand.
-set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx3* DFFLQ* DHL* DLL*}
+# crowd the pins, DFFHQx4 has no scan twin, and clock gates enter only by
+# hand. Scan flops enter by the swap after the floorplan, and repair may
+# then size them, because the half-step loop starts at a flop that drives
+# four adders.
+set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFHQNx3* DFFLQ* DHL* DLL*}
 set slow_libs   {}
 foreach vt {LVT RVT SLVT} {
     foreach group {SIMPLE AO OA INVBUF} {

@@ -41,8 +41,9 @@ proc open_stage {stage} {
 
 proc save_stage {stage} {
     global build
-    write_db  $build/$stage.odb
-    write_def $build/$stage.def
+    write_db      $build/$stage.odb
+    write_def     $build/$stage.def
+    write_verilog $build/$stage.v
 }
 
 # Round down to a grid in microns
