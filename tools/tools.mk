@@ -19,3 +19,47 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # One session per stage script; the thread count is fixed so runs repeat
 LAYOUT     = laypnr -exit -no_init -no_splash -threads 4
 LAYOUT_LOG = -log
+
+# --------------------------------------------------------------------------
+# Equivalence
+# --------------------------------------------------------------------------
+
+# eqcheck refuses a path through a link and inputs in its working folder,
+# so it runs in the real build folder with its inputs one folder below.
+# The reference is the RTL written flat by gatesyn; macros are black boxes
+# compared at their pins. Scan is held off, as in the functional mode.
+EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SIMPLE AO OA INVBUF,$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib)))
+
+define equiv_job
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'ctv'
+verilog_design2_top: 'ctv'
+liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['core_clk', 'pclk', 'tck']
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+budget_wall_s: 1500
+report_json: 'equiv.json'
+log_file: 'equiv.log'
+endef
+space := $(empty) $(empty)
+comma := ,
+export equiv_job
+
+EQUIV_DIR = $(shell realpath -m $(BUILD))/equiv
+
+equiv: $(BUILD)/placed.v
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/in
+	cp $(BUILD)/placed.v $(EQUIV_DIR)/in/net.v
+	gatesyn ref --top $(TOP) -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
+		|| { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	@echo "$$equiv_job" > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1 \
+		|| { tail -20 $(EQUIV_DIR)/eqcheck.out; exit 1; }
+	@tail -3 $(EQUIV_DIR)/eqcheck.out
