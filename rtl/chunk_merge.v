@@ -197,6 +197,8 @@ module chunk_merge (
   reg [6:0]         merge_end;
   reg               merge_last;
   reg               merge_root;
+  reg [6:0]         left_target;
+  reg [6:0]         right_target;
 
   // lowest pending entry
   wire [ENTRIES-1:0] pending_first = pending & ~(pending - {{(ENTRIES-1){1'b0}}, 1'b1});
@@ -260,11 +262,12 @@ module chunk_merge (
   end
 
   // merge rule
-  wire [6:0] key_size   = key_end - {1'b0, key_first};
-  wire [6:0] left_size  = {1'b0, key_first} - {1'b0, left_first};
-  wire [6:0] right_size = right_end - key_end;
-  wire       left_merge  = left_found & (key_last | (left_size == key_size));
-  wire       right_merge = right_found & (right_last | (right_size == key_size));
+  // A partner merges when its size equals the key size. The partner ends
+  // that give an equal size are computed from the key before the decision,
+  // in the same 7-bit arithmetic as the sizes.
+  wire [6:0] key_size    = key_end - {1'b0, key_first};
+  wire       left_merge  = left_found & (key_last | ({1'b0, left_first} == left_target));
+  wire       right_merge = right_found & (right_last | (right_end == right_target));
   wire       rule_merge  = left_merge | right_merge;
   wire       rule_root   = left_merge ? (key_last & (left_first == 6'd0))
                                       : (right_last & (key_first == 6'd0));
@@ -365,8 +368,10 @@ module chunk_merge (
     end
 
     if (state == SEARCH) begin
-      left_hits  <= left_search;
-      right_hits <= right_search;
+      left_hits    <= left_search;
+      right_hits   <= right_search;
+      left_target  <= {1'b0, key_first} - key_size;
+      right_target <= key_end + key_size;
     end
 
     if (state == PARTNER) begin

@@ -214,6 +214,12 @@ module sb_tree (
   reg [4:0]         pointer;
   reg [4:0]         key_level;
   reg [23:0]        key_first;
+  reg [23:0]        level_mask;
+  reg [23:0]        above_mask;
+  reg [23:0]        key_bit;
+  reg [23:0]        sibling_first;
+  reg [23:0]        sibling_last;
+  reg               key_beyond;
   reg [2:0]         key_state;
   reg               key_stale;
   reg               key_done_free;
@@ -224,7 +230,8 @@ module sb_tree (
   reg               pass_end_last;
   reg [ENTRIES-1:0] sibling;
   reg               sibling_ready;
-  reg               pending_any;
+  reg [ENTRIES-1:0] pending_nodes;
+  reg [23:0]        pending_chunks;
   reg               parent_open;
   reg               arrivals;
   reg               force_open;
@@ -275,22 +282,20 @@ module sb_tree (
   end
 
   // sibling, pending nodes and open updates
-  wire [23:0] level_mask     = 24'hFFFFFF << key_level;
-  wire [23:0] sibling_first  = key_first ^ (24'd1 << key_level);
-  wire [23:0] sibling_last   = sibling_first | ~level_mask;
-  wire [23:0] parent_first   = key_first & ~(24'd1 << key_level);
+  wire [23:0] parent_first   = key_first & ~key_bit;
   wire [4:0]  parent_level   = key_level + 5'd1;
-  wire        key_is_left    = ~|(key_first & (24'd1 << key_level));
+  wire        key_is_left    = ~|(key_first & key_bit);
 
   // The sibling, pending and path checks share one difference per entry.
-  // A level of 24 or more leaves no key bit inside the 24-bit extent.
-  wire [23:0] key_bit      = 24'd1 << key_level;
-  wire [23:0] above_mask   = level_mask & ~key_bit;
-  wire        key_beyond   = (key_level >= 5'd24);
+  // Their masks are registered with the key. A level of 24 or more leaves
+  // no key bit inside the 24-bit extent.
+  wire [23:0] select_mask  = 24'hFFFFFF << select_level;
+  wire [23:0] select_bit   = 24'd1 << select_level;
   wire        key_low_zero = ((key_first & ~level_mask) == 24'd0);
 
   reg [ENTRIES-1:0] sibling_hits;
-  reg               pending_hits;
+  reg [ENTRIES-1:0] node_hits;
+  reg [23:0]        chunk_hits;
   reg               open_hits;
   reg               force_hits;
   reg [ENTRIES-1:0] path_hits;
@@ -301,7 +306,6 @@ module sb_tree (
   reg               searchable;
 
   always @(*) begin
-    pending_hits = 1'b0;
     for (j = 0; j < ENTRIES; j = j + 1) begin
       difference = first[j] ^ key_first;
       above_zero = ((difference & above_mask) == 24'd0);
@@ -310,16 +314,12 @@ module sb_tree (
       searchable = used[j] & ~evict[j] & (orphan[j] == key_orphan) & (pass_epoch[j] == key_epoch);
 
       sibling_hits[j] = searchable & (level[j] == key_level) & above_zero & at_key & low_zero;
-      if (searchable && (level[j] < key_level) && above_zero && at_key && key_low_zero) begin
-        pending_hits = 1'b1;
-      end
-      path_hits[j] = used[j] & ((difference & (24'hFFFFFF << level[j]) & level_mask) == 24'd0);
+      node_hits[j]    = searchable & (level[j] < key_level) & above_zero & at_key & key_low_zero;
+      path_hits[j]    = used[j] & ((difference & (24'hFFFFFF << level[j]) & level_mask) == 24'd0);
     end
     for (j = 0; j < 24; j = j + 1) begin
-      if (busy_valid[j] && (busy_epoch[j] == key_epoch)
-          && ((busy_extent[24*j +: 24] & level_mask) == sibling_first)) begin
-        pending_hits = 1'b1;
-      end
+      chunk_hits[j] = busy_valid[j] & (busy_epoch[j] == key_epoch)
+                    & ((busy_extent[24*j +: 24] & level_mask) == sibling_first);
     end
     open_hits  = 1'b0;
     force_hits = 1'b0;
@@ -346,6 +346,7 @@ module sb_tree (
   wire left_failed    = |(release_left & failed);
   wire right_failed   = |(release_right & failed);
 
+  wire pending_any = (pending_nodes != {ENTRIES{1'b0}}) | (pending_chunks != 24'd0);
   wire can_arrive  = pending_any | (key_is_left & arrivals);
   wire do_retire   = ~key_void & (key_leave | (key_level == depth) | (~(|sibling) & ~can_arrive));
   wire do_release  = ~key_void & ~key_leave & (key_level != depth) & key_is_left & (|sibling) & sibling_ready
@@ -382,7 +383,6 @@ module sb_tree (
             sequence_state <= FORCE_KEY;
           end else if (ready_nodes != {ENTRIES{1'b0}}) begin
             candidate      <= scan_pick;
-            pointer        <= encode(scan_pick);
             sequence_state <= CANDIDATE_KEY;
           end
         end
@@ -406,6 +406,7 @@ module sb_tree (
         end
 
         CANDIDATE_KEY: begin
+          pointer        <= encode(candidate);
           sequence_state <= SEARCH;
         end
 
@@ -439,6 +440,12 @@ module sb_tree (
       candidate_index <= encode(candidate);
       key_level       <= select_level;
       key_first       <= select_first;
+      level_mask      <= select_mask;
+      above_mask      <= select_mask & ~select_bit;
+      key_bit         <= select_bit;
+      sibling_first   <= select_first ^ select_bit;
+      sibling_last    <= (select_first ^ select_bit) | ~select_mask;
+      key_beyond      <= (select_level >= 5'd24);
       key_state       <= select_state;
       key_stale       <= select_stale;
       key_leave       <= select_leave;
@@ -452,12 +459,13 @@ module sb_tree (
     pass_end_last <= pass_end;
 
     if (sequence_state == SEARCH) begin
-      sibling       <= sibling_hits;
-      sibling_ready <= |(sibling_hits & ready_nodes);
-      pending_any   <= pending_hits;
-      parent_open   <= open_hits;
-      arrivals      <= pass_open & ~key_orphan & (~highest_valid | (highest_extent < sibling_last));
-      key_void      <= pass_end_last;
+      sibling        <= sibling_hits;
+      sibling_ready  <= |(sibling_hits & ready_nodes);
+      pending_nodes  <= node_hits;
+      pending_chunks <= chunk_hits;
+      parent_open    <= open_hits;
+      arrivals       <= pass_open & ~key_orphan & (~highest_valid | (highest_extent < sibling_last));
+      key_void       <= pass_end_last;
     end
 
     if (sequence_state == FORCE_CHECK) begin
@@ -550,6 +558,75 @@ module sb_tree (
   wire               verdict_now  = (verdict_pick != {ENTRIES{1'b0}});
   wire [ENTRIES-1:0] compare_pick = forward ? answer_hit : verdict_pick;
 
+  wire               compare_now  = forward | verdict_now;
+
+  // The comparison is decided here and read out over the next two cycles,
+  // so the read port select and the entry fields come from registers.
+  reg                compare_valid;
+  reg  [ENTRIES-1:0] compare_select;
+  reg                compare_forward;
+  reg                compare_fill_error;
+  reg  [255:0]       compare_stored;
+  wire               stored_clk;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      compare_valid <= 1'b0;
+    end else begin
+      compare_valid <= compare_now;
+    end
+
+    if (compare_now) begin
+      compare_select     <= compare_pick;
+      compare_forward    <= forward;
+      compare_fill_error <= (ans_status == ANSWER_FILL_ERROR);
+    end
+  end
+
+  clock_gate u_stored_gate (
+    .clk         (clk),
+    .enable      (compare_now),
+    .test_enable (test_en),
+    .gclk        (stored_clk)
+  );
+
+  always @(posedge stored_clk) begin
+    compare_stored <= ans_hash;
+  end
+
+  // second read stage
+  reg                readout_valid;
+  reg  [ENTRIES-1:0] readout_select;
+  reg                readout_forward;
+  reg                readout_fill_error;
+  reg  [255:0]       readout_stored;
+  wire               readout_clk;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      readout_valid <= 1'b0;
+    end else begin
+      readout_valid <= compare_valid;
+    end
+
+    if (compare_valid) begin
+      readout_select     <= compare_select;
+      readout_forward    <= compare_forward;
+      readout_fill_error <= compare_fill_error;
+    end
+  end
+
+  clock_gate u_readout_gate (
+    .clk         (clk),
+    .enable      (compare_valid),
+    .test_enable (test_en),
+    .gclk        (readout_clk)
+  );
+
+  always @(posedge readout_clk) begin
+    readout_stored <= compare_stored;
+  end
+
   reg [4:0]   compare_level;
   reg [23:0]  compare_first;
   reg         compare_child;
@@ -559,9 +636,9 @@ module sb_tree (
     compare_first = 24'd0;
     compare_child = 1'b0;
     for (j = 0; j < ENTRIES; j = j + 1) begin
-      compare_level = compare_level | ({5{compare_pick[j]}} & level[j]);
-      compare_first = compare_first | ({24{compare_pick[j]}} & first[j]);
-      compare_child = compare_child | (compare_pick[j] & child_failed[j]);
+      compare_level = compare_level | ({5{readout_select[j]}} & level[j]);
+      compare_first = compare_first | ({24{readout_select[j]}} & first[j]);
+      compare_child = compare_child | (readout_select[j] & child_failed[j]);
     end
   end
 
@@ -571,9 +648,33 @@ module sb_tree (
   // An allocation waits for a cycle without a parent result, so every hash
   // register has the one write bus below.
   wire [ENTRIES-1:0] result_hit = res_valid ? ({{(ENTRIES-1){1'b0}}, 1'b1} << res_entry) : {ENTRIES{1'b0}};
-  wire [ENTRIES-1:0] hash_write = allocated | result_hit;
-  wire [255:0]       write_hash = res_valid ? res_hash : leaf_hash;
   wire [256*ENTRIES-1:0] hash;
+
+  // The write is registered and lands one cycle later, because the hash
+  // registers are spread over the whole unit. No entry is read in the cycle
+  // after it is written, so the delay is not visible at the read port.
+  reg  [ENTRIES-1:0] hash_write;
+  reg  [255:0]       write_hash;
+  wire               write_clk;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      hash_write <= {ENTRIES{1'b0}};
+    end else begin
+      hash_write <= allocated | result_hit;
+    end
+  end
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (res_valid | (sequence_state == ALLOCATE)),
+    .test_enable (test_en),
+    .gclk        (write_clk)
+  );
+
+  always @(posedge write_clk) begin
+    write_hash <= res_valid ? res_hash : leaf_hash;
+  end
 
   genvar g;
   generate
@@ -596,36 +697,80 @@ module sb_tree (
     end
   endgenerate
 
-  // Shared read port. Answers and verdicts cannot wait, so a job half is
-  // read only in a cycle without a comparison.
-  wire               compare_now = forward | verdict_now;
-  wire [ENTRIES-1:0] read_pick   = compare_now ? compare_pick : (job_half ? release_right : release_left);
-  reg  [255:0]       read_data;
+  // Shared read port in two register stages: eight entries to a group,
+  // then the group. Answers and verdicts cannot wait, so a job half is read
+  // only in a cycle without a comparison. Its data is on job_data one cycle
+  // after the request.
+  localparam GROUP  = 8;
+  localparam GROUPS = ENTRIES / GROUP;
+
+  wire [ENTRIES-1:0]    read_pick = compare_valid ? compare_select : (job_half ? release_right : release_left);
+  wire [256*GROUPS-1:0] group_data;
+  reg  [GROUPS-1:0]     group_pick;
+  reg  [255:0]          read_data;
+
+  generate
+    for (g = 0; g < GROUPS; g = g + 1) begin : g_group
+      wire        group_clk;
+      wire        group_read = |read_pick[GROUP*g +: GROUP];
+      reg [255:0] select_data;
+      reg [255:0] data;
+      integer     e;
+
+      always @(*) begin
+        select_data = 256'd0;
+        for (e = GROUP * g; e < GROUP * (g + 1); e = e + 1) begin
+          select_data = select_data | ({256{read_pick[e]}} & hash[256*e +: 256]);
+        end
+      end
+
+      clock_gate u_group_gate (
+        .clk         (clk),
+        .enable      (group_read),
+        .test_enable (test_en),
+        .gclk        (group_clk)
+      );
+
+      always @(posedge group_clk) begin
+        data <= select_data;
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          group_pick[g] <= 1'b0;
+        end else begin
+          group_pick[g] <= group_read;
+        end
+      end
+
+      assign group_data[256*g +: 256] = data;
+    end
+  endgenerate
 
   always @(*) begin
     read_data = 256'd0;
-    for (j = 0; j < ENTRIES; j = j + 1) begin
-      read_data = read_data | ({256{read_pick[j]}} & hash[256*j +: 256]);
+    for (j = 0; j < GROUPS; j = j + 1) begin
+      read_data = read_data | ({256{group_pick[j]}} & group_data[256*j +: 256]);
     end
   end
 
   assign job_data    = read_data;
-  assign job_read_ok = ~compare_now;
+  assign job_read_ok = ~compare_valid;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       cmp_valid <= 1'b0;
     end else begin
-      cmp_valid <= compare_now;
+      cmp_valid <= readout_valid;
     end
 
-    if (compare_now) begin
-      cmp_stale        <= ~forward;
-      cmp_entry        <= encode(compare_pick);
+    if (readout_valid) begin
+      cmp_stale        <= ~readout_forward;
+      cmp_entry        <= encode(readout_select);
       cmp_level        <= compare_level;
       cmp_extent       <= compare_first;
       cmp_child_failed <= compare_child;
-      cmp_fill_error   <= (ans_status == ANSWER_FILL_ERROR);
+      cmp_fill_error   <= readout_fill_error;
     end
   end
 
@@ -638,14 +783,14 @@ module sb_tree (
 
   clock_gate u_compare_gate (
     .clk         (clk),
-    .enable      (compare_now),
+    .enable      (readout_valid),
     .test_enable (test_en),
     .gclk        (compare_clk)
   );
 
   always @(posedge compare_clk) begin
     computed_n <= ~read_data;
-    cmp_stored <= ans_hash;
+    cmp_stored <= readout_stored;
   end
 
   wire [ENTRIES-1:0] done_hit = done_valid ? ({{(ENTRIES-1){1'b0}}, 1'b1} << done_entry) : {ENTRIES{1'b0}};
@@ -748,7 +893,8 @@ module sb_tree (
       idle <= 1'b1;
     end else begin
       idle <= (used == {ENTRIES{1'b0}}) & (sequence_state == IDLE) & ~leaf_valid
-            & ~look_busy & ~lk_valid & ~cmp_valid & ~ans_valid & ~done_valid;
+            & ~look_busy & ~lk_valid & ~compare_valid & ~readout_valid & ~cmp_valid
+            & ~ans_valid & ~done_valid;
     end
   end
 

@@ -161,6 +161,39 @@ module scoreboard #(
   wire intake_chunk = intake_valid & ~intake_tree;
 
   // --------------------------------------------------------------------------
+  // Node cache answer register
+  // --------------------------------------------------------------------------
+  // The answer is registered on arrival, because the node cache is placed
+  // far from the tree's read port.
+  reg          answer_valid;
+  reg  [4:0]   answer_entry;
+  reg  [1:0]   answer_status;
+  reg  [255:0] answer_hash;
+  wire         answer_clk;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      answer_valid <= 1'b0;
+    end else begin
+      answer_valid <= ans_valid;
+    end
+
+    answer_entry  <= ans_entry;
+    answer_status <= ans_status;
+  end
+
+  clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (ans_valid),
+    .test_enable (test_en),
+    .gclk        (answer_clk)
+  );
+
+  always @(posedge answer_clk) begin
+    answer_hash <= ans_hash;
+  end
+
+  // --------------------------------------------------------------------------
   // Chunk merge table
   // --------------------------------------------------------------------------
   reg          job_loading;
@@ -269,10 +302,10 @@ module scoreboard #(
     .lk_node          (lk_node),
     .lk_level         (lk_level),
     .lk_first         (lk_first),
-    .ans_valid        (ans_valid),
-    .ans_entry        (ans_entry),
-    .ans_status       (ans_status),
-    .ans_hash         (ans_hash),
+    .ans_valid        (answer_valid),
+    .ans_entry        (answer_entry),
+    .ans_status       (answer_status),
+    .ans_hash         (answer_hash),
     .cmp_valid        (cmp_valid),
     .cmp_stale        (cmp_stale),
     .cmp_entry        (cmp_entry),
@@ -313,11 +346,23 @@ module scoreboard #(
   wire start_merge = job_idle & merge_job_valid & ~start_tree;
   wire load_left   = (start_tree & tree_job_read_ok) | start_merge;
   wire load_right  = job_loading & (~job_from_tree | tree_job_read_ok);
-  wire source_tree = job_loading ? job_from_tree : start_tree;
+
+  // A tree half arrives one cycle after its read, and no chunk half is
+  // loaded in that cycle.
+  reg tree_left_arrives;
+  reg tree_right_arrives;
+
+  wire source_tree = tree_left_arrives | tree_right_arrives;
+  wire left_write  = (load_left & ~start_tree) | tree_left_arrives;
+  wire right_write = (load_right & ~job_from_tree) | tree_right_arrives;
 
   wire [255:0] job_data = source_tree ? tree_job_data : merge_job_data;
 
-  assign merge_job_ready = job_loading & ~job_from_tree;
+  // A chunk job is released in the cycle after its left half, the only
+  // cycle with job_loading set and job_from_tree clear.
+  reg merge_release;
+
+  assign merge_job_ready = merge_release;
 
   reg [LANES-1:0] lane_pick;
   reg             lane_found;
@@ -341,7 +386,15 @@ module scoreboard #(
       prefer_tree    <= 1'b0;
       tree_job_ready <= 1'b0;
       ready_last     <= {LANES{1'b0}};
+
+      tree_left_arrives  <= 1'b0;
+      tree_right_arrives <= 1'b0;
+      merge_release      <= 1'b0;
     end else begin
+      merge_release      <= start_merge;
+      tree_left_arrives  <= load_left & start_tree;
+      tree_right_arrives <= load_right & job_from_tree;
+
       if (load_left) begin
         job_loading <= 1'b1;
         prefer_tree <= ~start_tree;
@@ -377,14 +430,14 @@ module scoreboard #(
 
   clock_gate u_left_gate (
     .clk         (clk),
-    .enable      (load_left),
+    .enable      (left_write),
     .test_enable (test_en),
     .gclk        (left_clk)
   );
 
   clock_gate u_right_gate (
     .clk         (clk),
-    .enable      (load_right),
+    .enable      (right_write),
     .test_enable (test_en),
     .gclk        (right_clk)
   );
