@@ -28,7 +28,8 @@ LAYOUT_LOG = -log
 # so it runs in the real build folder with its inputs one folder below.
 # The reference is the RTL written flat by gatesyn; macros are black boxes
 # compared at their pins. Scan is held off, as in the functional mode.
-EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SIMPLE AO OA INVBUF,$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib)))
+EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SIMPLE AO OA INVBUF,$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib))) \
+             $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_64x256,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 define equiv_job
 input_paths:
@@ -43,6 +44,8 @@ coarse_cells: true
 clock: ['core_clk', 'pclk', 'tck']
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
+reset: {core_rst_n: 0, presetn: 0, trst_n: 0}
+reset_cycles: 4
 budget_wall_s: 1500
 report_json: 'equiv.json'
 log_file: 'equiv.log'
@@ -57,7 +60,8 @@ equiv: $(BUILD)/placed.v
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/in
 	cp $(BUILD)/placed.v $(EQUIV_DIR)/in/net.v
-	gatesyn ref --top $(TOP) -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) \
+		-o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
 		|| { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	@echo "$$equiv_job" > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1 \
