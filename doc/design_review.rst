@@ -16,46 +16,51 @@ Later work that changes the architecture is reviewed in the same way.
 The next table gives each finding with its failing case, its severity, the
 fix, and the test or run that covers it. Bench runs are named by their run
 name. ``make model`` runs the two protocol models, of the messages and of the
-cache pipeline. The status column says whether the covering test exists yet.
+cache pipeline. The status column gives the state at the commit of the README's figures.
+"passes" means that the covering bench run, model run or check was run and
+passed; the sign-off ``ir`` check and the scan wiring script have not run
+yet. The protocol models found five further faults in the update rules,
+which are fixed in the interface specification (section 6.3) and listed
+with their counterexamples in the models' own notes (model/murphi).
 
 +---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
 | Finding | Failing case                         | Severity | Fix, or reason for none                  | Covered by             | Status         |
 +=========+======================================+==========+==========================================+========================+================+
-| DR-1    | With every lane buffer free and      | serious  | Each passthrough stage is a two-entry    | ``test=backpressure``, | exists         |
+| DR-1    | With every lane buffer free and      | serious  | Each passthrough stage is a two-entry    | ``test=backpressure``, | passes         |
 |         | ``m_axis_tready`` low for 3 to 10    |          | skid buffer with a registered ready.     | ``test=latency``       |                |
 |         | cycles, the fixed four-stage pipe    |          | ``s_axis_tready`` is the first stage's   |                        |                |
 |         | overwrote or dropped beats. A        |          | ready and a free chunk buffer.           |                        |                |
 |         | combinational ready would leave only |          |                                          |                        |                |
 |         | 122 ps for about 350 um of wire.     |          |                                          |                        |                |
 +---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
-| DR-2    | ``MARK(5000)`` with the scrub at     | serious  | An 8-entry table of open updates is      | ``test=updates``,      | bench exists,  |
-|         | extent 1000 left no record, and      |          | checked when an extent enters and when a | ``make model``         | model planned  |
+| DR-2    | ``MARK(5000)`` with the scrub at     | serious  | An 8-entry table of open updates is      | ``test=updates``,      | passes         |
+|         | extent 1000 left no record, and      |          | checked when an extent enters and when a | ``make model``         |                |
 |         | extent 5000 was hashed while being   |          | parent is released. An extent hashed     |                        |                |
 |         | rewritten. ``MARK(50)`` then         |          | while open, or marked after its hashing  |                        |                |
 |         | ``CLEAR`` released a node with an    |          | began, is ``STALE``, and ``STALE``       |                        |                |
 |         | old hash. Both gave ``MISMATCH`` on  |          | passes to its ancestors for the rest of  |                        |                |
 |         | healthy data.                        |          | the pass.                                |                        |                |
 +---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
-| DR-3    | A fill on the path of e issued       | serious  | While e is open, no node covering it     | ``test=updates`` (the  | exists         |
+| DR-3    | A fill on the path of e issued       | serious  | While e is open, no node covering it     | ``test=updates`` (the  | passes         |
 |         | during ``MARK(e)`` returned the old  |          | hits and no fill for such a node is      | model's                |                |
 |         | value and was installed as valid,    |          | installed. ``CLEAR`` walks the path of e | counterexample)        |                |
 |         | and ``CLEAR`` invalidated nothing.   |          | and invalidates it, and e stays open     |                        |                |
 |         |                                      |          | until the walk ends.                     |                        |                |
 +---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
-| DR-4    | At D = 24 a path of 25 nodes in four | serious  | ``upd_ack`` follows once the open-update | ``test=latency``,      | bench exists,  |
-|         | single-port tag macros takes at      |          | table and the scoreboard hold the        | ``make model`` (cache  | model planned  |
+| DR-4    | At D = 24 a path of 25 nodes in four | serious  | ``upd_ack`` follows once the open-update | ``test=latency``,      | passes         |
+|         | single-port tag macros takes at      |          | table and the scoreboard hold the        | ``make model`` (cache  |                |
 |         | least 14 cycles to invalidate, and   |          | change. The table blocks the path until  | pipeline model)        |                |
 |         | up to 50 in one bank, more than the  |          | the walk ends, and ``upd_ready`` is low  |                        |                |
 |         | 5-cycle acknowledge allows.          |          | while it is full.                        |                        |                |
 +---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
-| DR-5    | Sparse extents (0, 2, 4 and so on to | serious  | Extents of a pass arrive in ascending    | ``test=ordering``,     | bench exists,  |
-|         | 62) filled all 32 entries with       |          | order. A node whose sibling can no       | ``make model``         | model planned  |
+| DR-5    | Sparse extents (0, 2, 4 and so on to | serious  | Extents of a pass arrive in ascending    | ``test=ordering``,     | passes         |
+|         | 62) filled all 32 entries with       |          | order. A node whose sibling can no       | ``make model``         |                |
 |         | unpaired leaves, and a long ``MARK`` |          | longer arrive is compared and retires.   |                        |                |
 |         | left waiting siblings stuck at every |          | When the table is full, the oldest entry |                        |                |
 |         | level. ``s_axis_tready`` stayed low. |          | retires, a held one as ``STALE``         |                        |                |
 |         |                                      |          | together with the entries on its path.   |                        |                |
 +---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
-| DR-6    | A board JTAG scan set MBIST start    | serious  | ``trst_n`` clears the TAP controller,    | ``test=tap_reset``     | exists         |
+| DR-6    | A board JTAG scan set MBIST start    | serious  | ``trst_n`` clears the TAP controller,    | ``test=tap_reset``     | passes         |
 |         | during traffic, or the TAP woke with |          | instruction register and MBIST control   |                        |                |
 |         | ``START`` set while ``tck`` was      |          | register asynchronously. A start acts    |                        |                |
 |         | stopped. March C- then overwrote     |          | only while verification is disabled and  |                        |                |
@@ -63,22 +68,22 @@ cache pipeline. The status column says whether the covering test exists yet.
 |         | and an aborted run left the tags at  |          | ready. All tags are written invalid      |                        |                |
 |         | ones.                                |          | after MBIST and after a core reset.      |                        |                |
 +---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
-| DR-7    | A 1,040 B extent needs 102% of lane  | serious  | The exact full-rate condition is stated  | ``test=workload``,     | exists         |
+| DR-7    | A 1,040 B extent needs 102% of lane  | serious  | The exact full-rate condition is stated  | ``test=workload``,     | passes         |
 |         | capacity. A slot with two queued     |          | (the specification, section 4.1). Each   | ``test=backpressure``  |                |
 |         | blocks (57 cycles) idled about 12    |          | slot queues three blocks (84 cycles).    |                        |                |
 |         | cycles behind a 64-cycle staging     |          |                                          |                        |                |
 |         | burst.                               |          |                                          |                        |                |
 +---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
-| DR-8    | Two interleaved 50 um lattices put   | serious  | The bumps form one 50 um array with VDD  | sign-off ``ir``,       | planned        |
+| DR-8    | Two interleaved 50 um lattices put   | serious  | The bumps form one 50 um array with VDD  | sign-off ``ir``,       | bumps checked, |
 |         | VDD and VSS bumps 35 um apart and    |          | and VSS alternating as a checkerboard.   | floorplan check        |                |
-|         | gave each rail twice its feeds.      |          | Sign-off feeds each rail only at its own | (``make checks``)      |                |
+|         | gave each rail twice its feeds.      |          | Sign-off feeds each rail only at its own | (``make checks``)      | ir not run     |
 |         |                                      |          | bump pads.                               |                        |                |
 +---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
-| DR-9    | One corrupt extent gave D + 1        | minor    | Each failing extent gives one verdict. A | ``test=verdicts``      | exists         |
+| DR-9    | One corrupt extent gave D + 1        | minor    | Each failing extent gives one verdict. A | ``test=verdicts``      | passes         |
 |         | verdicts, because each failing       |          | parent reports only as a tree fault,     |                        |                |
 |         | ancestor was traced down again.      |          | when both its children pass.             |                        |                |
 +---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
-| DR-10   | Two staging macros side by side put  | minor    | Each lane lies between its two staging   | floorplan check        | planned        |
+| DR-10   | Two staging macros side by side put  | minor    | Each lane lies between its two staging   | floorplan check        | passes         |
 |         | one pin edge away from the lane.     |          | macros, whose pin edges face it.         | (``make checks``)      |                |
 |         | Stacked, they left no height for the |          |                                          |                        |                |
 |         | cache row.                           |          |                                          |                        |                |
