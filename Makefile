@@ -7,6 +7,7 @@ BUILD   ?= build/ctv
 SDC     := constraints/ctv_func.sdc
 
 include tools/tools.mk
+include model/model.mk
 
 .DEFAULT_GOAL := all
 
@@ -21,7 +22,7 @@ PICTURE_WIDTH := 1200
 
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan place picture early bumps checks check-cases equiv clean FORCE
+.PHONY: all synth floorplan place picture early bumps checks check-cases equiv model clean FORCE
 
 all: place
 
