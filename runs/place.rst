@@ -68,7 +68,20 @@ TNS (ps)      -323,458   -3,295     -11.5      -27.3
 Hold (ps)     +30.0      +39.7      +12.8      +34.2
 ============  =========  =========  =========  =========
 
-4 Not checked
+4 Early sign-off on place-4
+===========================
+
+The early sign-off checks (``make early``, four modes at both corners with
+ideal clocks) passed on the ``place-4`` database in 20 minutes at four
+cores::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    2 of 2 items passed, 27 s
+    PASS  exceptions   3 of 3 items passed, 1209 s
+    PASS  constrained  33 of 33 items passed, 1212 s
+    PASS  sdc          44 of 44 items passed, 1214 s
+
+5 Not checked
 =============
 
 The runs are at the slow corner with ideal clocks. The fast corner, the
