@@ -118,6 +118,8 @@ module apb_regs (
   reg [4:0]   depth;
   reg [39:5]  node_base;
   reg [255:0] key;
+  integer     key_read;
+  integer     key_write;
   reg [2:0]   command;
   reg         command_req;
   reg [2:0]   count_select;
@@ -154,8 +156,10 @@ module apb_regs (
     if (hit_base_hi) begin
       read_value = {24'd0, node_base[39:32]};
     end
-    if (hit_key) begin
-      read_value = key[32*word[2:0] +: 32];
+    for (key_read = 0; key_read < 8; key_read = key_read + 1) begin
+      if (hit_key && (word[2:0] == key_read[2:0])) begin
+        read_value = key[32*key_read +: 32];
+      end
     end
   end
 
@@ -281,8 +285,10 @@ module apb_regs (
         if (hit_base_hi) begin
           node_base[39:32] <= apb_pwdata[7:0];
         end
-        if (hit_key) begin
-          key[32*word[2:0] +: 32] <= apb_pwdata;
+        for (key_write = 0; key_write < 8; key_write = key_write + 1) begin
+          if (hit_key && (word[2:0] == key_write[2:0])) begin
+            key[32*key_write +: 32] <= apb_pwdata;
+          end
         end
       end
     end

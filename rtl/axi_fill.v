@@ -82,6 +82,7 @@ module axi_fill (
   // Outstanding reads
   // --------------------------------------------------------------------------
   reg  [3:0] outstanding;
+  integer    fill_id;
   wire       beat      = m_axi_rvalid & m_axi_rready;
   wire       known     = (m_axi_rid[3:2] == 2'd0) & outstanding[m_axi_rid[1:0]];
   wire       response  = beat & known;
@@ -92,11 +93,12 @@ module axi_fill (
     if (!rst_n) begin
       outstanding <= 4'd0;
     end else begin
-      if (request) begin
-        outstanding[req_id] <= 1'b1;
-      end
-      if (response) begin
-        outstanding[m_axi_rid[1:0]] <= 1'b0;
+      for (fill_id = 0; fill_id < 4; fill_id = fill_id + 1) begin
+        if (response && (m_axi_rid[1:0] == fill_id[1:0])) begin
+          outstanding[fill_id] <= 1'b0;
+        end else if (request && (req_id == fill_id[1:0])) begin
+          outstanding[fill_id] <= 1'b1;
+        end
       end
     end
   end

@@ -27,6 +27,7 @@ module ctv #(
     input  wire [127:0] upd_data,
     output wire         upd_ack,
     output wire [7:0]   upd_ack_tag,
+    output wire         upd_ack_refused,
 
     // North verdicts
     output wire         vrd_valid,
@@ -223,6 +224,7 @@ wire                 cs_valid;
 wire [23:0]          cs_extent;
 wire [5:0]           cs_index;
 wire                 sb_credit;
+wire                 tree_credit;
 wire                 ingress_busy;
 
 ingress #(
@@ -257,6 +259,7 @@ ingress #(
     .cs_extent        (cs_extent),
     .cs_index         (cs_index),
     .sb_credit        (sb_credit),
+    .tree_credit      (tree_credit),
     .ev_extent_hashed (ev_extent_hashed),
     .ev_err_order     (ev_err_order),
     .ev_err_range     (ev_err_range),
@@ -398,6 +401,7 @@ scoreboard #(
     .cs_extent        (cs_extent),
     .cs_index         (cs_index),
     .sb_credit        (sb_credit),
+    .tree_credit      (tree_credit),
     .res_valid        (res_valid),
     .res_ready        (res_ready),
     .res_hash         (res_hash),
@@ -448,6 +452,7 @@ node_cache u_node_cache (
     .upd_data    (upd_data),
     .upd_ack     (upd_ack),
     .upd_ack_tag (upd_ack_tag),
+    .upd_ack_refused (upd_ack_refused),
     .open_valid  (open_valid),
     .open_extent (open_extent),
     .mark_valid  (mark_valid),
@@ -592,6 +597,7 @@ mbist u_mbist (
 
 tap u_tap (
     .tck          (tck),
+    .trst_n       (trst_n),
     .trst_n_sync  (tap_rst_sync_n),
     .tms          (tms),
     .tdi          (tdi),

@@ -164,6 +164,8 @@ module hash_lane (
                                  (count1 < count0) |
                                  ((count1 == count0) & ~slot_busy[1] & slot_busy[0]));
 
+    integer order_index;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             order_buffer <= 8'd0;
@@ -171,9 +173,13 @@ module hash_lane (
             order_tail   <= 2'd0;
             order_count  <= 3'd0;
         end else begin
+            for (order_index = 0; order_index < 4; order_index = order_index + 1) begin
+                if (chk_valid && (order_tail == order_index[1:0])) begin
+                    order_buffer[2*order_index +: 2] <= chk_buffer;
+                end
+            end
             if (chk_valid) begin
-                order_buffer[2*order_tail +: 2] <= chk_buffer;
-                order_tail                      <= order_tail + 2'd1;
+                order_tail <= order_tail + 2'd1;
             end
             if (assign_valid) begin
                 order_head <= order_head + 2'd1;

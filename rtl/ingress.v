@@ -42,6 +42,7 @@ module ingress #(
   output reg  [23:0]        cs_extent,
   output reg  [5:0]         cs_index,
   input  wire               sb_credit,
+  input  wire               tree_credit,
 
   output reg                ev_extent_hashed,
   output reg                ev_err_order,
@@ -52,6 +53,7 @@ module ingress #(
 
   localparam                 BUFFERS    = 4 * LANES;
   localparam                 CREDITS    = 24;
+  localparam                 TREE_SLOTS = 32;
   localparam                 LANE_BITS  = (LANES > 4) ? 3 : (LANES > 2) ? 2 : 1;
   localparam [31:0]          LANE_LIMIT = LANES - 1;
   localparam [LANE_BITS-1:0] LAST_LANE  = LANE_LIMIT[LANE_BITS-1:0];
@@ -85,6 +87,7 @@ module ingress #(
   reg [LANES-1:0]   freed;
   reg [LANES*2-1:0] freed_buffer;
   reg               credit_returned;
+  reg               tree_returned;
   reg [2:0]         freed_count;
   integer           count_lane;
 
@@ -92,9 +95,11 @@ module ingress #(
     if (!rst_n) begin
       freed           <= {LANES{1'b0}};
       credit_returned <= 1'b0;
+      tree_returned   <= 1'b0;
     end else begin
       freed           <= buf_free_valid;
       credit_returned <= sb_credit;
+      tree_returned   <= tree_credit;
     end
     freed_buffer <= buf_free_buffer;
   end
@@ -118,9 +123,12 @@ module ingress #(
   reg        release_q;
   reg [4:0]  buffers_open;
   reg [4:0]  credits_open;
+  reg [5:0]  tree_open;
 
   // A beat that may start a hashed chunk is taken only when a staging buffer
-  // and a scoreboard credit are free. The check is made a cycle ahead into
+  // and a scoreboard credit are free. The first beat of an extent also
+  // reserves an entry of the scoreboard's tree table for the extent's leaf,
+  // which the table returns when any entry leaves. The check is made a cycle ahead into
   // gate, so tready is an AND of flops at the west pins.
   assign s_axis_tready = pt_in_ready & gate & ~block_ports;
   assign pt_in_valid   = s_axis_tvalid & s_axis_tready;
@@ -129,6 +137,7 @@ module ingress #(
   wire accept   = pt_in_valid;
   wire eff_last = s_axis_tlast | at_cut;
   wire claim    = accept & needs;
+  wire reserve  = claim & next_first;
 
   wire [4:0] buffers_base = buffers_open + {4'd0, release_q} + {2'd0, freed_count};
   wire [4:0] credits_base = credits_open + {4'd0, release_q} + {4'd0, credit_returned};
@@ -137,10 +146,14 @@ module ingress #(
   wire room_two   = (buffers_base >  5'd1) & (credits_base >  5'd1);
   wire room_after = needs ? room_two : room_one;
 
+  wire [5:0] tree_base  = tree_open + {5'd0, release_q} + {5'd0, tree_returned};
+  wire       tree_one   = (tree_base != 6'd0);
+  wire       tree_after = (needs & next_first) ? (tree_base > 6'd1) : tree_one;
+
   wire needs_hold    = next_first ? verify_open : (hashing & (index[5:0] == 6'd0));
   wire boundary_next = hashing & (index[5:0] == 6'd63);
-  wire gate_hold     = ~needs_hold | room_one;
-  wire gate_last     = ~verify_open | room_after;
+  wire gate_hold     = ~needs_hold | (room_one & (~next_first | tree_one));
+  wire gate_last     = ~verify_open | (room_after & tree_after);
   wire gate_more     = ~boundary_next | room_after;
 
   always @(posedge clk) begin
@@ -152,9 +165,11 @@ module ingress #(
       at_cut       <= 1'b0;
       buffers_open <= BUFFERS[4:0];
       credits_open <= CREDITS[4:0];
+      tree_open    <= TREE_SLOTS[5:0];
     end else begin
       buffers_open <= buffers_base - {4'd0, claim};
       credits_open <= credits_base - {4'd0, claim};
+      tree_open    <= tree_base - {5'd0, reserve};
 
       if (accept) begin
         next_first <= eff_last;

@@ -20,6 +20,7 @@ module node_cache (
   // verilator lint_on UNUSEDSIGNAL
   output reg          upd_ack,
   output reg  [7:0]   upd_ack_tag,
+  output reg          upd_ack_refused,
 
   // open extents and update fan-out to the scoreboard
   output reg  [9:0]   open_valid,
@@ -112,7 +113,9 @@ module node_cache (
   reg [7:0]  row_valid;
   reg [23:0] row_extent [0:7];
   reg [1:0]  walk_busy;
-  reg [23:0] walk_extent [0:1];
+  reg [23:0] walk_extent_0;
+  reg [23:0] walk_extent_1;
+  wire [47:0] walk_extents = {walk_extent_1, walk_extent_0};
   reg [24:0] walk_node   [0:1];
 
   genvar g;
@@ -121,7 +124,7 @@ module node_cache (
       assign open_extent[24*g +: 24] = row_extent[g];
     end
     for (g = 0; g < 2; g = g + 1) begin : g_open_walks
-      assign open_extent[192 + 24*g +: 24] = walk_extent[g];
+      assign open_extent[192 + 24*g +: 24] = walk_extents[24*g +: 24];
     end
   endgenerate
 
@@ -157,15 +160,16 @@ module node_cache (
 
   wire mark_head   = head_valid & (head_opcode == OPCODE_MARK);
   wire clear_head  = head_valid & (head_opcode == OPCODE_CLEAR);
-  wire mark_room   = mark_head & ((head_row_hits != 8'd0) | (row_free != 8'd0));
   wire clear_room  = clear_head & (walk_free != 2'b00);
-  wire other_room  = ~mark_head & ~clear_head;
+  wire other_room  = ~clear_head;
 
+  // A MARK never waits for a row. With every row taken it is refused, so a
+  // CLEAR queued behind it can still free one.
   always @(posedge clk) begin
     if (!rst_n) begin
       check_go <= 1'b0;
     end else begin
-      check_go <= head_valid & ~head_done & (mark_room | clear_room | other_room);
+      check_go <= head_valid & ~head_done & (clear_room | other_room);
     end
 
     check_row_hits <= head_row_hits;
@@ -176,6 +180,8 @@ module node_cache (
   assign head_done = check_go & ~init_busy;
 
   reg  [7:0] row_take;
+
+  wire mark_refused = mark_head & (check_row_hits == 8'd0) & (check_row_free == 8'd0);
 
   always @(*) begin
     row_take = (mark_head & (check_row_hits == 8'd0)) ? check_row_free : 8'd0;
@@ -230,7 +236,7 @@ module node_cache (
       walk_busy  <= 2'b00;
       mark_valid <= 1'b0;
     end else begin
-      mark_valid <= head_done & mark_head;
+      mark_valid <= head_done & mark_head & ~mark_refused;
 
       for (k = 0; k < 8; k = k + 1) begin
         if (head_done & row_take[k]) begin
@@ -259,9 +265,15 @@ module node_cache (
       end
     end
 
+    if (head_done & clear_head & walk_take[0]) begin
+      walk_extent_0 <= head_extent;
+    end
+    if (head_done & clear_head & walk_take[1]) begin
+      walk_extent_1 <= head_extent;
+    end
+
     for (k = 0; k < 2; k = k + 1) begin
       if (head_done & clear_head & walk_take[k]) begin
-        walk_extent[k] <= head_extent;
         walk_node[k]   <= leaf_node;
       end else if (walk_step & (walk_select == k[0])) begin
         walk_node[k] <= walk_node[k] >> 1;
@@ -274,15 +286,20 @@ module node_cache (
   // entries, so the entries hold a MARK in the cycle in which upd_ack is
   // high. A shorter pipe would acknowledge ahead of the entries.
   reg [1:0] ack_stage;
+  reg [1:0] ack_refused_stage;
   reg [7:0] ack_tag_stage [0:1];
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      ack_stage <= 2'd0;
-      upd_ack   <= 1'b0;
+      ack_stage         <= 2'd0;
+      ack_refused_stage <= 2'd0;
+      upd_ack           <= 1'b0;
+      upd_ack_refused   <= 1'b0;
     end else begin
-      ack_stage <= {ack_stage[0], head_done};
-      upd_ack   <= ack_stage[1];
+      ack_stage         <= {ack_stage[0], head_done};
+      ack_refused_stage <= {ack_refused_stage[0], head_done & mark_refused};
+      upd_ack           <= ack_stage[1];
+      upd_ack_refused   <= ack_refused_stage[1];
     end
 
     ack_tag_stage[0] <= queue_tag[0];
@@ -316,8 +333,8 @@ module node_cache (
   reg [2:0]   slot_state [0:3];
   reg [24:0]  slot_node  [0:3];
   reg [4:0]   slot_entry [0:3];
-  reg [23:0]  slot_first [0:3];
-  reg [23:0]  slot_mask  [0:3];
+  reg [95:0]  slot_firsts;
+  reg [95:0]  slot_masks;
   reg [3:0]   slot_poison;
   reg [3:0]   slot_error;
   reg [255:0] slot_data  [0:3];
@@ -333,16 +350,16 @@ module node_cache (
     for (k = 0; k < 4; k = k + 1) begin
       slot_busy[k]   = (slot_state[k] != SLOT_FREE);
       poison_hits[k] = slot_busy[k]
-                     & ((queue_valid[0] & covers(queue_extent[0], slot_first[k], slot_mask[k]))
-                      | (queue_valid[1] & covers(queue_extent[1], slot_first[k], slot_mask[k])));
+                     & ((queue_valid[0] & covers(queue_extent[0], slot_firsts[24*k +: 24], slot_masks[24*k +: 24]))
+                      | (queue_valid[1] & covers(queue_extent[1], slot_firsts[24*k +: 24], slot_masks[24*k +: 24])));
       slot_open[k]   = 1'b0;
       for (r = 0; r < 8; r = r + 1) begin
-        if (row_valid[r] && covers(row_extent[r], slot_first[k], slot_mask[k])) begin
+        if (row_valid[r] && covers(row_extent[r], slot_firsts[24*k +: 24], slot_masks[24*k +: 24])) begin
           slot_open[k] = 1'b1;
         end
       end
       for (w = 0; w < 2; w = w + 1) begin
-        if (walk_busy[w] && covers(walk_extent[w], slot_first[k], slot_mask[k])) begin
+        if (walk_busy[w] && covers(walk_extents[24*w +: 24], slot_firsts[24*k +: 24], slot_masks[24*k +: 24])) begin
           slot_open[k] = 1'b1;
         end
       end
@@ -654,7 +671,7 @@ module node_cache (
       end
     end
     for (k = 0; k < 2; k = k + 1) begin
-      if (walk_busy[k] && covers(walk_extent[k], read_first, read_mask)) begin
+      if (walk_busy[k] && covers(walk_extents[24*k +: 24], read_first, read_mask)) begin
         read_open = 1'b1;
       end
     end
@@ -871,8 +888,8 @@ module node_cache (
       if (alloc_valid & (free_slot == k[1:0])) begin
         slot_node[k]  <= alloc_node;
         slot_entry[k] <= alloc_entry;
-        slot_first[k] <= alloc_first;
-        slot_mask[k]  <= alloc_mask;
+        slot_firsts[24*k +: 24] <= alloc_first;
+        slot_masks[24*k +: 24]  <= alloc_mask;
       end
       if (rsp_valid & (rsp_id == k[1:0])) begin
         slot_error[k] <= rsp_error;

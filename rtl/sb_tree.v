@@ -76,6 +76,7 @@ module sb_tree (
   input  wire [4:0]   done_entry,
   input  wire         done_failed,
 
+  output reg          entry_freed,
   output reg          idle
 );
 
@@ -157,11 +158,13 @@ module sb_tree (
   reg [ENTRIES-1:0] is_need;
   reg [ENTRIES-1:0] due;
   reg [ENTRIES-1:0] older;
-  reg [ENTRIES-1:0] oldest_now;
+  reg [ENTRIES-1:0] held;
+  reg [ENTRIES-1:0] oldest_held_now;
 
   // Only one of each pair of age bits is kept: newer holds, for j above m,
   // whether entry j was created after entry m.
   always @(*) begin
+    held = used & stale_now & ~evict;
     for (j = 0; j < ENTRIES; j = j + 1) begin
       is_done[j] = used[j] & (state[j] == DONE);
       is_need[j] = used[j] & (state[j] == NEED);
@@ -175,7 +178,7 @@ module sb_tree (
           older[m] = 1'b0;
         end
       end
-      oldest_now[j] = used[j] & ((older & used) == {ENTRIES{1'b0}});
+      oldest_held_now[j] = held[j] & ((older & held) == {ENTRIES{1'b0}});
     end
   end
 
@@ -208,7 +211,7 @@ module sb_tree (
   // Sequencer
   // --------------------------------------------------------------------------
   reg [3:0]         sequence_state;
-  reg [ENTRIES-1:0] oldest;
+  reg [ENTRIES-1:0] oldest_held;
   reg [ENTRIES-1:0] candidate;
   reg [4:0]         candidate_index;
   reg [4:0]         pointer;
@@ -376,10 +379,14 @@ module sb_tree (
     end else begin
       case (sequence_state)
         IDLE: begin
+          // Every hashed extent holds a reserved entry from its first beat,
+          // so a leaf always finds room. A full table retires its oldest
+          // STALE entry, so the stream does not wait on an update, and a
+          // clean waiting node is never pushed out before its parent.
           if (leaf_valid & ~full) begin
             sequence_state <= ALLOCATE;
-          end else if (leaf_valid & ~|(oldest & evict)) begin
-            candidate      <= oldest;
+          end else if (full & (oldest_held != {ENTRIES{1'b0}}) & ((oldest_held & held) != {ENTRIES{1'b0}})) begin
+            candidate      <= oldest_held;
             sequence_state <= FORCE_KEY;
           end else if (ready_nodes != {ENTRIES{1'b0}}) begin
             candidate      <= scan_pick;
@@ -882,12 +889,20 @@ module sb_tree (
         end
       end
     end
-    oldest <= oldest_now;
+    oldest_held <= oldest_held_now;
   end
 
   // --------------------------------------------------------------------------
   // Idle
   // --------------------------------------------------------------------------
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      entry_freed <= 1'b0;
+    end else begin
+      entry_freed <= (retired != {ENTRIES{1'b0}});
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       idle <= 1'b1;

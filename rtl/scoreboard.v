@@ -20,6 +20,7 @@ module scoreboard #(
   input  wire [23:0]          cs_extent,
   input  wire [5:0]           cs_index,
   output wire                 sb_credit,
+  output wire                 tree_credit,
 
   // lane results
   input  wire [LANES-1:0]     res_valid,
@@ -318,6 +319,7 @@ module scoreboard #(
     .done_valid       (done_valid),
     .done_entry       (done_entry),
     .done_failed      (done_failed),
+    .entry_freed      (tree_credit),
     .idle             (tree_idle)
   );
 

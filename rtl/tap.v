@@ -7,6 +7,7 @@ module tap #(
   parameter [31:0] IDCODE = 32'h1C7B0001
 ) (
   input  wire        tck,
+  input  wire        trst_n,
   input  wire        trst_n_sync,
   input  wire        tms,
   input  wire        tdi,
@@ -75,9 +76,11 @@ module tap #(
   end
 
   // The controller, the instruction and the MBIST control register clear
-  // asynchronously, so that a falling trst_n resets them with tck stopped.
-  always @(posedge tck or negedge trst_n_sync) begin
-    if (!trst_n_sync) begin
+  // and release straight from trst_n, so that a falling trst_n resets them
+  // with tck stopped and the first tck edge after release already counts.
+  // tms is high at release, and all three hold their values then.
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       state <= TEST_LOGIC_RESET;
     end else begin
       state <= next_state;
@@ -87,8 +90,8 @@ module tap #(
   // --------------------------------------------------------------------------
   // Instruction register
   // --------------------------------------------------------------------------
-  always @(posedge tck or negedge trst_n_sync) begin
-    if (!trst_n_sync) begin
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       instruction <= INSTR_IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
       instruction <= INSTR_IDCODE;
@@ -114,8 +117,8 @@ module tap #(
   wire select_status  = (instruction == INSTR_MBIST_STATUS);
   wire select_idcode  = (instruction == INSTR_IDCODE);
 
-  always @(posedge tck or negedge trst_n_sync) begin
-    if (!trst_n_sync) begin
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       control <= 2'b00;
     end else if (state == TEST_LOGIC_RESET) begin
       control <= 2'b00;
@@ -170,8 +173,8 @@ module tap #(
   // The enable clears asynchronously with the controller, so the pin is
   // released as soon as trst_n falls, even with tck stopped, and tdo_en
   // leaves a falling-edge flop with no reset term in its output path.
-  always @(negedge tck or negedge trst_n_sync) begin
-    if (!trst_n_sync) begin
+  always @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       shift_enable <= 1'b0;
     end else begin
       shift_enable <= (state == SHIFT_IR) || (state == SHIFT_DR);
