@@ -81,12 +81,14 @@
       "+test=latency",
       "+test=mbist",
       "+test=mbist_fault +sram_fault=lane[1].u_lane.u_stage_hi +sram_fault_addr=77",
+      "+test=mbist_coupling +sram_fault=bank[2].u_data_lo +fault_macro=16 +sram_fault_addr=141 +sram_fault_kind=coupling",
       "+test=verdicts",
       "+test=updates",
       "+test=ordering",
       "+test=backpressure",
       "+test=resets +seed=1",
-      "+test=tap_reset"
+      "+test=tap_reset",
+      "+test=review"
     ]
   },
   "spec": "doc/plan.rst",

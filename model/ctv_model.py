@@ -147,6 +147,7 @@ def blake3_keyed(key, data):
 BEAT_BYTES   = 16
 MAX_EXTENT   = 4096 * BEAT_BYTES
 MAX_DEPTH    = 24
+OPEN_ROWS    = 8
 
 
 def extent_hash(key, data):
@@ -242,6 +243,7 @@ class Result:
     compared: set
     stale: set
     acks: list
+    refused: list
 
 
 COUNTERS = (
@@ -287,6 +289,7 @@ class _Pass:
         self.compared = set()
         self.verdicts = set()
         self.acks = []
+        self.refused = []
         self.counters = dict.fromkeys(COUNTERS, 0)
 
     def verdict(self, kind, node):
@@ -299,6 +302,9 @@ class _Pass:
     def update(self, record):
         self.acks.append(record.tag)
         if isinstance(record, Mark):
+            if record.extent not in self.open and len(self.open) >= OPEN_ROWS:
+                self.refused.append(record.tag)
+                return
             self.open.add(record.extent)
             if record.extent in self.hashed:
                 self.pass_stale.add(record.extent)
@@ -404,4 +410,5 @@ def run_pass(key, depth, stored, items, fill_errors=()):
         compared=run.compared,
         stale=run.stale_nodes,
         acks=run.acks,
+        refused=run.refused,
     )

@@ -174,6 +174,23 @@ def test_stale_extent_hashed_while_open():
     assert result.acks == [1, 2]
 
 
+def test_ninth_mark_is_refused_and_clear_still_taken():
+    """A MARK with all eight rows taken changes nothing and is refused."""
+    data = {e: pattern(e) for e in range(16)}
+    stored = m.build_tree(KEY, 4, data)
+    items = [m.Mark(e, tag=e) for e in range(8)]
+    items += [m.Mark(3, tag=20), m.Mark(9, tag=21), m.Clear(0, tag=22), m.Mark(9, tag=23)]
+    items += [m.Extent(e, data[e]) for e in range(8, 16)]
+    result = m.run_pass(KEY, 4, stored, items)
+
+    # the re-MARK of open extent 3 is taken, the first MARK of 9 is refused
+    # and the one after the CLEAR is taken, so extent 9 is STALE
+    assert result.refused == [21]
+    assert result.acks == list(range(8)) + [20, 21, 22, 23]
+    assert 25 in result.stale
+    assert result.counters["STALES"] == 1
+
+
 def test_stale_parent_after_mark_and_clear():
     """Leaf hashed with old data, rewritten and cleared before its sibling."""
     old = healthy()

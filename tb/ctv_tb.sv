@@ -27,6 +27,7 @@ wire          upd_ready;
 logic [127:0] upd_data;
 wire          upd_ack;
 wire  [7:0]   upd_ack_tag;
+wire          upd_ack_refused;
 
 wire          vrd_valid;
 logic         vrd_ready;
@@ -76,62 +77,63 @@ logic [15:0]  scan_in;
 wire  [15:0]  scan_out;
 
 ctv dut (
-  .s_axis_tdata  (s_axis_tdata),
-  .s_axis_tuser  (s_axis_tuser),
-  .s_axis_tlast  (s_axis_tlast),
-  .s_axis_tvalid (s_axis_tvalid),
-  .s_axis_tready (s_axis_tready),
-  .m_axis_tdata  (m_axis_tdata),
-  .m_axis_tuser  (m_axis_tuser),
-  .m_axis_tlast  (m_axis_tlast),
-  .m_axis_tvalid (m_axis_tvalid),
-  .m_axis_tready (m_axis_tready),
-  .upd_valid     (upd_valid),
-  .upd_ready     (upd_ready),
-  .upd_data      (upd_data),
-  .upd_ack       (upd_ack),
-  .upd_ack_tag   (upd_ack_tag),
-  .vrd_valid     (vrd_valid),
-  .vrd_ready     (vrd_ready),
-  .vrd_data      (vrd_data),
-  .vrd_last      (vrd_last),
-  .m_axi_arvalid (m_axi_arvalid),
-  .m_axi_arready (m_axi_arready),
-  .m_axi_araddr  (m_axi_araddr),
-  .m_axi_arid    (m_axi_arid),
-  .m_axi_arlen   (m_axi_arlen),
-  .m_axi_arsize  (m_axi_arsize),
-  .m_axi_arburst (m_axi_arburst),
-  .m_axi_arcache (m_axi_arcache),
-  .m_axi_arprot  (m_axi_arprot),
-  .m_axi_rvalid  (m_axi_rvalid),
-  .m_axi_rready  (m_axi_rready),
-  .m_axi_rdata   (m_axi_rdata),
-  .m_axi_rid     (m_axi_rid),
-  .m_axi_rresp   (m_axi_rresp),
-  .m_axi_rlast   (m_axi_rlast),
-  .apb_paddr     (apb_paddr),
-  .apb_psel      (apb_psel),
-  .apb_penable   (apb_penable),
-  .apb_pwrite    (apb_pwrite),
-  .apb_pwdata    (apb_pwdata),
-  .apb_prdata    (apb_prdata),
-  .apb_pready    (apb_pready),
-  .apb_pslverr   (apb_pslverr),
-  .core_clk      (core_clk),
-  .core_rst_n    (core_rst_n),
-  .pclk          (pclk),
-  .presetn       (presetn),
-  .tck           (tck),
-  .trst_n        (trst_n),
-  .tms           (tms),
-  .tdi           (tdi),
-  .tdo           (tdo),
-  .tdo_en        (tdo_en),
-  .test_mode     (test_mode),
-  .scan_en       (scan_en),
-  .scan_in       (scan_in),
-  .scan_out      (scan_out)
+  .s_axis_tdata    (s_axis_tdata),
+  .s_axis_tuser    (s_axis_tuser),
+  .s_axis_tlast    (s_axis_tlast),
+  .s_axis_tvalid   (s_axis_tvalid),
+  .s_axis_tready   (s_axis_tready),
+  .m_axis_tdata    (m_axis_tdata),
+  .m_axis_tuser    (m_axis_tuser),
+  .m_axis_tlast    (m_axis_tlast),
+  .m_axis_tvalid   (m_axis_tvalid),
+  .m_axis_tready   (m_axis_tready),
+  .upd_valid       (upd_valid),
+  .upd_ready       (upd_ready),
+  .upd_data        (upd_data),
+  .upd_ack         (upd_ack),
+  .upd_ack_tag     (upd_ack_tag),
+  .upd_ack_refused (upd_ack_refused),
+  .vrd_valid       (vrd_valid),
+  .vrd_ready       (vrd_ready),
+  .vrd_data        (vrd_data),
+  .vrd_last        (vrd_last),
+  .m_axi_arvalid   (m_axi_arvalid),
+  .m_axi_arready   (m_axi_arready),
+  .m_axi_araddr    (m_axi_araddr),
+  .m_axi_arid      (m_axi_arid),
+  .m_axi_arlen     (m_axi_arlen),
+  .m_axi_arsize    (m_axi_arsize),
+  .m_axi_arburst   (m_axi_arburst),
+  .m_axi_arcache   (m_axi_arcache),
+  .m_axi_arprot    (m_axi_arprot),
+  .m_axi_rvalid    (m_axi_rvalid),
+  .m_axi_rready    (m_axi_rready),
+  .m_axi_rdata     (m_axi_rdata),
+  .m_axi_rid       (m_axi_rid),
+  .m_axi_rresp     (m_axi_rresp),
+  .m_axi_rlast     (m_axi_rlast),
+  .apb_paddr       (apb_paddr),
+  .apb_psel        (apb_psel),
+  .apb_penable     (apb_penable),
+  .apb_pwrite      (apb_pwrite),
+  .apb_pwdata      (apb_pwdata),
+  .apb_prdata      (apb_prdata),
+  .apb_pready      (apb_pready),
+  .apb_pslverr     (apb_pslverr),
+  .core_clk        (core_clk),
+  .core_rst_n      (core_rst_n),
+  .pclk            (pclk),
+  .presetn         (presetn),
+  .tck             (tck),
+  .trst_n          (trst_n),
+  .tms             (tms),
+  .tdi             (tdi),
+  .tdo             (tdo),
+  .tdo_en          (tdo_en),
+  .test_mode       (test_mode),
+  .scan_en         (scan_en),
+  .scan_in         (scan_in),
+  .scan_out        (scan_out)
 );
 
 // --------------------------------------------------------------------------
@@ -266,6 +268,7 @@ always @(posedge core_clk)
 class ctv_bench;
 `include "ctv_tb_steps.svh"
 `include "ctv_tb_tests.svh"
+`include "ctv_tb_review.svh"
 endclass
 
 // --------------------------------------------------------------------------
@@ -290,17 +293,19 @@ initial begin
   ctv_bench::bench_initialize();
 
   case (test_name)
-    "workload":     ctv_bench::test_workload();
-    "latency":      ctv_bench::test_latency();
-    "mbist":        ctv_bench::test_mbist();
-    "mbist_fault":  ctv_bench::test_mbist_fault();
-    "verdicts":     ctv_bench::test_verdicts();
-    "updates":      ctv_bench::test_updates();
-    "ordering":     ctv_bench::test_ordering();
-    "backpressure": ctv_bench::test_backpressure();
-    "resets":       ctv_bench::test_resets();
-    "tap_reset":    ctv_bench::test_tap_reset();
-    default:        finish_fail($sformatf("unknown test %s", test_name));
+    "workload":       ctv_bench::test_workload();
+    "latency":        ctv_bench::test_latency();
+    "mbist":          ctv_bench::test_mbist();
+    "mbist_fault":    ctv_bench::test_mbist_fault();
+    "mbist_coupling": ctv_bench::test_mbist_fault();
+    "verdicts":       ctv_bench::test_verdicts();
+    "updates":        ctv_bench::test_updates();
+    "ordering":       ctv_bench::test_ordering();
+    "backpressure":   ctv_bench::test_backpressure();
+    "resets":         ctv_bench::test_resets();
+    "tap_reset":      ctv_bench::test_tap_reset();
+    "review":         ctv_bench::test_review();
+    default:          finish_fail($sformatf("unknown test %s", test_name));
   endcase
 
   ctv_bench::print_figures();

@@ -256,10 +256,18 @@ typedef struct packed {
   logic [7:0]  tag;
   longint      cycle;
   logic        quiet;
+  logic        refused;
 } ack_wait_t;
+
+typedef struct packed {
+  logic [7:0]  tag;
+  longint      cycle;
+  logic        refused;
+} ack_seen_t;
 
 update_send_t update_queue [$];
 ack_wait_t    ack_pending [$];
+ack_seen_t    ack_history [$];
 int           update_gap;
 int           max_update_ack;
 int           late_acks;
@@ -285,6 +293,7 @@ endfunction
 
 always @(posedge core_clk) begin
   ack_wait_t    wait_entry;
+  ack_seen_t    seen;
   update_send_t item;
   int latency;
 
@@ -300,6 +309,13 @@ always @(posedge core_clk) begin
       if (upd_ack_tag != wait_entry.tag)
         bench_error($sformatf("upd_ack_tag %02h, expected %02h (acknowledges in acceptance order)",
                               upd_ack_tag, wait_entry.tag));
+      if (upd_ack_refused !== wait_entry.refused)
+        bench_error($sformatf("upd_ack_refused %b with the acknowledge of tag %02h, expected %b",
+                              upd_ack_refused, wait_entry.tag, wait_entry.refused));
+      seen.tag     = upd_ack_tag;
+      seen.cycle   = core_cycle;
+      seen.refused = upd_ack_refused;
+      ack_history.push_back(seen);
       if (wait_entry.quiet) begin
         if (latency > 5) begin
           if (late_acks == 0)
@@ -314,13 +330,19 @@ always @(posedge core_clk) begin
   if (checks_enabled && ack_pending.size() > 0 && core_cycle - ack_pending[0].cycle > 4000)
     finish_fail($sformatf("no acknowledge for update tag %02h after 4000 cycles", ack_pending[0].tag));
 
+  // A MARK that finds eight other extents open is refused and changes
+  // nothing. Rows change only in record order, so the decision is known at
+  // acceptance.
   if (upd_valid && upd_ready && checks_enabled && core_state != CORE_BLOCKED) begin
-    wait_entry.tag   = upd_data[15:8];
-    wait_entry.cycle = core_cycle;
-    wait_entry.quiet = ack_pending.size() == 0;
+    wait_entry.tag     = upd_data[15:8];
+    wait_entry.cycle   = core_cycle;
+    wait_entry.quiet   = ack_pending.size() == 0;
+    wait_entry.refused = upd_data[1:0] == OP_MARK && !open_extent.exists(64'(upd_data[55:32]))
+                         && open_extent.num() >= 8;
     ack_pending.push_back(wait_entry);
     updates_accepted++;
-    model_update_accepted(upd_data[1:0], upd_data[55:32], core_cycle);
+    if (!wait_entry.refused)
+      model_update_accepted(upd_data[1:0], upd_data[55:32], core_cycle);
   end
 
   if (!upd_valid || upd_ready) begin
@@ -722,8 +744,8 @@ typedef enum int {
 } tap_state_t;
 
 tap_state_t tap_state;
-logic [1:0] tap_reset_sync;
 bit         tap_checks;
+bit         tap_disagrees;
 
 function automatic tap_state_t tap_next(input tap_state_t state, input bit mode);
   case (state)
@@ -746,23 +768,23 @@ function automatic tap_state_t tap_next(input tap_state_t state, input bit mode)
   endcase
 endfunction
 
-// The bench follows the controller, including the two tck edges that the
-// reset synchronizer holds it in Test-Logic-Reset after trst_n rises.
+// The controller leaves reset straight from trst_n, so the bench follows
+// tms from the first rising edge of tck after trst_n rises. A run of
+// disagreeing cycles is reported once, because a controller that lost
+// step stays out of step for a whole scan.
 always @(posedge tck or negedge trst_n) begin
   if (!trst_n) begin
-    tap_reset_sync <= 2'b00;
-    tap_state      <= TAP_RESET;
+    tap_state <= TAP_RESET;
   end else begin
-    tap_reset_sync <= {tap_reset_sync[0], 1'b1};
-    if (checks_enabled && tap_checks && tap_reset_sync[1]) begin
-      if (tdo_en != (tap_state == TAP_SHIFT_DR || tap_state == TAP_SHIFT_IR))
-        bench_error($sformatf("tdo_en %b in TAP state %s", tdo_en, tap_state.name()));
+    if (checks_enabled && tap_checks) begin
+      if (tdo_en != (tap_state == TAP_SHIFT_DR || tap_state == TAP_SHIFT_IR)) begin
+        if (!tap_disagrees)
+          bench_error($sformatf("tdo_en %b in TAP state %s", tdo_en, tap_state.name()));
+        tap_disagrees = 1'b1;
+      end else
+        tap_disagrees = 1'b0;
     end
-    if (!tap_reset_sync[1])
-      tap_state <= TAP_RESET;
-    else begin
-      tap_state <= tap_next(tap_state, tms);
-    end
+    tap_state <= tap_next(tap_state, tms);
   end
 end
 

@@ -718,8 +718,13 @@ static function int fault_macro_from_text();
   return 2 * lane + half;
 endfunction
 
+// A stuck bit is first read in the second March element, which reads and
+// then writes each address. A coupling fault (+sram_fault_kind=coupling) is
+// first read in the last element, up r0, where a report one cycle off would
+// name the next address.
 static task test_mbist_fault();
   logic [31:0] status;
+  string kind;
   int cycles;
   int macro;
   int address;
@@ -730,11 +735,16 @@ static task test_mbist_fault();
     macro = fault_macro_from_text();
   if (!$value$plusargs("sram_fault_addr=%d", address))
     finish_fail("+sram_fault_addr=<n> is needed");
+  if (!$value$plusargs("sram_fault_kind=%s", kind))
+    kind = "stuck";
+  if (test_name == "mbist_coupling" && kind != "coupling")
+    finish_fail("+sram_fault_kind=coupling is needed");
   start_block();
   mbist_run(status, cycles);
-  bench_note($sformatf("MBIST status %s after %0d cycles", mbist_text(status), cycles));
+  bench_note($sformatf("MBIST status %s after %0d cycles, %s fault in macro %0d address %0d",
+                       mbist_text(status), cycles, kind, macro, address));
   if (!status[0] || !status[1] || status[2] || status[3])
-    bench_error($sformatf("MBIST with a stuck bit ended with %s, expected DONE and FAIL", mbist_text(status)));
+    bench_error($sformatf("MBIST with a %s fault ended with %s, expected DONE and FAIL", kind, mbist_text(status)));
   if (int'(status[8:4]) != macro || int'(status[16:9]) != address)
     bench_error($sformatf("MBIST reports macro %0d address %0d, the fault is in macro %0d address %0d",
                           status[8:4], status[16:9], macro, address));
@@ -1146,6 +1156,30 @@ static task test_ordering();
   check_pass_verdicts(pass_id, 1'b0, 0);
   finish_pass();
 
+  // The pass that such a PASS_START opens has no previous ID, so extents
+  // below the last ID of the ended pass are hashed and no ORDER error counts
+  pass_start();
+  for (int e = 240; e < 244; e++)
+    if (e == 241)
+      scrub_corrupt(64'(e), 48, 0);
+    else
+      scrub(64'(e), 48, 0);
+  wait_until_source_idle(2000);
+  pass_id = model_pass_id;
+  pass_start();
+  for (int e = 228; e < 232; e++)
+    if (e == 230)
+      scrub_corrupt(64'(e), 48, 0);
+    else
+      scrub(64'(e), 48, 0);
+  wait_until_source_idle(2000);
+  apb_expect(REG_EXTENTS, 32'hFFFFFFFF, 32'(model_extents), "EXTENTS after lower IDs in the new pass");
+  apb_expect(REG_ERRORS, 32'hFF, 32'(model_error_order), "ERRORS.ORDER after lower IDs in the new pass");
+  wait_drained(400);
+  check_pass_verdicts(pass_id, 1'b0, 0);
+  finish_pass();
+  check_counters();
+
   // Clearing VERIFY ends the pass, and later extents pass unhashed
   pass_start();
   scrub(300, 32, 0);
@@ -1233,6 +1267,7 @@ endtask
 // --------------------------------------------------------------------------
 
 static task test_backpressure();
+  longint unsigned first;
   real rate;
   int gaps;
 
@@ -1281,6 +1316,24 @@ static task test_backpressure();
   west_count_stalls = 1'b0;
   bench_note($sformatf("1,040-byte extents: %0.2f bytes per cycle, %0d stall cycles (known slower case)",
                        rate, west_not_ready_cycles));
+  finish_pass();
+  check_counters();
+
+  // Chunk merges and tree parents waiting for a lane together. Extents of
+  // 1.5 to 2 KiB keep the lanes busy, and stored parents are corrupt in four
+  // separate subtrees, so a parent that is lost or built from the wrong
+  // halves shows as a missing or wrong verdict.
+  first = 64'h400;
+  corrupt_node((64'd1 << 15) + ((first + 4) >> 1));
+  corrupt_node((64'd1 << 14) + ((first + 16) >> 2));
+  corrupt_node((64'd1 << 13) + ((first + 40) >> 3));
+  corrupt_node((64'd1 << 12) + ((first + 48) >> 4));
+  pass_start();
+  for (int e = 0; e < 192; e++)
+    if (e == 27)
+      scrub_corrupt(first + 64'(e), 96 + (e * 11) % 33, 0);
+    else
+      scrub(first + 64'(e), 96 + (e * 11) % 33, 0);
   finish_pass();
   check_counters();
 endtask

@@ -1,0 +1,448 @@
+// ==========================================================================
+// ctv_tb_review.svh: directed tests of update, fill and TAP corners
+// ==========================================================================
+
+// --------------------------------------------------------------------------
+// Case bookkeeping
+// --------------------------------------------------------------------------
+
+localparam int REVIEW_DEPTH = 14;
+
+static string           review_case;
+static int              review_errors_before;
+static int              review_ack_first;
+static string           review_failures [$];
+static verdict_record_t review_records [$];
+
+static function void review_error(input string text);
+  bench_error($sformatf("%s: %s", review_case, text));
+endfunction
+
+// Every case starts from a fresh block and an empty memory model, because
+// pass numbers restart at core reset and would mix the leaves of two cases.
+static task review_begin(input string name, input longint budget);
+  stored_extent.delete();
+  stored_leaf.delete();
+  stored_parent.delete();
+  stored_corruption.delete();
+  rewriting.delete();
+  hold_node.delete();
+  error_node.delete();
+  fill_count.delete();
+  pass_leaves.delete();
+  stale_allowances.delete();
+  fill_errors.delete();
+  marked.delete();
+  verdicts_received.delete();
+  model_forced_retirement = 1'b0;
+
+  review_case          = name;
+  review_errors_before = error_count;
+  // A watchdog or a hung handshake reports through the run name
+  test_name      = {"review ", name};
+  watchdog_limit = core_cycle + budget;
+  bench_note($sformatf("CASE %s", name));
+  start_block();
+  review_ack_first = ack_history.size();
+endtask
+
+static task review_end();
+  int errors;
+  errors = error_count - review_errors_before;
+  test_name = "review";
+  if (errors == 0)
+    bench_note($sformatf("CASE %s PASS", review_case));
+  else begin
+    $display("[%0.3f ns] BENCH FAIL review: case %s, %0d errors", $realtime, review_case, errors);
+    review_failures.push_back(review_case);
+  end
+endtask
+
+// --------------------------------------------------------------------------
+// Common steps
+// --------------------------------------------------------------------------
+
+static task review_update(input logic [1:0] opcode, input longint unsigned extent, output logic [7:0] tag);
+  tag = update_tag;
+  send_update(opcode, extent, 0);
+endtask
+
+static task review_wait_ack(input logic [7:0] tag, input int limit, output bit refused, output longint cycle);
+  int cycles;
+  cycles = 0;
+  forever begin
+    for (int i = ack_history.size() - 1; i >= review_ack_first; i--)
+      if (ack_history[i].tag == tag) begin
+        refused = ack_history[i].refused;
+        cycle   = ack_history[i].cycle;
+        return;
+      end
+    @(posedge core_clk);
+    cycles++;
+    if (cycles > limit)
+      finish_fail($sformatf("no acknowledge for update tag %02h within %0d cycles", tag, limit));
+  end
+endtask
+
+static task review_mark(input longint unsigned extent);
+  logic [7:0] tag;
+  bit refused;
+  longint cycle;
+  review_update(OP_MARK, extent, tag);
+  review_wait_ack(tag, 400, refused, cycle);
+  if (refused)
+    review_error($sformatf("MARK(%0d) refused", extent));
+endtask
+
+static task review_clear(input longint unsigned extent, output longint cycle);
+  logic [7:0] tag;
+  bit refused;
+  review_update(OP_CLEAR, extent, tag);
+  review_wait_ack(tag, 400, refused, cycle);
+  if (refused)
+    review_error($sformatf("CLEAR(%0d) acknowledged as refused", extent));
+endtask
+
+static function bit review_fill_outstanding(input longint unsigned node);
+  foreach (fills_outstanding[i])
+    if (fills_outstanding[i].node == node)
+      return 1'b1;
+  return 1'b0;
+endfunction
+
+// Ends the pass, keeps a copy of its records and checks them against the model
+static task review_finish_pass();
+  int pass_id;
+  pass_id = model_pass_id;
+  pass_end();
+  wait_drained(400);
+  review_records.delete();
+  foreach (verdicts_received[i])
+    if (record_pass(verdicts_received[i]) == 16'(pass_id))
+      review_records.push_back(verdicts_received[i]);
+  check_pass_verdicts(pass_id, 1'b0, 0);
+endtask
+
+static function int review_count(input logic [3:0] kind, input longint unsigned extent, input bit leaf_only);
+  int count;
+  count = 0;
+  foreach (review_records[i])
+    if (record_kind(review_records[i]) == kind
+        && (leaf_only ? 64'(record_node(review_records[i])) == leaf_node(extent)
+                      : node_covers(64'(record_node(review_records[i])), extent)))
+      count++;
+  return count;
+endfunction
+
+static function void review_expect_clean_path(input longint unsigned extent, input string when);
+  int mismatches;
+  int faults;
+  mismatches = review_count(KIND_MISMATCH, extent, 1'b0);
+  faults     = review_count(KIND_TREE_FAULT, extent, 1'b0);
+  if (mismatches + faults != 0)
+    review_error($sformatf("%s: %0d MISMATCH and %0d TREE_FAULT on the path of extent %0d",
+                           when, mismatches, faults, extent));
+endfunction
+
+// --------------------------------------------------------------------------
+// Case: full_table
+// --------------------------------------------------------------------------
+
+static task review_full_table();
+  logic [7:0] tags [$];
+  logic [7:0] tag;
+  logic [7:0] mark_tag;
+  logic [7:0] clear_tag;
+  longint mark_cycle;
+  longint clear_cycle;
+  bit refused;
+
+  review_begin("full_table", 20000);
+  configure(16, DEFAULT_BASE, default_key);
+
+  // Eight open extents
+  for (int k = 0; k < 8; k++) begin
+    review_update(OP_MARK, 64'(k), tag);
+    tags.push_back(tag);
+  end
+  foreach (tags[k]) begin
+    review_wait_ack(tags[k], 400, refused, mark_cycle);
+    if (refused)
+      review_error($sformatf("MARK(%0d) refused with %0d extents open", k, k));
+  end
+
+  // CLEAR with the table full
+  review_clear(0, clear_cycle);
+
+  // A ninth MARK with a CLEAR directly behind it, upd_valid held
+  review_mark(0);
+  review_update(OP_MARK, 100, mark_tag);
+  review_update(OP_CLEAR, 0, clear_tag);
+  review_wait_ack(mark_tag, 400, refused, mark_cycle);
+  if (!refused)
+    review_error("the ninth MARK(100) was acknowledged without upd_ack_refused");
+  review_wait_ack(clear_tag, 400, refused, clear_cycle);
+  if (refused)
+    review_error("CLEAR(0) behind the refused MARK was acknowledged as refused");
+  if (clear_cycle <= mark_cycle)
+    review_error("CLEAR(0) was acknowledged before the MARK ahead of it");
+
+  // The refused MARK sent again after the CLEAR
+  review_mark(100);
+
+  for (int k = 1; k < 8; k++)
+    send_update(OP_CLEAR, 64'(k), 0);
+  send_update(OP_CLEAR, 100, 0);
+  wait_until_updates_idle(2000);
+  review_end();
+endtask
+
+// --------------------------------------------------------------------------
+// Case: late_fill
+// --------------------------------------------------------------------------
+
+static task review_late_fill();
+  longint unsigned extent;
+  longint unsigned node;
+  longint held_fills;
+  longint clear_cycle;
+
+  review_begin("late_fill", 60000);
+  configure(10, DEFAULT_BASE, default_key);
+  verify_set(1'b1);
+  extent = 70;
+  node   = leaf_node(extent);
+
+  // The R beat of the leaf fill is held
+  hold_node[node] = 1'b1;
+  pass_start();
+  for (int e = 68; e < 72; e++)
+    scrub(64'(e), 64, 0);
+  wait_for_fill(node, 0, 8000);
+  held_fills = fills_of(node);
+
+  // MARK, rewrite and CLEAR while the read is outstanding
+  review_mark(extent);
+  if (!review_fill_outstanding(node))
+    review_error("the leaf fill was no longer outstanding at the MARK, so the case did not arise");
+  rewrite_extent(extent, 1);
+  review_clear(extent, clear_cycle);
+
+  // The old beat returns long after the walk
+  wait_cycles(200);
+  if (!review_fill_outstanding(node))
+    review_error("the leaf fill was no longer outstanding 200 cycles after the CLEAR");
+  release_node(node);
+  review_finish_pass();
+  review_expect_clean_path(extent, "pass with the late fill");
+
+  // New data must be compared with the new stored hash
+  wait_cycles(CLEAR_WINDOW);
+  pass_start();
+  for (int e = 68; e < 72; e++)
+    scrub(64'(e), 64, 0);
+  review_finish_pass();
+  review_expect_clean_path(extent, "pass after the CLEAR");
+  if (review_count(KIND_STALE, extent, 1'b0) != 0)
+    review_error("STALE verdict on the path of the extent in the pass after its CLEAR");
+  if (fills_of(node) <= held_fills)
+    review_error("the leaf was not filled again after the CLEAR");
+  check_counters();
+  review_end();
+endtask
+
+// --------------------------------------------------------------------------
+// Case: stale_staging
+// --------------------------------------------------------------------------
+
+static function bit review_leaf_taken(input longint unsigned extent);
+  foreach (pass_leaves[i])
+    if (pass_leaves[i].pass_id == 16'(model_pass_id) && 64'(pass_leaves[i].extent) == extent)
+      return 1'b1;
+  return 1'b0;
+endfunction
+
+static task review_wait_record(input logic [3:0] kind, input longint unsigned node, input int limit,
+                              output longint cycle);
+  int cycles;
+  cycles = 0;
+  forever begin
+    foreach (verdicts_received[i])
+      if (record_kind(verdicts_received[i]) == kind && 64'(record_node(verdicts_received[i])) == node) begin
+        cycle = core_cycle;
+        return;
+      end
+    @(posedge core_clk);
+    cycles++;
+    if (cycles > limit)
+      finish_fail($sformatf("no verdict of kind %0d for node %0d within %0d cycles", kind, node, limit));
+  end
+endtask
+
+static task review_stale_staging();
+  longint unsigned extent;
+  longint mark_cycle;
+  longint first_cycle;
+  longint clear_cycle;
+  longint record_cycle;
+  logic [7:0] tag;
+  bit refused;
+  int cycles;
+
+  review_begin("stale_staging", 60000);
+  configure(8, DEFAULT_BASE, default_key);
+  verify_set(1'b1);
+  extent = 8;
+  store_extent(extent, content_of(extent, 0), 4);
+
+  review_update(OP_MARK, extent, tag);
+  review_wait_ack(tag, 400, refused, mark_cycle);
+  if (refused)
+    review_error($sformatf("MARK(%0d) refused", extent));
+  pass_start();
+
+  // Lanes are chosen round robin, so with three one-beat extents between
+  // them the 1 KiB chunks and then the marked extent all go to one lane,
+  // whose two slots are still reading the long chunks when it arrives.
+  for (int e = 0; e < 8; e++)
+    scrub(64'(e), (e % 4 == 0) ? 64 : 1, 0);
+  scrub(extent, 4, 0);
+  for (int e = 9; e < 16; e++)
+    scrub(64'(e), 1, 0);
+
+  // CLEAR once the whole extent has entered at the west
+  cycles = 0;
+  while (!review_leaf_taken(extent)) begin
+    @(posedge core_clk);
+    cycles++;
+    if (cycles > 20000)
+      finish_fail($sformatf("extent %0d was not taken at the west within 20000 cycles", extent));
+  end
+  first_cycle = pass_started[extent];
+  rewrite_extent(extent, 1);
+  review_clear(extent, clear_cycle);
+  review_wait_record(KIND_STALE, leaf_node(extent), 4000, record_cycle);
+  review_finish_pass();
+  bench_note($sformatf("extent %0d: MARK acknowledged at cycle %0d, first beat at %0d, CLEAR acknowledged at %0d, STALE record at %0d",
+                       extent, mark_cycle, first_cycle, clear_cycle, record_cycle));
+
+  // A one-block chunk gives its leaf within about 140 cycles of leaving
+  // staging, and a walk of nine nodes ends within a few tens of cycles of
+  // its acknowledge, so a record 250 cycles after the acknowledge shows
+  // that the chunk waited in staging past the walk.
+  if (first_cycle <= mark_cycle)
+    review_error("the extent's first beat came before the MARK acknowledge, so the case did not arise");
+  if (record_cycle - clear_cycle < 250)
+    review_error($sformatf("the STALE record came %0d cycles after the CLEAR acknowledge, too early to show a wait in staging",
+                           record_cycle - clear_cycle));
+
+  if (review_count(KIND_STALE, extent, 1'b1) != 1)
+    review_error($sformatf("%0d STALE verdicts for the leaf of extent %0d, expected 1",
+                           review_count(KIND_STALE, extent, 1'b1), extent));
+  review_expect_clean_path(extent, "pass with the extent in staging");
+  check_counters();
+  review_end();
+endtask
+
+// --------------------------------------------------------------------------
+// Case: deep_pass
+// --------------------------------------------------------------------------
+
+static task review_deep_pass();
+  int depth;
+  longint unsigned extents;
+  longint start;
+  longint missing;
+
+  if (!$value$plusargs("review_depth=%d", depth))
+    depth = REVIEW_DEPTH;
+  extents = 64'd1 << depth;
+  review_begin("deep_pass", 40 * longint'(extents) + 40000);
+  configure(depth, DEFAULT_BASE, default_key);
+  verify_set(1'b1);
+  axi_latency_min     = 4;
+  axi_latency_max     = 12;
+  axi_arready_percent = 100;
+
+  // Every extent of the tree, with the stored root corrupted
+  corrupt_node(1);
+  pass_start();
+  start = core_cycle;
+  for (longint unsigned e = 0; e < extents; e++)
+    scrub(e, 16, 0);
+  review_finish_pass();
+  bench_note($sformatf("depth %0d: %0d extents of 256 bytes in %0d cycles, %0d verdicts",
+                       depth, extents, core_cycle - start, review_records.size()));
+
+  if (review_records.size() != 1 || record_kind(review_records[0]) != KIND_TREE_FAULT
+      || record_node(review_records[0]) != 25'd1)
+    review_error($sformatf("%0d verdicts, expected exactly one TREE_FAULT for node 1", review_records.size()));
+  missing = 0;
+  for (longint unsigned n = 1; n < 2 * extents; n++)
+    if (!fill_count.exists(n))
+      missing++;
+  if (missing != 0)
+    review_error($sformatf("%0d of %0d nodes were never filled, so they were not compared",
+                           missing, 2 * extents - 1));
+
+  axi_latency_min     = 4;
+  axi_latency_max     = 24;
+  axi_arready_percent = 80;
+  review_end();
+endtask
+
+// --------------------------------------------------------------------------
+// Case: tap_release
+// --------------------------------------------------------------------------
+
+static task review_tap_release();
+  bit path [4];
+  bit bit_out;
+  logic [31:0] value;
+
+  review_begin("tap_release", 20000);
+
+  // tms high, then trst_n low with tck running
+  jtag_step(1'b1, 1'b0, bit_out);
+  trst_n = 1'b0;
+  repeat (3) @(posedge tck);
+
+  // Release between a rising and a falling edge, so the next rising edge
+  // already samples the first step
+  #1;
+  trst_n = 1'b1;
+  path = '{1'b0, 1'b1, 1'b0, 1'b0};
+  foreach (path[i])
+    jtag_step(path[i], 1'b0, bit_out);
+  for (int i = 0; i < 32; i++) begin
+    jtag_step(i == 31, 1'b0, bit_out);
+    value[i] = bit_out;
+  end
+  jtag_step(1'b1, 1'b0, bit_out);
+  jtag_step(1'b0, 1'b0, bit_out);
+  if (value != IDCODE_VALUE)
+    review_error($sformatf("first data scan after trst_n reads %08h, expected IDCODE %08h", value, IDCODE_VALUE));
+  review_end();
+endtask
+
+// --------------------------------------------------------------------------
+// Test: review
+// --------------------------------------------------------------------------
+
+static task test_review();
+  string names;
+
+  check_reference_vectors();
+  review_tap_release();
+  review_full_table();
+  review_late_fill();
+  review_stale_staging();
+  review_deep_pass();
+
+  if (review_failures.size() > 0) begin
+    names = review_failures[0];
+    for (int i = 1; i < review_failures.size(); i++)
+      names = {names, ", ", review_failures[i]};
+    finish_fail($sformatf("%0d of 5 cases failed: %s", review_failures.size(), names));
+  end
+endtask
