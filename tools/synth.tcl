@@ -62,7 +62,12 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 # Build
 # --------------------------------------------------------------------------
 
-synthesize -effort medium
+# The inner stages beside the netlist guide the equivalence check, which
+# does not decide on the full block without them. They leave the netlist
+# as it was.
+set stages [file join [file dirname $netlist] stages]
+file delete -force $stages
+synthesize -effort medium -stages $stages
 
 report_results                  > $reports/synth_results.txt
 report_cell_usage -flat         > $reports/synth_cells.txt

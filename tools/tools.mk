@@ -26,8 +26,14 @@ LAYOUT_LOG = -log
 
 # eqcheck refuses a path through a link and inputs in its working folder,
 # so it runs in the real build folder with its inputs one folder below.
-# The reference is the RTL written flat by gatesyn; macros are black boxes
-# compared at their pins. Scan is held off, as in the functional mode.
+# The reference is the RTL written flat by gatesyn, and macros are black
+# boxes compared at their pins. Scan is held off as in the functional mode,
+# and scan_out is taken off both sides because the RTL ties it to zero
+# while the layout drives it from the chain ends.
+EQUIV_NETLIST ?= $(BUILD)/placed.v
+EQUIV_STAGES  := $(BUILD)/synth/stages
+EQUIV_DIR      = $(shell realpath -m $(BUILD))/equiv
+
 EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SIMPLE AO OA INVBUF,$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib))) \
              $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_64x256,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
@@ -46,7 +52,9 @@ control_rule: off
 constants: {scan_en: 0, test_mode: 0}
 reset: {core_rst_n: 0, presetn: 0, trst_n: 0}
 reset_cycles: 4
-budget_wall_s: 1500
+hints: ['in/stages']
+threads: 4
+budget_wall_s: 900
 report_json: 'equiv.json'
 log_file: 'equiv.log'
 endef
@@ -54,16 +62,25 @@ space := $(empty) $(empty)
 comma := ,
 export equiv_job
 
-EQUIV_DIR = $(shell realpath -m $(BUILD))/equiv
-
-equiv: $(BUILD)/placed.v
+# The stages must come from the synthesis run that the netlist was laid out
+# from, so they are taken from the same build folder.
+equiv: $(EQUIV_NETLIST)
+	@test -f $(EQUIV_STAGES)/hints.lec \
+		|| { echo "$(EQUIV_STAGES) is missing: synthesize again"; exit 1; }
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/in
-	cp $(BUILD)/placed.v $(EQUIV_DIR)/in/net.v
-	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
+		$(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
+	@! grep -q "output .*scan_out" $(EQUIV_DIR)/in/net.v \
+		|| { echo "scan_out is still a port of $(EQUIV_DIR)/in/net.v"; exit 1; }
+	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 		-o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
 		|| { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	@echo "$$equiv_job" > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1 \
 		|| { tail -20 $(EQUIV_DIR)/eqcheck.out; exit 1; }
-	@tail -3 $(EQUIV_DIR)/eqcheck.out
+	@grep -h "Verdict" $(EQUIV_DIR)/eqcheck.out
+	@python3 -c 'import json; r = json.load(open("$(EQUIV_DIR)/equiv.json"))["resources"]; \
+		print("eqcheck: wall %.0f s, cpu %.0f s, peak %d MB, %d threads" % \
+		(r["wall_s"], r["cpu_s"], r["peak_rss_mb"], r["hardware_threads"]))'
