@@ -22,7 +22,11 @@ foreach reset {core_rst_n presetn trst_n} {
 # a two-flop synchronizer or a handshake with held data, so each direction
 # is bounded by one core_clk period and has no hold check. A clock group or
 # a full false path would remove the bound.
-if {$ctv_mode in {func mbist}} {
+#
+# In capture mode the tester pulses one clock per capture cycle (plan,
+# section 12.1), so no crossing launches and captures on one tester edge, and
+# the three clock pins need not be aligned. Crossings keep the same bound.
+if {$ctv_mode in {func mbist capture}} {
     foreach {launch capture} {core_clk pclk  pclk core_clk  core_clk tck  tck core_clk} {
         set_max_delay 952 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
         set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]

@@ -35,7 +35,7 @@ if {$ctv_mode in {func mbist}} {
     # North updates, verdicts and fills
     set north_in  [get_ports {upd_valid upd_data[*] vrd_ready m_axi_arready m_axi_rvalid m_axi_rdata[*]
                               m_axi_rid[*] m_axi_rresp[*] m_axi_rlast}]
-    set north_out [get_ports {upd_ready upd_ack upd_ack_tag[*] vrd_valid vrd_data[*] vrd_last m_axi_arvalid
+    set north_out [get_ports {upd_ready upd_ack upd_ack_tag[*] upd_ack_refused vrd_valid vrd_data[*] vrd_last m_axi_arvalid
                               m_axi_araddr[*] m_axi_arid[*] m_axi_arlen[*] m_axi_arsize[*] m_axi_arburst[*]
                               m_axi_arcache[*] m_axi_arprot[*] m_axi_rready}]
     set_input_delay  {*}$core -max 500 $north_in
