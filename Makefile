@@ -7,24 +7,32 @@ BUILD   ?= build/ctv
 SDC     := constraints/ctv_func.sdc
 
 include tools/tools.mk
+include tools/gatesim.mk
 include model/model.mk
 
 .DEFAULT_GOAL := all
 
 RTL         := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
-FLOW_LIB    := flow/lib/common.tcl flow/lib/scan.tcl flow/lib/report.tcl
+FLOW_LIB    := flow/lib/common.tcl flow/lib/scan.tcl flow/lib/report.tcl $(CONSTRAINTS)
 FLOORPLAN   := flow/ctv/setup.tcl flow/ctv/floorplan.tcl flow/ctv/macros.tcl flow/ctv/pins.tcl flow/ctv/pdn.tcl
 PLACE       := flow/ctv/setup.tcl flow/ctv/place.tcl
+CLOCK       := flow/ctv/setup.tcl flow/ctv/clock.tcl
+ROUTE       := flow/ctv/setup.tcl flow/ctv/route.tcl
+ECO         := flow/ctv/setup.tcl flow/ctv/eco.tcl
+FINAL       := flow/ctv/setup.tcl flow/ctv/final.tcl flow/lib/gds.py
 
-PICTURE       := runs/ctv_placed.png
+PICTURE       := runs/ctv_routed.png
+FINAL_DEF     := $(BUILD)/final/$(TOP).def
+FINAL_V       := $(BUILD)/final/$(TOP).v
+CHAINS        := $(BUILD)/scan_chains.txt
 PICTURE_WIDTH := 1200
 
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan place picture early bumps checks check-cases equiv model clean FORCE
+.PHONY: all synth floorplan place clock route eco final picture early bumps checks check-cases own-checks capture-check handoff signoff equiv model clean FORCE
 
-all: place
+all: final
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -48,6 +56,18 @@ $(BUILD)/floorplan.sha256: $(BUILD)/synth.sha256 FORCE
 
 $(BUILD)/place.sha256: $(BUILD)/floorplan.sha256 FORCE
 	$(call stamp,place,$(BUILD)/floorplan.sha256 $(PLACE) $(FLOW_LIB))
+
+$(BUILD)/clock.sha256: $(BUILD)/place.sha256 FORCE
+	$(call stamp,clock,$(BUILD)/place.sha256 $(CLOCK) $(FLOW_LIB))
+
+$(BUILD)/route.sha256: $(BUILD)/clock.sha256 FORCE
+	$(call stamp,route,$(BUILD)/clock.sha256 $(ROUTE) $(FLOW_LIB))
+
+$(BUILD)/eco.sha256: $(BUILD)/route.sha256 FORCE
+	$(call stamp,eco,$(BUILD)/route.sha256 $(ECO) $(FLOW_LIB))
+
+$(BUILD)/final.sha256: $(BUILD)/eco.sha256 FORCE
+	$(call stamp,final,$(BUILD)/eco.sha256 $(FINAL) $(FLOW_LIB))
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -83,15 +103,47 @@ $(BUILD)/placed.def: $(BUILD)/place.sha256 $(BUILD)/floorplan.def
 
 $(BUILD)/placed.v: $(BUILD)/placed.def
 
+clock: $(BUILD)/clocked.def
+
+$(BUILD)/clocked.def: $(BUILD)/clock.sha256 $(BUILD)/placed.def
+	$(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/clock.log flow/ctv/clock.tcl > /dev/null \
+		|| { tail -20 $(BUILD)/logs/clock.log; exit 1; }
+	@grep -h "^clock:" $(BUILD)/logs/clock.log
+
+route: $(BUILD)/routed.def
+
+$(BUILD)/routed.def: $(BUILD)/route.sha256 $(BUILD)/clocked.def
+	$(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/route.log flow/ctv/route.tcl > /dev/null \
+		|| { tail -20 $(BUILD)/logs/route.log; exit 1; }
+	@grep -h "^global_route:\|violations are left" $(BUILD)/logs/route.log || true
+
+eco: $(BUILD)/eco.def
+
+$(BUILD)/eco.def: $(BUILD)/eco.sha256 $(BUILD)/routed.def
+	$(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/eco.log flow/ctv/eco.tcl > /dev/null \
+		|| { tail -20 $(BUILD)/logs/eco.log; exit 1; }
+	@grep -h "^eco:" $(BUILD)/logs/eco.log
+
+# The final stage writes the sign-off DEF and netlist, and the GDS merged
+# from the cell layouts by KLayout.
+final: $(BUILD)/final/$(TOP).gds
+
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final.sha256 $(BUILD)/eco.def
+	@mkdir -p $(BUILD)/final
+	$(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/final.log flow/ctv/final.tcl > /dev/null \
+		|| { tail -20 $(BUILD)/logs/final.log; exit 1; }
+	$(PYTHON_EXE) flow/lib/gds.py --def $(BUILD)/final/$(TOP).def --platform $(PLATFORM_DIR) \
+		--out $@ > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+
 # The picture is drawn at three times its width, because the viewer leaves
 # out cells smaller than a pixel, and then scaled down to 16 colours.
 picture: $(PICTURE)
 
-$(PICTURE): $(BUILD)/placed.def flow/lib/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/placed.def PICTURE_FILE=$(BUILD)/placed_large.png \
+$(PICTURE): $(BUILD)/final/$(TOP).gds flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(BUILD)/routed_large.png \
 		PICTURE_WIDTH=$$(( 3 * $(PICTURE_WIDTH) )) \
 		openroad -no_init -no_splash -exit -threads 4 -log $(BUILD)/logs/picture.log flow/lib/picture.tcl > /dev/null
-	magick $(BUILD)/placed_large.png -resize $(PICTURE_WIDTH)x -colors 16 $@
+	magick $(BUILD)/routed_large.png -resize $(PICTURE_WIDTH)x -colors 16 $@
 
 # --------------------------------------------------------------------------
 # Bumps
@@ -122,17 +174,36 @@ checks: $(BUILD)/placed.def $(BUILD)/ctv_bumps.toml check-cases
 # Each case holds one fault, and its name starts with the rule that must
 # report it
 check-cases:
-	@mkdir -p $(BUILD)
-	@for case in tests/cases/*.def tests/cases/*.toml; do \
-		rule=$$(basename $$case | cut -d_ -f1); \
-		case $$case in *.def) input="--placed $$case";; *) input="--bumps $$case";; esac; \
-		python3 scripts/check_floorplan.py --setup flow/ctv/setup.tcl $$input > $(BUILD)/check_case.log 2>&1; \
-		if grep -q "^FAIL $$rule:" $(BUILD)/check_case.log; then \
-			echo "$$case: fails as it must: $$(grep -m1 "^FAIL $$rule:" $(BUILD)/check_case.log)"; \
-		else \
-			echo "$$case: the floorplan check did not report its $$rule fault"; exit 1; \
-		fi; \
-	done
+	sh scripts/run_cases.sh
+
+# --------------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------------
+
+# The project's own checks of the final layout, beside the sign-off command
+own-checks: $(BUILD)/final/$(TOP).gds check-cases
+	python3 scripts/check_netlist.py --def $(FINAL_DEF) --pending signoff/pending
+	python3 scripts/check_chains.py --chains $(CHAINS) --netlist $(FINAL_V) --def $(FINAL_DEF)
+	python3 scripts/check_scan_wiring.py --def $(FINAL_DEF) --chains $(CHAINS)
+	$(MAKE) gate-reset gate-mbist gate-scan gate-cases GATE_NETLIST=$(FINAL_V)
+	@cmp -s $(CHAINS) handoff/ctv_scan_chains.txt \
+		|| { echo "handoff/ctv_scan_chains.txt is not the one this layout gives"; exit 1; }
+
+# The chain definitions of the scan test, committed as a hand-off file
+handoff: $(BUILD)/final/$(TOP).gds
+	@mkdir -p handoff
+	cp $(CHAINS) handoff/ctv_scan_chains.txt
+
+# Hold margins of the crossings if the tester pulsed the three clocks
+# together in capture (the plan, section 12.1, pulses one at a time)
+capture-check: $(BUILD)/routed.def
+	$(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/capture_check.log flow/ctv/capture_check.tcl > /dev/null \
+		|| { tail -20 $(BUILD)/logs/capture_check.log; exit 1; }
+	@cat $(BUILD)/reports/capture_crossings.rpt
+
+signoff: $(BUILD)/final/$(TOP).gds
+	signoff run signoff/ctv.toml -j 2
+	$(MAKE) own-checks
 
 clean:
 	rm -rf $(BUILD)

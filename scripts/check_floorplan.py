@@ -71,9 +71,9 @@ def layer_number(name):
 def read_setup(path):
     settings = {}
     for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
+        match = re.match(r"\s*set\s+(\w+)\s+(\S+|\{[^}]*\})\s*$", line)
         if match:
-            settings[match.group(1)] = match.group(2)
+            settings[match.group(1)] = match.group(2).strip("{}")
     return settings
 
 
@@ -232,7 +232,10 @@ def check_settings(settings):
     top = layer_number(settings["max_signal_layer"])
     signal_top = layer_number(settings["signal_layers"].split("-")[-1])
     clock_top = layer_number(settings["clock_layers"].split("-")[-1])
-    pin_layers = [layer_number(settings["pin_hor_layers"]), layer_number(settings["pin_ver_layers"])]
+    pin_layers = [layer_number(layer) for key in ("pin_hor_layers", "pin_ver_layers")
+                  for layer in settings[key].split()]
+    if None in pin_layers:
+        fail("layers", f"pin layers {settings['pin_hor_layers']} and {settings['pin_ver_layers']} are not all metal layers")
     if max([top, signal_top, clock_top] + pin_layers) > TOP_SIGNAL_LAYER:
         fail("layers", f"signal routing reaches above M{TOP_SIGNAL_LAYER} in the flow settings")
     if layer_number(settings["top_grid_layer"]) != TOP_SUPPLY_LAYER:

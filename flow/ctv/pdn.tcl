@@ -69,14 +69,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macro grid
 # --------------------------------------------------------------------------
 
-# The macros carry about half the power in a third of the core, so the M5
-# straps over them are two and a half times as dense. They land on the
-# macros' M4 supply rails.
+# The straps over the macros land on their M4 supply rails at the core
+# grid's pitch. Denser straps here left the router too few M5 and M6 tracks
+# over the macros, where the cache buses cross (run route-1).
 set grid_halo [expr {$macro_halo / 2.0}]
 define_pdn_grid -name macros -macro -cells $macros -voltage_domains CORE \
     -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
-add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 0.300
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.70 -offset 0.513
+add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 0.300
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078

@@ -41,9 +41,9 @@ pin_group [edge_part right 0.20 0.80] m_axis_tvalid m_axis_tready m_axis_tlast m
 # North: fills at the centre, updates and verdicts east of it
 # --------------------------------------------------------------------------
 
-pin_group [edge_part top 0.28 0.62] m_axi_ar* m_axi_r*
-pin_group [edge_part top 0.64 0.78] upd_*
-pin_group [edge_part top 0.79 0.93] vrd_*
+pin_group [edge_part top 0.18 0.64] m_axi_ar* m_axi_r*
+pin_group [edge_part top 0.66 0.80] upd_*
+pin_group [edge_part top 0.81 0.95] vrd_*
 
 # --------------------------------------------------------------------------
 # South: APB, clocks and resets, TAP and scan
@@ -54,4 +54,7 @@ pin_group [edge_part bottom 0.42 0.58] pclk presetn core_clk core_rst_n tck trst
 pin_group [edge_part bottom 0.60 0.66] tms tdi tdo tdo_en
 pin_group [edge_part bottom 0.68 0.92] test_mode scan_en scan_in* scan_out*
 
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 5.0
+# Each group is laid out at three tracks a pin rather than packed, so the
+# wires of a bus can leave the edge without crowding the first gcells.
+place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 5.0 \
+    -min_distance 3 -min_distance_in_tracks

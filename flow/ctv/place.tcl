@@ -5,6 +5,7 @@
 source flow/ctv/setup.tcl
 source flow/lib/common.tcl
 source flow/lib/report.tcl
+source flow/lib/scan.tcl
 
 open_stage floorplan
 set reports $build/reports
@@ -15,6 +16,15 @@ file mkdir $reports
 # --------------------------------------------------------------------------
 
 global_placement -timing_driven -density $place_density
+
+# --------------------------------------------------------------------------
+# Scan chains
+# --------------------------------------------------------------------------
+
+# Chains are stitched in placement order before repair, so repair sizes and
+# buffers the scan paths with the rest. The chain definitions are the
+# hand-off file of the scan test.
+stitch_scan_chains $build/scan_chains.txt
 
 # --------------------------------------------------------------------------
 # Repair

@@ -6,7 +6,7 @@ set design      ctv
 set platform    $::env(PLATFORM_DIR)
 set build       $::env(BUILD_DIR)
 set netlist     $build/synth/ctv.v
-set flow_sdc    constraints/ctv_func.sdc
+set flow_sdc    constraints/ctv_layout.sdc
 
 # Runs repeat exactly only with a fixed thread count
 set_thread_count 4
@@ -24,12 +24,23 @@ set macros      {fakeram_256x64 fakeram_256x128 fakeram7_64x256}
 # then size them, because the half-step loop starts at a flop that drives
 # four adders.
 set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFHQNx3* DFFLQ* DHL* DLL*}
-set slow_libs   {}
-foreach vt {LVT RVT SLVT} {
-    foreach group {SIMPLE AO OA INVBUF} {
-        lappend slow_libs [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz] 0]
+
+# The delay cells are freed again for hold repair. Each scan hop from one
+# flop to its neighbour needs some delay, and one delay cell replaces a
+# string of buffers (65,049 hold buffers, 12.7% of the cell area, in run
+# route-4).
+set hold_cells  {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# Two corners from the floorplan on: setup is repaired at SS and hold at
+# both, because the fast corner binds hold.
+set corners     {slow SS fast FF}
+foreach {corner process} $corners {
+    set libs($corner) {}
+    foreach vt {LVT RVT SLVT} {
+        foreach group {SIMPLE AO OA INVBUF} {
+            lappend libs($corner) [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib.gz]] 0]
+        }
+        lappend libs($corner) [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_*.lib]] 0]
     }
-    lappend slow_libs [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib] 0]
 }
 
 # --------------------------------------------------------------------------
@@ -52,8 +63,8 @@ set back_gap        4.0
 set south_strip     21.6
 set lane_west       21.6
 set egress_width    54.0
-set cache_west      32.4
-set cache_channel   21.6
+set cache_west      21.6
+set cache_channel   30.0
 set queue_gap       10.8
 set corridor_min    21.6
 
@@ -62,7 +73,7 @@ set corridor_min    21.6
 # --------------------------------------------------------------------------
 
 set pin_hor_layers  M4
-set pin_ver_layers  M5
+set pin_ver_layers  {M5 M7}
 set signal_layers   M2-M7
 set clock_layers    M4-M7
 set max_signal_layer M7
@@ -84,3 +95,25 @@ set bump_pad        16.0
 # --------------------------------------------------------------------------
 
 set place_density   0.70
+
+# --------------------------------------------------------------------------
+# Clock trees and repair
+# --------------------------------------------------------------------------
+
+set clock_root_buffer      BUFx24_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew         40
+set clock_max_sink_slew    75
+set clock_cluster_size     30
+set clock_cluster_diameter 20
+set setup_margin           10
+set hold_margin            3
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+# Router rounds, not seconds, bound the runs, so that they repeat exactly
+set route_rounds     20
+set eco_route_rounds 8
+set filler_cells {DECAP*_ASAP7_75t_R FILLER*_ASAP7_75t_R DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_SL FILLER*_ASAP7_75t_SL}

@@ -2,8 +2,9 @@
 # common.tcl: library loading and stage database handling
 # ==========================================================================
 
+# The macros have one view, which serves both corners.
 proc read_libraries {} {
-    global tech_lef cell_lefs macros slow_libs platform dont_use
+    global tech_lef cell_lefs macros libs corners platform dont_use hold_cells
     read_lef $tech_lef
     foreach lef $cell_lefs {
         read_lef $lef
@@ -11,18 +12,27 @@ proc read_libraries {} {
     foreach macro $macros {
         read_lef $platform/lef/$macro.lef
     }
-    foreach lib $slow_libs {
-        read_liberty $lib
-    }
-    foreach macro $macros {
-        read_liberty $platform/lib/NLDM/$macro.lib
+    define_corners {*}[dict keys $corners]
+    foreach corner [dict keys $corners] {
+        foreach lib $libs($corner) {
+            read_liberty -corner $corner $lib
+        }
+        foreach macro $macros {
+            read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+        }
     }
     set_dont_use $dont_use
+    unset_dont_use $hold_cells
 }
 
+# Behind the tree the port budgets count from the mean clock arrival, which
+# the constraints read from ::clock_tree_built.
 proc timing_setup {} {
     global flow_sdc platform
     read_sdc $flow_sdc
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     source $platform/setRC.tcl
 }
 

@@ -1,0 +1,134 @@
+# ==========================================================================
+# clock.tcl: ctv clock trees, scan enable tree and timing repair
+# ==========================================================================
+
+source flow/ctv/setup.tcl
+source flow/lib/common.tcl
+source flow/lib/report.tcl
+
+open_stage placed
+set reports $build/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# --------------------------------------------------------------------------
+# Macro clock pins
+# --------------------------------------------------------------------------
+
+# The tree builder would give the 21 macros a tree of their own, clocked
+# well ahead of the registers. Their clock pins leave the net for the build
+# and join the nearest register leaf net of core_clk afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm clk]
+    lappend macro_clocks $inst [$pin getNet]
+    $pin disconnect
+}
+
+# --------------------------------------------------------------------------
+# Trees
+# --------------------------------------------------------------------------
+
+# Clock wires are estimated on M5, their planned layer, and built of LVT
+# buffers: the stock estimate is near three times M5's resistance.
+set_wire_rc -clock -layer M5
+
+clock_tree_synthesis \
+    -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers \
+    -max_skew $clock_max_skew \
+    -max_sink_slew $clock_max_sink_slew \
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -apply_ndr root_only
+
+# --------------------------------------------------------------------------
+# Macros onto the register tree
+# --------------------------------------------------------------------------
+
+# Each macro takes the nearest leaf net of its own ungated tree: the nets
+# reached from its original clock net through tree buffers alone, never
+# through a clock gate, that clock scan flops.
+set leaf_drivers {}
+foreach {inst root} $macro_clocks {
+    if {[dict exists $leaf_drivers [$root getName]]} continue
+    set tree [list $root]
+    set leaves {}
+    for {set i 0} {$i < [llength $tree]} {incr i} {
+        set net [lindex $tree $i]
+        set flops 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load   [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[string match BUF* $master]} {
+                set out [[$load findITerm Y] getNet]
+                if {$out ne "NULL"} {
+                    lappend tree $out
+                }
+            } elseif {[string match SDFH* $master]} {
+                incr flops
+            }
+        }
+        if {$flops > 0 && $net ne $root} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend leaves [$iterm getInst] $net
+                }
+            }
+        }
+    }
+    if {$leaves eq {}} {
+        error "clock: no leaf net of [$root getName] clocks flops"
+    }
+    dict set leaf_drivers [$root getName] $leaves
+}
+
+foreach {inst root} $macro_clocks {
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found px py
+    set best ""
+    set best_distance 1e18
+    foreach {driver net} [dict get $leaf_drivers [$root getName]] {
+        lassign [$driver getLocation] dx dy
+        set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $pin connect $best
+}
+puts "clock: [expr {[llength $macro_clocks] / 2}] macro clock pins on register leaf nets"
+
+# --------------------------------------------------------------------------
+# Constraints after the tree
+# --------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival at the registers once the tree
+# is built, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin -copy_registers off
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_clock_skew
+report_stage clock $reports
+
+save_stage clocked
