@@ -5,6 +5,8 @@
 source flow/ctv/setup.tcl
 source flow/lib/common.tcl
 source flow/lib/report.tcl
+source flow/lib/scan.tcl
+source flow/lib/scan_order.tcl
 
 open_stage placed
 set reports $build/reports
@@ -103,6 +105,12 @@ foreach {inst root} $macro_clocks {
 puts "clock: [expr {[llength $macro_clocks] / 2}] macro clock pins on register leaf nets"
 
 # --------------------------------------------------------------------------
+# Scan order by leaf
+# --------------------------------------------------------------------------
+
+order_chains_by_clock $build/scan_chains.txt
+
+# --------------------------------------------------------------------------
 # Constraints after the tree
 # --------------------------------------------------------------------------
 
@@ -117,7 +125,7 @@ set_propagated_clock [all_clocks]
 # --------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -copy_registers off
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -7,14 +7,30 @@
 # stitched, SI joins the net of D, so the flop captures the same value
 # whichever input SE selects and no tie cells are needed. The swap runs
 # before placement, so the new cells need no location.
+#
+# A flop clocked on the falling edge stays a plain flop. At the head of a
+# chain it would take scan_in on the edge where the tester changes it (the
+# scan ports' budget is half the test period), and anywhere behind a
+# rising-edge flop it would add no shift cycle. The design has one, the
+# TAP's tdo register, which the TAP's own tests reach.
 proc swap_scan_flops {scan_enable} {
     set block  [ord::get_db_block]
     set db     [ord::get_db]
     set enable [[$block findBTerm $scan_enable] getNet]
     set count  0
+    set kept   {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {![regexp {^DFFHQNx[12]_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
+            continue
+        }
+        set clock [[$inst findITerm CLK] getNet]
+        if {$clock eq "NULL"} {
+            error "scan: flop [$inst getName] has no clock"
+        }
+        lassign [scan_clock_source $clock clock_sources] root fall
+        if {$fall} {
+            lappend kept [$inst getName]
             continue
         }
         set name   [$inst getName]
@@ -35,7 +51,7 @@ proc swap_scan_flops {scan_enable} {
         }
         incr count
     }
-    puts "scan: $count flops replaced by SDFHx1"
+    puts "scan: $count flops replaced by SDFHx1, [llength $kept] falling-edge flops kept: [join $kept {, }]"
     return $count
 }
 
