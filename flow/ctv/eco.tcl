@@ -30,6 +30,7 @@ repair_routed_timing \
     -rounds 2 \
     -setup_margin 0 \
     -hold_margin 2 \
+    -design_args [list -slew_margin $slew_margin -cap_margin $slew_margin] \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args [list -droute_end_iter $route_rounds]
 

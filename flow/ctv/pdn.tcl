@@ -26,29 +26,36 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -off
 # --------------------------------------------------------------------------
 
 # M8 and M9 run parallel to M6 and M7, so each step up crosses the layer
-# below. Narrow M7 straps join M6 to M8.
+# below. Narrow M7 straps join M6 to M8; M7 also carries signals, so its
+# straps keep a 10 um pitch for each rail.
 #
-# The M9 pitch is a fifth of the bump pitch and each rail's straps are offset
-# by a quarter of it from the bump columns, so every pad covers two straps of
-# each rail at the same places.
+# M8 and M9 carry no signals. Their pitch is a tenth of the bump pitch, with
+# 1.4 um straps 1.1 um apart (wide wires need 1.0 um), and each rail's
+# straps are offset by a quarter of the pitch from the bump columns, so every
+# 16 um pad covers three straps of its rail at the same places. Run route-5,
+# with half as many straps (1.6 um at 10 um), dropped 2.67% on VDD and 2.83%
+# on VSS at the macros farthest from a bump of their rail.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 lassign [bump_array] bump_x0 bump_y0
 
-set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
-set mesh_x [expr {fmod($bump_x0 + $mesh_pitch / 4.0 - $core_x0, $mesh_pitch)}]
-set mesh_y [expr {fmod($bump_y0 + $mesh_pitch / 4.0 - $core_y0, $mesh_pitch)}]
-if {$mesh_x < $mesh_width} {
-    set mesh_x [expr {$mesh_x + $mesh_pitch}]
-}
-if {$mesh_y < $mesh_width} {
-    set mesh_y [expr {$mesh_y + $mesh_pitch}]
+proc mesh_offset {origin core pitch width} {
+    set offset [expr {fmod($origin + $pitch / 4.0 - $core, $pitch)}]
+    if {$offset < $width} {
+        set offset [expr {$offset + $pitch}]
+    }
+    return $offset
 }
 
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$mesh_pitch / 2.0 - 0.544}] \
-    -pitch $mesh_pitch -offset $mesh_x
+set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
+set mesh_x [mesh_offset $bump_x0 $core_x0 $mesh_pitch $mesh_width]
+set mesh_y [mesh_offset $bump_y0 $core_y0 $mesh_pitch $mesh_width]
+set m7_x   [mesh_offset $bump_x0 $core_x0 $m7_pitch 0.544]
+
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2.0 - 0.544}] \
+    -pitch $m7_pitch -offset $m7_x
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_y
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_x
 

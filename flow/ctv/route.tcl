@@ -18,7 +18,7 @@ set_wire_rc -clock -layer M5
 global_route -congestion_report_file $reports/route.congestion.rpt -verbose
 
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -copy_registers off
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

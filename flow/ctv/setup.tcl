@@ -85,8 +85,9 @@ set max_signal_layer M7
 set tap_cell        TAPCELL_ASAP7_75t_R
 set tap_distance    25
 set top_grid_layer  M9
-set mesh_pitch      10.0
-set mesh_width      1.6
+set mesh_pitch      5.0
+set mesh_width      1.4
+set m7_pitch        10.0
 set bump_pitch      50.0
 set bump_pad        16.0
 
@@ -108,6 +109,9 @@ set clock_cluster_size     30
 set clock_cluster_diameter 20
 set setup_margin           10
 set hold_margin            3
+# Percent of each slew and load limit kept in hand, for the router's last
+# changes (route-5 left one pin 0.8% over after the ECO's last pass)
+set slew_margin            5
 
 # --------------------------------------------------------------------------
 # Routing
