@@ -394,7 +394,7 @@ module apb_regs (
   // --------------------------------------------------------------------------
   // Counters
   // --------------------------------------------------------------------------
-  function [31:0] bump32;
+  function automatic [31:0] bump32;
     input [31:0] value;
     input        event_seen;
     begin
@@ -402,7 +402,7 @@ module apb_regs (
     end
   endfunction
 
-  function [7:0] bump8;
+  function automatic [7:0] bump8;
     input [7:0] value;
     input       event_seen;
     begin

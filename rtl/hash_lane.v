@@ -562,14 +562,14 @@ module hash_lane (
                                   {start_rows, start_value};
 
     // message words
-    function [127:0] even_words;
+    function automatic [127:0] even_words;
         input [255:0] half;
         begin
             even_words = {half[32*6 +: 32], half[32*4 +: 32], half[32*2 +: 32], half[32*0 +: 32]};
         end
     endfunction
 
-    function [127:0] odd_words;
+    function automatic [127:0] odd_words;
         input [255:0] half;
         begin
             odd_words = {half[32*7 +: 32], half[32*5 +: 32], half[32*3 +: 32], half[32*1 +: 32]};

@@ -260,7 +260,7 @@ module lane_slot (
     // Message register
     // --------------------------------------------------------------------------
     // BLAKE3 message permutation, applied after every diagonal layer
-    function [511:0] permute;
+    function automatic [511:0] permute;
         input [511:0] m;
         begin
             permute = {m[32*8  +: 32], m[32*15 +: 32], m[32*14 +: 32], m[32*9  +: 32],

@@ -89,7 +89,7 @@ module node_cache (
 
   // Node (level, first extent) covers extent e when they agree above bit
   // level. Callers keep the mask of the level in a register.
-  function covers;
+  function automatic covers;
     input [23:0] extent;
     input [23:0] first;
     input [23:0] mask;

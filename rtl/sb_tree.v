@@ -106,7 +106,7 @@ module sb_tree (
   integer j;
   integer m;
 
-  function covers;
+  function automatic covers;
     input [23:0] extent;
     input [23:0] first;
     input [4:0]  level;
@@ -115,7 +115,7 @@ module sb_tree (
     end
   endfunction
 
-  function [4:0] encode;
+  function automatic [4:0] encode;
     input [ENTRIES-1:0] onehot;
     integer b;
     begin
@@ -126,7 +126,7 @@ module sb_tree (
     end
   endfunction
 
-  function [ENTRIES-1:0] lowest;
+  function automatic [ENTRIES-1:0] lowest;
     input [ENTRIES-1:0] vector;
     begin
       lowest = vector & ~(vector - {{(ENTRIES-1){1'b0}}, 1'b1});
