@@ -20,11 +20,7 @@ source [file join $here ctv_clocks.tcl]
 # their slew and fanout.
 source [file join $here ctv_ports.tcl]
 
-# scan_in is held on core_clk here, but its first flop may be a pclk or tck
-# flop, so it gets no outside share of the crossing bound.
-set scan_in [get_ports {scan_in[*]}]
-set_input_delay  {*}$core -max 0   $scan_in
-set_input_delay  {*}$core -min 0   $scan_in
+# scan_out is live here, because test_mode is free
 set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0   [get_ports {scan_out[*]}]
 

@@ -59,6 +59,15 @@ if {$ctv_mode in {func mbist}} {
     # period later, so their budget counts from the falling edge.
     set_output_delay {*}$tap -clock_fall -max 10000 [get_ports {tdo tdo_en}]
     set_output_delay {*}$tap -clock_fall -min 0     [get_ports {tdo tdo_en}]
+
+    # Scan inputs
+    # scan_in reaches only SI pins, which SE ignores here, but their arcs are
+    # still timed. It counts from core_clk with no outside share, because the
+    # first flop of its chain may be a pclk or tck flop under the crossing
+    # bound.
+    set scan_in [get_ports {scan_in[*]}]
+    set_input_delay {*}$core -max 0 $scan_in
+    set_input_delay {*}$core -min 0 $scan_in
 }
 
 # --------------------------------------------------------------------------
