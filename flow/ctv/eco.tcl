@@ -25,9 +25,11 @@ detailed_route -output_drc $reports/eco_start.drc.rpt -droute_end_iter $eco_rout
 # Each round extracts, repairs setup, hold and limits, routes the changed
 # nets again and is undone if it made things worse. Its route gets as many
 # rounds as the main route: with fewer, it stopped with violations left and
-# every round was undone (route-4).
+# every round was undone (route-4). The extra rounds go to slew and load
+# limits, which two rounds left broken on eight pins by up to 56% (route-6).
 repair_routed_timing \
     -rounds 2 \
+    -more_rounds \
     -setup_margin 0 \
     -hold_margin 2 \
     -design_args [list -slew_margin $slew_margin -cap_margin $slew_margin] \
