@@ -392,6 +392,218 @@ static task review_deep_pass();
 endtask
 
 // --------------------------------------------------------------------------
+// Case: chunk_order
+// --------------------------------------------------------------------------
+
+// Lanes are chosen round robin, so a 1 KiB chunk followed by three one-beat
+// extents, twice, loads one lane only. The first chunk of the extent after
+// them waits behind the two long chunks while its later chunks finish in
+// the idle lanes, so its chunk tree is merged from the right.
+static task review_chunk_order();
+  int lengths [$];
+  longint unsigned extent;
+  longint unsigned corrupt_extent;
+
+  review_begin("chunk_order", 60000);
+  configure(8, DEFAULT_BASE, default_key);
+  verify_set(1'b1);
+  lengths = '{256, 192, 448, 1024};
+  extent = 0;
+  pass_start();
+  foreach (lengths[i]) begin
+    for (int k = 0; k < 8; k++) begin
+      scrub(extent, (k % 4 == 0) ? 64 : 1, 0);
+      extent++;
+    end
+    if (i == 1) begin
+      corrupt_extent = extent;
+      scrub_corrupt(extent, lengths[i], 0);
+    end else
+      scrub(extent, lengths[i], 0);
+    extent++;
+
+    // Lanes idle again before the next group
+    wait_until_source_idle(20000);
+    wait_cycles(1500);
+  end
+  review_finish_pass();
+  if (review_count(KIND_MISMATCH, corrupt_extent, 1'b1) != 1)
+    review_error($sformatf("no MISMATCH for the corrupt extent %0d, whose chunks finished out of order",
+                           corrupt_extent));
+  check_counters();
+  review_end();
+endtask
+
+// --------------------------------------------------------------------------
+// Tree table loading
+// --------------------------------------------------------------------------
+
+localparam int TABLE_LEAVES = 31;
+
+// One-beat extents far enough apart that each leaf enters the tree table
+// before the next one is hashed. The first four leaf fills are held, so no
+// leaf is compared and every extent keeps its entry until they return.
+static task review_table_load(input longint unsigned first, input int count,
+                              input bit corrupt [longint unsigned]);
+  for (int e = 0; e < 4; e++)
+    hold_node[leaf_node(first + 64'(e))] = 1'b1;
+  for (int e = 0; e < count; e++)
+    if (corrupt.exists(first + 64'(e)))
+      scrub_corrupt(first + 64'(e), 1, 100);
+    else
+      scrub(first + 64'(e), 1, 100);
+  for (int e = 0; e < 4; e++)
+    wait_for_fill(leaf_node(first + 64'(e)), 0, 8000);
+endtask
+
+static task review_table_release(input longint unsigned first);
+  for (int e = 0; e < 4; e++) begin
+    if (!review_fill_outstanding(leaf_node(first + 64'(e))))
+      review_error($sformatf("the held fill of extent %0d returned early", first + 64'(e)));
+    release_node(leaf_node(first + 64'(e)));
+  end
+endtask
+
+// --------------------------------------------------------------------------
+// Case: table_fill
+// --------------------------------------------------------------------------
+
+// Level-1 pairs alternate between a corrupt stored parent over two clean
+// leaves, which gives TREE_FAULT, and a corrupt leaf, whose parent differs
+// as well but stays silent. The second table starts one extent later and
+// swaps the two kinds, so they change places in the table.
+static task review_table_fill();
+  bit corrupt [longint unsigned];
+  longint unsigned first;
+  longint unsigned pair;
+
+  review_begin("table_fill", 60000);
+  configure(8, DEFAULT_BASE, default_key);
+  verify_set(1'b1);
+
+  for (int round = 0; round < 2; round++) begin
+    first = 64'(1 + 65 * round);
+    corrupt.delete();
+    for (longint unsigned e = first; e + 1 < first + TABLE_LEAVES; e++)
+      if (e[0] == 1'b0) begin
+        pair = e >> 1;
+        if (pair[0] != round[0])
+          corrupt[e + 64'(round)] = 1'b1;
+        else
+          corrupt_node((64'd1 << (model_depth - 1)) + pair);
+      end
+    pass_start();
+    review_table_load(first, TABLE_LEAVES, corrupt);
+    wait_until_source_idle(8000);
+    wait_cycles(300);
+    review_table_release(first);
+    review_finish_pass();
+    bench_note($sformatf("table of %0d leaves from extent %0d: %0d verdicts", TABLE_LEAVES, first,
+                         review_records.size()));
+  end
+  check_counters();
+  review_end();
+endtask
+
+// --------------------------------------------------------------------------
+// Case: stale_parent
+// --------------------------------------------------------------------------
+
+// Extent 32 is hashed while open, so its leaf gives STALE and its parent is
+// STALE through it alone. Extents 34 and 35 have not started, so the parent
+// waits for its sibling while extent 33, already compared, is marked. The
+// parent was STALE before the MARK, so no record may follow it.
+static task review_stale_parent();
+  bit none [longint unsigned];
+  longint unsigned first;
+  longint unsigned left;
+  longint unsigned right;
+
+  review_begin("stale_parent", 60000);
+  configure(8, DEFAULT_BASE, default_key);
+  verify_set(1'b1);
+  first = 3;
+  left  = first + TABLE_LEAVES - 2;
+  right = left + 1;
+  review_mark(left);
+
+  pass_start();
+  review_table_load(first, TABLE_LEAVES, none);
+  wait_until_source_idle(8000);
+  wait_cycles(300);
+  review_table_release(first);
+  wait_for_fill(leaf_node(right), 0, 8000);
+  while (fills_outstanding.size() > 0)
+    @(posedge core_clk);
+  wait_cycles(300);
+  review_mark(right);
+  wait_cycles(300);
+  review_finish_pass();
+
+  if (review_count(KIND_STALE, left, 1'b1) != 1)
+    review_error($sformatf("%0d STALE verdicts for the leaf of extent %0d, which was hashed while open, expected 1",
+                           review_count(KIND_STALE, left, 1'b1), left));
+  if (review_count(KIND_STALE, right, 1'b0) != 0)
+    review_error($sformatf("%0d STALE verdicts over extent %0d, which was marked after its leaf and parent were done",
+                           review_count(KIND_STALE, right, 1'b0), right));
+  send_update(OP_CLEAR, left, 0);
+  send_update(OP_CLEAR, right, 0);
+  wait_until_updates_idle(400);
+  check_counters();
+  review_end();
+endtask
+
+// --------------------------------------------------------------------------
+// Case: handover
+// --------------------------------------------------------------------------
+
+// A PASS_START ends the pass while the leaf of extent 200 waits for its
+// sibling, a 16 KiB extent still in the lanes, and the leaf of extent 100
+// in the new pass waits for a sibling that may still come. The two are
+// examined in turn until the long extent's leaf arrives. The old pair must
+// still be formed, and its corrupt stored parent gives TREE_FAULT. The
+// extents ahead of them fill the table and end in other subtrees, so none
+// of their nodes waits.
+static task review_handover();
+  bit none [longint unsigned];
+  longint unsigned first;
+  longint unsigned left;
+  longint unsigned right;
+  longint unsigned parent;
+  longint cycle;
+  int old_pass;
+
+  review_begin("handover", 60000);
+  configure(8, DEFAULT_BASE, default_key);
+  verify_set(1'b1);
+  first  = 2;
+  left   = 200;
+  right  = 201;
+  parent = (64'd1 << (model_depth - 1)) + (left >> 1);
+  corrupt_node(parent);
+
+  pass_start();
+  old_pass = model_pass_id;
+  review_table_load(first, TABLE_LEAVES - 3, none);
+  scrub(left, 1, 100);
+  scrub(right, 1024, 100);
+  wait_for_extent_start(right, 8000);
+  wait_cycles(100);
+  review_table_release(first);
+  wait_until_source_idle(4000);
+  pass_start();
+  scrub(100, 1, 0);
+  review_wait_record(KIND_TREE_FAULT, parent, 8000, cycle);
+
+  pass_end();
+  wait_drained(400);
+  check_pass_verdicts(old_pass, 1'b0, 0);
+  check_pass_verdicts(model_pass_id, 1'b0, 0);
+  check_counters();
+  review_end();
+endtask
+
+// --------------------------------------------------------------------------
 // Case: tap_release
 // --------------------------------------------------------------------------
 
@@ -437,12 +649,16 @@ static task test_review();
   review_full_table();
   review_late_fill();
   review_stale_staging();
+  review_chunk_order();
+  review_table_fill();
+  review_stale_parent();
+  review_handover();
   review_deep_pass();
 
   if (review_failures.size() > 0) begin
     names = review_failures[0];
     for (int i = 1; i < review_failures.size(); i++)
       names = {names, ", ", review_failures[i]};
-    finish_fail($sformatf("%0d of 5 cases failed: %s", review_failures.size(), names));
+    finish_fail($sformatf("%0d of 9 cases failed: %s", review_failures.size(), names));
   end
 endtask

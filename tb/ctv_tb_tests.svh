@@ -1516,6 +1516,7 @@ endtask
 
 static task test_tap_reset();
   logic [31:0] status;
+  int cycles;
   bit bit_out;
   longint earlier [$];
   longint unsigned first;
@@ -1610,4 +1611,12 @@ static task test_tap_reset();
     if (fills_of(leaf_node(first + 64'(e))) <= earlier[e])
       bench_error($sformatf("leaf of extent %06h was not filled after the aborted MBIST", first + 64'(e)));
   check_counters();
+
+  // The run after an aborted one ends with DONE
+  verify_set(1'b0);
+  wait_drained(100);
+  mbist_run(status, cycles);
+  if (status[3:0] != 4'b0001)
+    bench_error($sformatf("MBIST after an aborted run gave %s, expected DONE only", mbist_text(status)));
+  wait_ports_ready(4000);
 endtask
