@@ -5,6 +5,8 @@
 source flow/ctv/setup.tcl
 source flow/lib/common.tcl
 source flow/lib/report.tcl
+source flow/lib/scan.tcl
+source flow/lib/scan_order.tcl
 
 open_stage placed
 set reports $build/reports
@@ -101,6 +103,12 @@ foreach {inst root} $macro_clocks {
     $pin connect $best
 }
 puts "clock: [expr {[llength $macro_clocks] / 2}] macro clock pins on register leaf nets"
+
+# --------------------------------------------------------------------------
+# Scan order by leaf
+# --------------------------------------------------------------------------
+
+order_chains_by_clock $build/scan_chains.txt
 
 # --------------------------------------------------------------------------
 # Constraints after the tree
