@@ -18,8 +18,7 @@ fix, and the test or run that covers it. Bench runs are named by their run
 name. ``make model`` runs the two protocol models, of the messages and of the
 cache pipeline. The status column gives the state at the commit of the README's figures.
 "passes" means that the covering bench run, model run or check was run and
-passed; the sign-off ``ir`` check and the scan wiring script have not run
-yet. The protocol models found five further faults in the update rules,
+passed. The protocol models found five further faults in the update rules,
 which are fixed in the interface specification (section 6.3) and listed
 with their counterexamples in the models' own notes (model/murphi).
 
@@ -50,8 +49,8 @@ with their counterexamples in the models' own notes (model/murphi).
 | DR-4    | At D = 24 a path of 25 nodes in four | serious  | ``upd_ack`` follows once the open-update | ``test=latency``,      | passes         |
 |         | single-port tag macros takes at      |          | table and the scoreboard hold the        | ``make model`` (cache  |                |
 |         | least 14 cycles to invalidate, and   |          | change. The table blocks the path until  | pipeline model)        |                |
-|         | up to 50 in one bank, more than the  |          | the walk ends, and ``upd_ready`` is low  |                        |                |
-|         | 5-cycle acknowledge allows.          |          | while it is full.                        |                        |                |
+|         | up to 50 in one bank, more than the  |          | the walk ends. A ``MARK`` that finds the |                        |                |
+|         | 5-cycle acknowledge allows.          |          | table full is refused (R2-1).            |                        |                |
 +---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
 | DR-5    | Sparse extents (0, 2, 4 and so on to | serious  | Extents of a pass arrive in ascending    | ``test=ordering``,     | passes         |
 |         | 62) filled all 32 entries with       |          | order. A node whose sibling can no       | ``make model``         |                |
@@ -74,9 +73,9 @@ with their counterexamples in the models' own notes (model/murphi).
 |         | cycles behind a 64-cycle staging     |          |                                          |                        |                |
 |         | burst.                               |          |                                          |                        |                |
 +---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
-| DR-8    | Two interleaved 50 um lattices put   | serious  | The bumps form one 50 um array with VDD  | sign-off ``ir``,       | bumps checked, |
+| DR-8    | Two interleaved 50 um lattices put   | serious  | The bumps form one 50 um array with VDD  | sign-off ``ir``,       | passes         |
 |         | VDD and VSS bumps 35 um apart and    |          | and VSS alternating as a checkerboard.   | floorplan check        |                |
-|         | gave each rail twice its feeds.      |          | Sign-off feeds each rail only at its own | (``make checks``)      | ir not run     |
+|         | gave each rail twice its feeds.      |          | Sign-off feeds each rail only at its own | (``make checks``)      | (signoff-2)    |
 |         |                                      |          | bump pads.                               |                        |                |
 +---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
 | DR-9    | One corrupt extent gave D + 1        | minor    | Each failing extent gives one verdict. A | ``test=verdicts``      | passes         |
@@ -88,9 +87,58 @@ with their counterexamples in the models' own notes (model/murphi).
 |         | Stacked, they left no height for the |          |                                          |                        |                |
 |         | cache row.                           |          |                                          |                        |                |
 +---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
-| DR-11   | The flop column summed to 35,000,    | minor    | The totals are corrected to about 40,000 | scan wiring script     | planned        |
+| DR-11   | The flop column summed to 35,000,    | minor    | The totals are corrected to about 40,000 | scan wiring script     | passes         |
 |         | not 34,000. At about 44% flops a     |          | flops. Chains are ordered                | (with the chains)      |                |
 |         | placement-ordered chain may take 9   |          | nearest-neighbour within regions, and    |                        |                |
 |         | to 14% of the wirelength against 6%. |          | the share is measured at the first       |                        |                |
 |         |                                      |          | stitched placement.                      |                        |                |
++---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
+
+Second review
+=============
+
+A second review of the plan, again by reading the plan and the requirements
+without running anything, gave six cases. Each was turned into a directed
+test or a check and run on the design. The next table gives them in the same
+form as above.
+
++---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
+| Finding | Failing case                         | Severity | Fix, or reason for none                  | Covered by             | Status         |
++=========+======================================+==========+==========================================+========================+================+
+| R2-1    | Eight open updates set upd_ready low | serious  | upd_ready no longer depends on the       | ``test=review``        | passes         |
+|         | for good in the plan, because the    |          | table. A MARK that finds every row taken | (full_table)           |                |
+|         | CLEAR that frees a row uses the same |          | is refused (upd_ack_refused) and changes |                        |                |
+|         | port. A ninth MARK waiting ahead of  |          | nothing; the updater sends it again      |                        |                |
+|         | a CLEAR blocked it the same way.     |          | after a CLEAR.                           |                        |                |
++---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
+| R2-2    | A fill read before MARK(e) returned  | serious  | None needed: a fill outstanding when a   | ``test=review``        | passes         |
+|         | after CLEAR(e) and its walk, and     |          | covering MARK or CLEAR is accepted is    | (late_fill)            |                |
+|         | would be installed with the old      |          | never installed (interface, section      |                        |                |
+|         | hash.                                |          | 6.3).                                    |                        |                |
++---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
+| R2-3    | Old data of an open extent waited in | serious  | None needed: openness is taken at the    | ``test=review``        | passes         |
+|         | staging until after the CLEAR walk,  |          | first beat of each chunk. The            | (stale_staging)        |                |
+|         | and would be compared with the new   |          | specification now says so.               |                        |                |
+|         | stored hash.                         |          |                                          |                        |                |
++---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
+| R2-4    | A clean pass overflowed the 32-entry | serious  | Each hashed extent reserves a tree-table | ``test=review``        | passes         |
+|         | tree table, which retired waiting    |          | entry at its first beat. A full table    | (deep_pass, D = 14)    |                |
+|         | nodes before their parents; the      |          | retires only STALE entries (plan,        |                        |                |
+|         | upper parents and the root went      |          | section 5).                              |                        |                |
+|         | unchecked. It failed from D = 7 with |          |                                          |                        |                |
+|         | small extents.                       |          |                                          |                        |                |
++---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
+| R2-5    | The TAP left reset two tck edges     | serious  | The TAP controller, instruction and      | ``test=review``        | passes         |
+|         | after trst_n rose, so a tester that  |          | MBIST control registers clear and        | (tap_release)          |                |
+|         | did not clock Test-Logic-Reset first |          | release on trst_n itself.                |                        |                |
+|         | lost its first moves and read no     |          |                                          |                        |                |
+|         | IDCODE.                              |          |                                          |                        |                |
++---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
+| R2-6    | Capture with all three clocks pulsed | serious  | The test procedure pulses one clock per  | ``make capture-check`` | case shown;    |
+|         | together relies on their pins being  |          | capture cycle (plan, section 12.1), and  | on route-4: 2,228 of   | procedure      |
+|         | aligned within the 8 ps hold         |          | capture mode bounds crossings like the   | 2,286 crossing         | stated         |
+|         | uncertainty. On the routed layout it |          | functional mode.                         | endpoints under 50 ps  |                |
+|         | fails even when aligned: pclk and    |          |                                          | of hold, worst -298.7  |                |
+|         | tck reach their flops about 300 ps   |          |                                          | ps, with the clocks    |                |
+|         | before core_clk.                     |          |                                          | together               |                |
 +---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+

@@ -46,6 +46,7 @@ North  ``upd_ready``              out    1          ``core_clk``
 North  ``upd_data``               in     128        ``core_clk``
 North  ``upd_ack``                out    1          ``core_clk``, one-cycle acknowledge
 North  ``upd_ack_tag``            out    8          ``core_clk``
+North  ``upd_ack_refused``        out    1          ``core_clk``, with ``upd_ack``
 North  ``vrd_valid``              out    1          ``core_clk``, verdict beat
 North  ``vrd_ready``              in     1          ``core_clk``
 North  ``vrd_data``               out    128        ``core_clk``
@@ -132,7 +133,9 @@ ID is above the previous hashed ID of this pass      ``ERRORS.ORDER``
 and, while the current extent is being hashed, its current 1 KiB chunk has
 a staging buffer in some hash lane. A new chunk needs a free buffer and a
 free entry in the scoreboard's chunk-merge table before its first beat is
-accepted, so ``s_axis_tready`` can be low while a buffer is free. ``s_axis_tready`` is low during core reset,
+accepted, and the first beat of a hashed extent also needs an entry of the
+scoreboard's 32-entry tree table, which it reserves for the extent's leaf.
+``s_axis_tready`` can therefore be low while a buffer is free. ``s_axis_tready`` is low during core reset,
 during the cache initialization sweep after reset or MBIST, and while MBIST
 runs.
 
@@ -269,17 +272,24 @@ Bits      Field
 
 Every accepted record, ignored opcodes included, is acknowledged by a
 one-cycle pulse on ``upd_ack`` with its tag on ``upd_ack_tag``, in
-acceptance order. Without contention the acknowledge comes at most 5 cycles
-after acceptance. It means that the open-update table and every scoreboard
+acceptance order. ``upd_ack_refused`` is high with the acknowledge of a
+refused ``MARK`` (section 6.3) and low with every other acknowledge.
+Without contention the acknowledge comes at most 5 cycles after acceptance. It means that the open-update table and every scoreboard
 entry hold the change.
 
 6.3 Rules
 ---------
 
-Records are taken in order through a one-record input register, and
-``upd_ready`` is high while that register is empty. The updater must have at
-most 8 extents between the acceptance of their ``MARK`` and of their
-``CLEAR``. Under that contract a ``MARK`` always finds a free row.
+Records are taken in order through a two-record input queue, and
+``upd_ready`` is high while the queue has room. ``upd_ready`` does not
+depend on the open-update table, so a ``CLEAR`` is always taken while the
+table is full.
+
+- A ``MARK(e)`` that finds all 8 rows taken, with ``e`` in none of them, is
+  refused. It changes nothing, and its acknowledge has
+  ``upd_ack_refused`` high. The updater must not start rewriting ``e``
+  before a ``MARK(e)`` is acknowledged without refusal, and sends it again
+  after one of its ``CLEAR`` records.
 
 - ``MARK(e)`` enters ``e`` in the 8-row open-update table. A second
   ``MARK`` of an open extent changes nothing, except during the ``CLEAR``
@@ -298,15 +308,22 @@ most 8 extents between the acceptance of their ``MARK`` and of their
   dropped) when a ``MARK`` or ``CLEAR`` covering its node is accepted is
   never installed.
 - An extent hashed while it is open, or marked after its hashing began in
-  the current pass, is STALE. STALE passes to every ancestor in the pass. A
+  the current pass, is STALE. Its hashing begins when the west port
+  accepts the first beat of each of its chunks, so an extent that was open
+  at that beat is STALE even when it leaves staging after the ``CLEAR``
+  walk has ended. STALE passes to every ancestor in the pass. A
   STALE node is never compared and never reported as ``MISMATCH``. A node
   that was compared before it became STALE keeps its result and gives no
   ``STALE`` verdict, but still passes STALE to its ancestors.
-- When the 32-entry scoreboard is full, its oldest entry retires. A node
-  held by an open update retires as STALE together with every entry on its
-  path, and any other node retires after its own comparison. An entry whose
-  extent or parent job is still in a hash lane keeps its place until the
-  lane returns its result, and then retires as STALE without a comparison.
+- Every hashed extent holds an entry of the 32-entry tree table from its
+  first beat, so its leaf always finds room. In a pass without updates at
+  most ``D`` entries wait for a sibling whose extents have not started (one
+  at each level), so the table never fills and every node is compared.
+  When the table is full, its oldest STALE entry retires, together with
+  every entry on its path, so the stream does not wait on an open update.
+  A clean entry never retires early. An entry whose extent or parent job is
+  still in a hash lane keeps its place until the lane returns its result,
+  and then retires as STALE without a comparison.
 - A node that became STALE by a ``MARK``, by being hashed while open, or by
   a forced retirement gives one ``STALE`` verdict. A node that is STALE only
   because a child was STALE gives none.
@@ -449,7 +466,12 @@ Number     Use                                      Macro
 =========
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain.
+synchronizer in its own domain, except for the TAP controller, the
+instruction register and the MBIST control register. These are cleared
+and released directly by ``trst_n``, so the TAP follows ``tms`` from the
+first rising edge of ``tck`` after ``trst_n`` rises. ``tms`` must be high
+at that release (IEEE 1149.1), and in Test-Logic-Reset with ``tms`` high
+all three hold their values, so the unsynchronized release is safe.
 
 ==============  ================================================  ====================
 Reset           Clears                                            Minimum low time

@@ -194,8 +194,8 @@ Table                  Instance            Entries         Size set by
 =====================  ==================  ==============  ===================================
 Chunk-merge table      ``u_scoreboard``    24, credited    16 staging buffers and 7 open
                                                            merge nodes (below)
-Tree ordering table    ``u_scoreboard``    32              24 levels at ``D`` = 24 and 8
-                                                           leaves out of order (below)
+Tree ordering table    ``u_scoreboard``    32, reserved    24 levels at ``D`` = 24 and 8
+                                                           nodes in flight (below)
 Open-update table      ``u_node_cache``    8               the interface specification,
                                                            section 6.3
 Node cache             ``u_node_cache``    1,024           4 banks of 256 sets
@@ -218,12 +218,22 @@ slot also holds an entry, so the credits can hold back the west port slightly
 before the buffers do. That costs no rate, because the lanes then have at
 least 17 chunks or merges in hand.
 
-In a dense pass the computed nodes that wait for a sibling number at most one
-for each level, which is 24 at ``D`` = 24. The other 8 entries of the tree
-ordering table hold leaves and parents that finish out of order across the
-four lanes. When the table is full anyway, its oldest entry retires as the
-interface specification, section 6.3, gives, so the stream does not wait on a
-slow updater or a missing extent.
+The tree ordering table is admitted by reservation. The first beat of a
+hashed extent takes an entry for the extent's leaf (a credit that the table
+returns whenever an entry leaves), so a leaf always finds room and the
+table holds at most 32 entries and reservations together. In a pass without
+updates the computed nodes that wait for a sibling whose extents have not
+started number at most one for each level, which is 24 at ``D`` = 24. Every
+other entry belongs to extents and parents in flight, which finish in the
+lanes and then pair or retire, so the table never fills in such a pass and
+no node is pushed out before its parent is formed. Without the reservation,
+a clean pass of 256-byte extents filled the table from ``D`` = 7 on, because
+small extents keep up to 24 chunks and 8 parents in flight (bench run
+``test=review``, case ``deep_pass``). The reservation holds back the west
+port only when small extents are far ahead of the lanes, which already
+limit them below full rate. When the table is full of entries held by open
+updates, its oldest STALE entry retires as the interface specification,
+section 6.3, gives, so the stream does not wait on a slow updater.
 
 6 Memories
 ==========
@@ -283,7 +293,8 @@ Mode           ``test_mode``  ``scan_en``  Clocks and other settings
 ``func``       0              0            as in the table above
 ``shift``      1              1            all three at 10 ns from the tester, in phase,
                                            timed as one group
-``capture``    1              0            as in ``shift``
+``capture``    1              0            all three at 10 ns from the tester, one
+                                           clock pulsed in each capture cycle
 ``mbist``      0              0            as in ``func``, with the MBIST enable register
                                            of ``u_mbist`` held at 1
 =============  =============  ===========  ==============================================
@@ -400,6 +411,26 @@ the core from the synthesized cell area rather than from this table. Hold
 buffers (up to 7% of cell area, about 1,300 um2) and timing repair add about 2
 points of utilization after placement.
 
+The RTL was frozen at commit ``f23d2d1``. One change followed, with its
+reason in the commit (``9aad2f1``: every function declared automatic, for
+the front end of the mutation check), and it leaves the synthesized netlist
+byte-identical. The netlist, with scan flops swapped in, gives the outline
+in the next table (run route-6, floorplan stage). The cells are about twice the estimate above, because the
+scoreboard's tables and the lanes came out at about twice their planned
+size (``runs/synth.rst``).
+
+==========================================  ================
+Item                                        Value
+==========================================  ================
+Standard cells after the scan swap          32,963 um2
+Macros (21)                                 21,219 um2
+Core, 2:1 at 62.0%                          418.12 x 208.98 um, 87,379 um2
+Die (core and a 2.16 um margin)             422.44 x 213.30 um, 90,107 um2
+==========================================  ================
+
+The die area of 90,107 um2 is the outline that can join the limits as a
+goal on ``die_area_um2``.
+
 9.2 Placement
 -------------
 
@@ -491,9 +522,26 @@ Farthest point from a bump of the same rail          50 um
 ===================================================  ===========================
 
 The macros carry about half the power in a third of the core (21,219 of
-64,800 um2), so their power density is about twice that of the logic, and the
-M5 and M6 straps are densest over the macro field. In the checkerboard the
-point farthest from a rail's bumps lies under a bump of the other rail.
+64,800 um2), so their power density is about twice that of the logic. In the
+checkerboard the point farthest from a rail's bumps lies under a bump of the
+other rail.
+
+The next table gives the straps of each layer. The M5 and M6 straps over the
+macros keep the core grid's pitch, because denser ones left the router too
+few tracks where the cache buses cross the macros. M8 and M9 carry no
+signals, so they take as much metal as their spacing rule allows, and each
+16 um bump pad covers three M9 straps of its rail.
+
+=====  ==========  ========================  ==============================
+Layer  Direction   Width and pitch per rail  Purpose
+=====  ==========  ========================  ==============================
+M1/M2  horizontal  rails on every row        cell supply
+M5     vertical    0.120 um at 5.40 um       rails to M6, macro M4 pins
+M6     horizontal  0.288 um at 5.40 um       spreading over cells and macros
+M7     vertical    0.544 um at 10 um         M6 to M8 (M7 also routes)
+M8     horizontal  1.4 um at 5 um            mesh
+M9     vertical    1.4 um at 5 um            mesh, under the bump pads
+=====  ==========  ========================  ==============================
 
 11 Resets
 =========
@@ -502,9 +550,13 @@ Each reset is asserted asynchronously and released through a two-stage
 ``reset_sync`` in its own domain. All other flops reset synchronously, because
 no ASAP7 scan flop has an asynchronous reset. The exception is the TAP
 controller, its instruction register, the MBIST control register and the
-``tdo_en`` output flop, which the ``tck`` synchronizer's output clears
-asynchronously, so that the TAP is in Test-Logic-Reset and releases ``tdo``
-as soon as ``trst_n`` falls, even with ``tck`` stopped.
+``tdo_en`` output flop, which ``trst_n`` itself clears and releases, so that
+the TAP is in Test-Logic-Reset and releases ``tdo`` as soon as ``trst_n``
+falls, even with ``tck`` stopped, and follows ``tms`` from the first rising
+edge of ``tck`` after the release. The release is not synchronized. IEEE
+1149.1 has ``tms`` high while ``trst_n`` rises, and in Test-Logic-Reset with
+``tms`` high all four hold their values, so a release close to a ``tck``
+edge cannot upset them.
 The minimum low time of each reset, and the effect of each reset alone, are
 given in the interface specification, section 11. This section derives the
 minimum lengths. Each must be long enough for every clock, pipeline and
@@ -537,11 +589,13 @@ handshake that the reset clears.
   core sees it within three ``core_clk`` cycles.
 
 ``trst_n``
-  The four asynchronously cleared registers act as soon as the synchronizer
-  output falls. The other ``tck`` flops (the data shift registers, the
-  ``tdo`` flop, which changes on the falling edge, and the status
-  synchronizer) reset synchronously and need a rising and a falling edge
-  while the reset is low. Two ``tck`` cycles give both, whatever the phase of
+  The four asynchronously cleared registers act as soon as ``trst_n``
+  falls. The other ``tck`` flops (the data shift registers, the ``tdo``
+  flop, which changes on the falling edge, and the status synchronizer)
+  reset synchronously through the ``tck`` synchronizer and need a rising and
+  a falling edge while the reset is low. They leave reset two rising edges
+  after the release, and the earliest use of any of them, Capture-DR or
+  Capture-IR, comes at the third edge from Test-Logic-Reset. Two ``tck`` cycles give both, whatever the phase of
   the assertion. With ``tck`` stopped those flops keep unknown values, but
   none reaches a port or the core while the controller is held in
   Test-Logic-Reset, so any length is then enough.
@@ -555,15 +609,22 @@ initialization sweep of section 3.
 12.1 Scan
 ---------
 
-Every flop is on a scan chain except the six flops of the reset synchronizers
-and the eleven asynchronously cleared TAP flops (four of the controller, four
+Every flop is on a scan chain except the six flops of the reset synchronizers,
+the eleven asynchronously cleared TAP flops (four of the controller, four
 of the instruction register, two of the MBIST control register and the
-``tdo_en`` flop). Flops are
+``tdo_en`` flop) and the TAP's ``tdo`` flop. The ``tdo`` flop changes on the
+falling edge of ``tck``. At the head of a chain it would take ``scan_in`` on
+the edge where the tester changes it, half a period into the cycle, and behind
+a rising-edge flop it would add no shift cycle, so it stays a plain flop and is
+reached by the TAP's own tests. Flops are
 swapped to ``SDFHx1`` after the floorplan, with ``SE`` on ``scan_en``, and the
 16 chains are stitched in placement order after global placement. Each chain
-holds ``floor(N/16)`` or ``ceil(N/16)`` flops, which is about 2,500 for
-40,000 flops, so that the chains lie within one flop of each other. Loading
-one pattern then takes about 2,500 shift cycles, 25 us at 10 ns.
+holds ``floor(N/16)`` or ``ceil(N/16)`` flops, so that the chains lie within
+one flop of each other. The frozen netlist has 56,321 scan flops, which
+gives 3,520 or 3,521 a chain, and loading one pattern takes 3,521 shift
+cycles, 35 us at 10 ns. The stitching script writes the chain definitions
+(``handoff/ctv_scan_chains.txt``): scan-in, the ordered cells with their
+clock roots, the lockup latches, scan-out and the inversions.
 
 A lockup latch (``DLLx1``) is placed wherever a chain passes from one clock
 domain, or from one root branch of a clock tree, to another. In the shift mode
@@ -579,6 +640,26 @@ about 48,000 um for the chains. To stay within 6%, the routed wirelength as a wh
 must reach about 800,000 um, which is about 9 um for each of the roughly
 85,000 nets. That is close, so the share is measured at the
 first stitched placement and on each routed run.
+
+The test procedure handed to the top level pulses one clock in each capture
+cycle: ``core_clk``, ``pclk`` and ``tck`` in turn, each with the other two
+held low. The tester drives the three clock pins separately, and a skew of
+tens of picoseconds between them would let a flop of one domain capture the
+new value of a flop of another (for example a ``pclk`` synchronizer behind a
+``core_clk`` register) where the pattern expects the old one. With one clock
+per capture cycle no crossing launches and captures on the same edge, so
+the capture mode bounds each crossing like the functional mode and has no
+hold check between domains. Shifting pulses all three together, and the
+lockup latches keep the chains safe there.
+
+The scan cell's timing arcs do not depend on ``SE``, so the timer checks
+``D`` in the shift mode although no flop captures it there. The shift
+constraints give the functional paths from one domain into another domain's
+``D`` pins the crossing bound of the functional mode and no hold check,
+while the scan paths (``SI``) keep every check. In the capture mode the
+crossing bound applies between registers, and the ports are timed against
+the test period, because the tester drives and strobes them against all
+three clocks at once.
 
 12.2 Memory BIST
 ----------------

@@ -1,0 +1,283 @@
+.. ==========================================================================
+.. route.rst: clock tree and routing runs route-1 to route-8
+.. ==========================================================================
+
+==============================
+Clock tree and routing runs
+==============================
+
+1 route-1: first tree and route
+===============================
+
+The first clock tree and route were made on a placement of the previous
+RTL, before the scan chains were stitched. The tree builder gave core_clk
+a skew of 27 ps at 467 to 494 ps of latency, and setup met at +12 ps after
+repair with ideal-wire estimates. The first global route failed with 65
+gcell edges short of tracks, all at the north edge near x = 227 um. The
+fill bus (m_axi_r*, 330 pins) had been packed into 33 um of the edge,
+because the pin groups were placed at the minimum pitch. Spread at three
+tracks a pin over 46% of the north edge, the same placement routed
+globally without overflow, but the detailed router stopped with 1,615
+violations after seven rounds, most of them at the mouths of the cache
+channels, and global-route timing read -371 ps.
+
+2 route-2 and route-3: cache channels
+=====================================
+
+With the chains stitched and the current RTL, the trial global route of
+the placement had 109 short edges, the tightest at (191.5, 184.7) um: the
+21.6 um channel between the tag macros, where four macros' pins (about 560)
+face each other. route-2 failed its second global route there. route-3
+widened the five cache channels to 30 um and moved the cache field 10.8 um
+west. Its placement showed one short edge, but the detailed router left
+4,414 violations after six rounds. It named the cause itself::
+
+    [INFO DRT-9984] Why: the count falls too slowly to reach 0 (7117 to 6030 in
+    16 passes). Cure: fewer wires over blocks (most over
+    u_node_cache.bank\[2\].u_data_lo.u_macro) ... or thin out the supply
+    straps that cross them.
+
+The macro grid's M5 and M6 straps stood 2.16 and 2.70 um apart over the
+macros, against 5.40 um in the core grid, and took about a quarter of M5
+and over a third of M6 there.
+
+3 route-4: macro grid at the core pitch
+=======================================
+
+With the macro straps at the core grid's pitch, the trial global route of
+the placement fell from 19.6% to 15.8% of the die above what the detailed
+router can fill. The detailed route reached 59 violations after 25 rounds
+(29 minutes, four threads), all within (230 to 250, 190 to 212) um, where
+fill-bus pins land above the data macro of bank 2. Global-route setup slack
+was -141 ps (nine endpoints), and on extracted wires -48.6 ps with hold met.
+
+Two faults showed in this run and were fixed for the next:
+
+- The hold repair added 65,049 buffers, 12.7% of the cell area against a
+  limit under 7% (``scripts/check_netlist.py``). Every scan hop from a flop
+  to its neighbour needed delay, and the delay cells were barred with the
+  other fractional cells. They are now freed for hold repair, and the hold
+  margin is 3 ps instead of 10.
+- The equivalence check of the routed netlist found 8 of the 21 macro clock
+  pins behind clock gates: the clock stage had hung each macro on the
+  nearest leaf net with scan flops. It now takes only leaf nets of the
+  macro's own ungated tree.
+
+The capture check (``make capture-check``) ran on this layout: with the
+three clocks pulsed together, 2,228 of the 2,286 crossing endpoints have
+under 50 ps of hold slack, the worst -298.7 ps, because pclk and tck reach
+their flops about 300 ps before core_clk. The capture procedure pulses one
+clock per cycle for that reason (review case R2-6).
+
+4 route-5: delay cells for hold, and the ECO stage
+=================================================
+
+route-5 (commit ``641212b``) is the run that sign-off judged. It frees the
+delay cells for hold repair, lowers the hold margin to 3 ps, lets north and
+south pins use M7 as well as M5, hangs the macro clock pins only on their
+own ungated tree, and adds the ECO stage. The figures by stage:
+
+==================================  ==========================================
+Stage                               Result
+==================================  ==========================================
+Placement (ideal clocks, SS)        WNS +15.9 ps, 64% of the core
+Clock trees                         core_clk 421 to 468 ps, skew 46 ps, 8,095
+                                    leaf buffers, 284 mm of clock wire
+Global route, after two repairs     WNS -75.3 ps (4 endpoints), hold +6.4 ps,
+                                    19.0% of the die above the router's reach
+Detailed route (20 rounds)          319 violations left
+ECO: router clean-up (8 rounds)     162 violations left
+ECO: repair on extracted wires      round 1 kept (setup -44.0 to -1.4 ps),
+                                    round 2 kept (+3.4 ps, hold +3.9 ps)
+ECO: last router pass               1 violation left
+Final netlist against the RTL       EQUIVALENT in 44 s (``tools/equiv_excerpt.txt``)
+==================================  ==========================================
+
+Report excerpt of the ECO stage::
+
+    [INFO RCX-0910] Routed: setup slack -44.015, total -115.548, hold slack 0.612, pins at or over limits 114.
+    [INFO RCX-0911] Round 1 kept: setup slack -1.351, total -1.351, hold slack 3.904, pins at or over limits 5.
+    [INFO RCX-0911] Round 2 kept: setup slack 3.422, total 0.000, hold slack 3.904, pins at or over limits 0.
+
+The project's own checks on the final DEF:
+
+===============  ====================================================  ========
+Check            Figure                                                Limit
+===============  ====================================================  ========
+SLVT share       19,465 of 253,067 logic instances, 7.69%              32%
+Hold buffers     45,299 cells, 2,976 of 39,117 um2, 7.61%              under 7%
+Chains           16 of 3,520 or 3,521 flops, 2 lockups, order and      within
+                 inversions as the hand-off file gives                 one flop
+Scan wiring      90,281 of 2,649,797 um, 3.41%                         6%
+===============  ====================================================  ========
+
+The hold-buffer share fell from 12.7% to 7.61%, still 0.6 points over.
+
+A trial that kept north pins off the cache macros (pins only over the
+channels and the logic between them) made the detailed route far worse:
+7,513 violations after six rounds, against 1,615 or fewer in the other
+runs at that point. It was dropped and is not in the table of runs.
+
+5 Table
+=======
+
+=========  =========  ===========  ===========  ==========  ===========
+Run        Channel    Macro M5/M6  Trial GR     Router      GR setup
+           (um)       pitch (um)   above 100%   violations  slack (ps)
+=========  =========  ===========  ===========  ==========  ===========
+route-1    21.6       2.16 / 2.70  n/a          1,615       -371
+route-2    21.6       2.16 / 2.70  19.9%        not routed  n/a
+route-3    30.0       2.16 / 2.70  19.6%        4,414       -443
+route-4    30.0       5.40 / 5.40  15.8%        59          -141
+route-5    30.0       5.40 / 5.40  16.3%        319, 1      -75
+                                                after ECO
+=========  =========  ===========  ===========  ==========  ===========
+
+The trial global route is the one made after placement; route-1's
+placement was of the previous RTL and is not comparable. Runs route-1 to
+route-5 were made from working copies whose commits did not reach the
+repository. Their scripts are those of the commit "Flow to GDS" (``28c7157``
+in the table of runs) except for the changes that route-6 lists.
+
+6 route-6: the sign-off findings of route-5
+===========================================
+
+route-6 (commit ``0185e88``) answers the misses of the first whole sign-off
+run (``runs/signoff.rst``). The placement, tree and route are of one run, and
+its ECO stage was made again with the extra repair rounds:
+
+- The TAP's falling-edge ``tdo`` flop stays off the chains. At the head of
+  chain 4 it took ``scan_in`` on the edge where the tester changes it
+  (shift setup -691 ps).
+- M8 and M9 straps at 5 um instead of 10 um for each rail (IR drop 2.67%
+  and 2.83% against 2.4%), with the bump feed points regenerated.
+- Repair keeps 5% of each slew and load limit in hand, and the ECO's
+  repair gets its extra rounds for limits.
+- The shift and capture constraints were changed as ``runs/signoff.rst``
+  describes. They do not enter the layout flow.
+
+The figures by stage:
+
+==================================  ==========================================
+Stage                               Result
+==================================  ==========================================
+Placement (ideal clocks, SS)        WNS +0.5 ps, hold -6.7 ps before the
+                                    tree, 64% of the core
+Clock trees                         core_clk 431 to 471 ps, skew 39 ps,
+                                    316 mm of clock wire; 32,928 hold buffers
+Global route, after two repairs     WNS -53.2 ps (4 endpoints), no overflow,
+                                    3,138 mm of wire
+Detailed route (20 rounds)          319 violations left
+ECO: router clean-up (8 rounds)     0 violations
+ECO: repair on extracted wires      from -30.7 ps and 122 pins over limits to
+                                    +1.6 ps (8 pins), +4.1 ps (4 pins) and
+                                    +4.1 ps with none, hold +2.6 ps
+ECO: last router pass               0 violations
+==================================  ==========================================
+
+Report excerpt of the ECO stage::
+
+    [INFO RCX-0910] Routed: setup slack -30.724, total -75.708, hold slack 2.571, pins at or over limits 122.
+    [INFO RCX-0911] Round 1 kept: setup slack 1.601, total 0.000, hold slack 2.571, pins at or over limits 8.
+    [INFO RCX-0911] Round 2 kept: setup slack 4.082, total 0.000, hold slack 2.571, pins at or over limits 4.
+    [INFO RCX-0911] Round 3 kept: setup slack 4.132, total 0.000, hold slack 2.571, pins at or over limits 0.
+
+The first ECO of this layout, with two rounds only, ended at +1.6 ps with
+eight pins over their slew limit, the worst (``_203054_/A``, 498 ps against
+320 ps) on a 50 um net that the router took round the cache field.
+
+The project's own checks on the final DEF (``make own-checks``):
+
+===============  ====================================================  ========
+Check            Figure                                                Limit
+===============  ====================================================  ========
+SLVT share       15,310 of 253,352 logic instances, 6.04%              32%
+Hold buffers     46,666 cells, 3,066.7 of 39,231.6 um2, 7.82%          under 7%
+Chains           16 of 3,520 or 3,521 flops, 2 lockups, order and      within
+                 inversions as the hand-off file gives                 one flop
+Scan wiring      87,148 of 2,597,142 um, 3.36%                         6%
+Gate-level       no unknown control output after reset; MBIST DONE     40,000
+                 after 3,382 cycles; 10,611 shifts through 16 chains   cycles
+===============  ====================================================  ========
+
+Of the 46,666 hold cells, 40,655 (87%) lead to an ``SI`` pin: they delay
+scan hops, one for nearly every hop whose two flops sit on different leaf
+nets of the tree (41,255 of 56,303 hops in runs between lockups).
+
+7 route-7: ordering the chains by clock leaf
+============================================
+
+route-7 reordered the flops of each run between lockups after the tree so
+that the flops of one leaf net follow each other, leaves in the order of
+their mean position in the placed chain. Hops on one leaf rose from 15,048
+to 44,326, and hold repair after the tree inserted 8,126 buffers instead of
+32,928. But the flops of a leaf lie spread over the leaf's 20 um cluster,
+among other leaves' flops, and the hop length grew from 16,716 um to
+136,727 um before routing (1,729 hops over 20 um). The global route read
+-225.9 ps, the detailed route ended with 340 violations, and the ECO undid
+its first round (671 router violations after it). A trial with clusters of
+at most 6 um gave 33,155 hops on one leaf at 105,138 um of hop length, no
+better. The run was stopped and its ordering dropped.
+
+8 route-8: nearest neighbour with a preference for the leaf
+===========================================================
+
+route-8 orders each run again after the tree, from its first flop, by
+nearest neighbour: the next flop is the nearest one on the same leaf, unless
+a flop on another leaf lies nearer by more than 2 um. The last flop of each
+run stays last. On the placement of route-6 this gives 30,361 hops on one
+leaf at 21,252 um of hop length (14,846 um in route-6's order), and hold
+repair after the tree inserted 23,307 buffers instead of 32,928.
+
+The figures by stage, on the placement and tree settings of route-6:
+
+==================================  ==========================================
+Stage                               Result
+==================================  ==========================================
+Clock trees                         as route-6; 23,307 hold buffers after
+                                    the tree, 161 repair buffers
+Global route, after two repairs     WNS -109.5 ps, no overflow; the worst
+                                    paths end at cache data macro inputs
+                                    behind hold buffers
+Detailed route (20 rounds)          290 violations left
+ECO: repair on extracted wires      from -86.9 ps and 109 pins over limits to
+                                    +3.0 ps and one pin (round 17 of 22;
+                                    later rounds undone), hold +3.8 ps
+ECO: last router pass               0 violations
+==================================  ==========================================
+
+The pin left over its limit is ``load_slew88766/A``, 31% over. The rounds
+that tried to mend it broke routing rules and were undone.
+
+The project's own checks on the final DEF:
+
+===============  ====================================================  ========
+Check            Figure                                                Limit
+===============  ====================================================  ========
+SLVT share       20,084 of 243,860 logic instances, 8.24%              32%
+Hold buffers     36,808 cells, 2,407.8 of 38,510.3 um2, 6.25%          under 7%
+Chains           16 of 3,520 or 3,521 flops, 2 lockups, walked from    within
+                 scan_in to scan_out as the hand-off file gives        one flop
+Scan wiring      102,692 of 2,604,393 um, 3.94%                        6%
+Gate-level       no unknown control output after reset; MBIST DONE     40,000
+                 after 3,382 cycles; 10,611 shifts through 16 chains   cycles
+===============  ====================================================  ========
+
+Sign-off's ``slack`` and ``electrical`` checks were run on this layout alone
+(``signoff run --only slack,electrical``). The reports that were written
+before this record gave the worst slack of each mode and corner as the next
+table shows; every one is met.
+
+=========  ======  ==========  =========
+Mode       Corner  Setup (ns)  Hold (ns)
+=========  ======  ==========  =========
+func       SS      +0.1992     +0.0077
+func       FF      +0.5722     +0.0034
+shift      SS      +0.1992     +0.0077
+shift      FF      +0.5722     +0.0034
+capture    SS      +0.1992     +0.0077
+=========  ======  ==========  =========
+
+The remaining mode and corner reports and the electrical verdict had not
+been written when this record was committed; route-8 has had no whole
+sign-off run.

@@ -1,0 +1,236 @@
+.. ==========================================================================
+.. signoff.rst: whole sign-off runs signoff-1 and signoff-2
+.. ==========================================================================
+
+==========================
+Whole sign-off: signoff-1
+==========================
+
+1 The run
+=========
+
+``signoff run signoff/ctv.toml -j 2`` ran every check on the final layout of
+route-5 (a working copy whose commits were lost, ``runs/route.rst``: ``build/ctv/final/ctv.def``, ``ctv.gds`` and
+the synthesized netlist of the same build), in all four modes at the SS,
+TT and FF corners. It lacked the allowances and crossing entries that were added from its
+findings (commit ``234cf5e`` holds them), and it read the bump feed points of the previous
+outline, which lie up to 0.8 um from the present ones. The largest process
+took 17.8 GB (the DRC deck, in windows). The session ended after 2 hours
+14 minutes of the run, before it finished: the checks ``clocks``, ``sdc``,
+``constrained``, ``exceptions``, ``drc``, ``routing``, ``gatesim``,
+``goals``, ``faults``, ``record`` and ``levels`` had not reported, so the
+run has no verdict.
+
+2 Results by check
+==================
+
+The next table gives each check as the run reported it. Misses stand in
+``signoff/pending`` with their figures.
+
+=============  ======  ==========================================================
+Check          Result  Figure or reason
+=============  ======  ==========================================================
+lock           PASS    2 of 2
+size           PASS    2 of 2
+design         PASS    14 of 14
+structure      FAIL    20 constant AXI read fields and 95 unread reserved inputs
+                       not listed; a later run with the added entries
+                       passed 7 of 7
+placement      PASS    4 of 4
+grid           PASS    7 of 7
+equiv          PASS    6 of 6
+lvs            PASS    7 of 7
+bench          PASS    17 of 17
+coverage       PASS    3 of 3 (98.0% lines, 95.8% branches)
+rtl            PASS    6 of 6
+macros         PASS    15 of 15
+power          PASS    5 of 5
+crossings      FAIL    3 of 6, 3,336 crossings without an entry; a later run with
+                       the added entries passed 13 of 13
+ir             FAIL    VDD 2.67%, VSS 2.83% against 2.4%
+mutants        OPEN    the check's own rewrite fails ``test=updates`` unmutated
+electrical     FAIL    21 of 25, one pin at 0.3224 ns against 0.32 ns of slew
+parasitics     PASS    3 of 3
+slack          FAIL    75 of 84, misses in ``shift`` and ``capture`` (section 3)
+corners        PASS    17 of 17
+antenna        N/A     the kit has no antenna rules
+frozen         N/A     the configuration freezes nothing
+rebuilt        N/A     no view is listed
+=============  ======  ==========================================================
+
+3 Timing
+========
+
+The next table gives the worst slack of each mode and corner, from the
+reports of the ``slack`` check (``timing/MODE/CORNER/setup.rpt`` and
+``hold.rpt``). The count of failing endpoints is in parentheses.
+
+=========  ======  ======================  ======================
+Mode       Corner  Setup (ns)              Hold (ns)
+=========  ======  ======================  ======================
+func       SS      +0.0142                 +0.0097
+func       TT      +0.1299                 +0.0094
+func       FF      +0.1725                 +0.0017
+shift      SS      -0.6910 (1)             -0.2126 (936)
+shift      TT      -0.5983 (1)             -0.1752 (1,118)
+shift      FF      -0.5392 (1)             -0.1550 (1,420)
+capture    SS      -4.6044 (2)             +0.0097
+capture    TT      -4.4611 (2)             +0.0094
+capture    FF      -4.3786 (2)             +0.0017
+mbist      SS      +0.0142                 +0.0097
+mbist      TT      +0.1299                 +0.0094
+mbist      FF      +0.1725                 +0.0017
+=========  ======  ======================  ======================
+
+The misses have three causes, all in the test modes:
+
+- ``shift`` setup: ``scan_in[4]`` feeds the falling-edge ``u_tap.tdo``,
+  which the stitching script puts first in its chain. The tester drives
+  ``scan_in`` 5 ns into the 10 ns period, exactly at the falling edge.
+- ``shift`` hold: the worst endpoints are functional ``D`` inputs of
+  ``core_clk`` flops fed from ``pclk`` and ``tck`` registers (the MBIST
+  status request, geometry, key and command). In shift every scan flop
+  takes ``SI``, but the check times ``D`` as well, and the flow's
+  constraints drop hold between domains, so no repair saw them. The other
+  endpoints of the 936 were not examined one by one.
+- ``capture`` setup: the crossing bound that capture mode now applies also
+  reaches ``scan_in[4]`` and ``scan_in[7]``, ports with a 5 ns input delay
+  on ``core_clk``, where they feed the ``tck`` and ``pclk`` chain heads.
+
+Excerpt of the worst ``shift`` setup path at SS::
+
+    Startpoint: scan_in[4] (input port clocked by core_clk)
+    Endpoint: u_tap.tdo$_DFF_N_ (rising edge-triggered flip-flop clocked by tck')
+                                  5.0000    5.4865 ^ input external delay
+                                            5.5134   data arrival time
+                                            4.8225   data required time
+
+4 IR drop
+=========
+
+::
+
+    FAIL  ir           0 of 2 items passed, 5246 s
+            fail drop/VDD: 2.671 % (at most 2.4), 18.7 mV at u_node_cache.bank[2].u_tag.u_macro (213.668, 190.224)
+            fail drop/VSS: 2.831 % (at most 2.4), 19.8 mV at lane[2].u_lane.u_stage_lo.u_macro (203.354, 44.544)
+
+Both worst points lie on macros. route-4 thinned the macro grid's M5 and M6
+straps from 2.16 and 2.70 um to the core's 5.40 um pitch so that the
+router could cross the macros, and this is the price. The power check's
+figures (``power/``) come from the ``test=workload`` activity with each
+macro at its specified power.
+
+5 Not run or not judged here
+============================
+
+The checks listed in section 1 had not reported when the session ended.
+The own checks (``make own-checks``) ran on the same final layout: SLVT
+7.69%, hold cells 7.61% (over the limit, listed as ``hold_share``), chains
+as the hand-off file gives, scan wiring 3.41%, no unknown control output
+after reset, MBIST through the TAP in 3,382 ``core_clk`` cycles and a shift
+through all 16 chains (``runs/route.rst``).
+
+
+==========================
+Whole sign-off: signoff-2
+==========================
+
+1 The run
+=========
+
+``signoff run signoff/ctv.toml -j 3`` ran every check on the final layout of
+route-6 with the configuration, constraints, RTL and bench of commit
+``34c7a98``, in all four modes at SS, TT and FF. It started at 09:35 and
+the largest process held about 22 GB. The checks ``routing``, ``clocks``,
+``sdc``, ``constrained``, ``exceptions``, ``goals``, ``faults``, ``record``
+and ``levels`` had not reported when this record was committed, about 3
+hours 15 minutes into the run, so the run has no verdict yet. The early
+run of the same constraints on the placed design passed ``sdc`` (44 of 44)
+and ``exceptions``, and found ``scan_in`` without an input delay in
+``func`` and ``mbist`` (fixed in ``01f9fa5``, before this run).
+
+2 Results by check
+==================
+
+The next table gives each check as the run reported it.
+
+=============  ======  ==========================================================
+Check          Result  Figure or reason
+=============  ======  ==========================================================
+lock           PASS    2 of 2
+size           PASS    2 of 2
+structure      PASS    7 of 7
+design         PASS    14 of 14
+bench          PASS    17 of 17
+placement      PASS    4 of 4
+grid           PASS    7 of 7
+coverage       PASS    3 of 3
+equiv          PASS    6 of 6, with scan_en and test_mode at 0
+rtl            PASS    6 of 6
+lvs            PASS    7 of 7, macros as their LEF pins
+crossings      PASS    13 of 13
+power          PASS    5 of 5
+gatesim        PASS    24 of 24, every bench run on both netlists
+ir             PASS    drop under 2.4% on both rails; the only failing items
+                       were the pending rows of route-5's drop, since removed
+macros         PASS    15 of 15
+electrical     FAIL    24 of 26: ``m_axi_rid[2]`` and ``m_axi_rid[3]`` meet
+                       logic with no buffer; the other failing item was the
+                       pending row of route-5's slew pin, since removed
+parasitics     PASS    3 of 3
+slack          FAIL    81 of 86: one hold endpoint at FF in func, shift and
+                       capture (section 3); the others were pending rows of
+                       route-5's shift and capture misses, since removed
+corners        PASS    17 of 17
+drc            PASS    3 of 3, on 190 of 946 windows drawn by the check
+mutants        PASS    2 of 2, 29 of 30 over all modules caught
+antenna        N/A     the kit has no antenna rules
+frozen         N/A     the configuration freezes nothing
+rebuilt        N/A     no view is listed
+=============  ======  ==========================================================
+
+3 Timing
+========
+
+The next table gives the first path of each report of the ``slack``
+check (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``).
+
+=========  ======  ==========  =========
+Mode       Corner  Setup (ns)  Hold (ns)
+=========  ======  ==========  =========
+func       SS      +0.1838     +0.0137
+func       FF      +0.5504     -0.0022
+shift      SS      +0.1838     +0.0137
+shift      FF      +0.5504     -0.0022
+capture    SS      +0.1838     +0.0137
+capture    FF      +0.5504     -0.0022
+mbist      SS      +0.1838     +0.0137
+mbist      FF      +0.5504     +0.0022
+=========  ======  ==========  =========
+
+The shift setup miss of signoff-1 is gone with the ``tdo`` flop off the
+chains, the capture setup miss with the crossing bound taken from
+registers, and the 936 shift hold misses with the crossing bound on
+``D`` pins in shift. One hold endpoint misses by 2.2 ps at FF::
+
+    fail hold/func/FF: -0.002153 ns (at least 0), u_node_cache.slot_data[3][10]$_DFFE_PP_/QN
+    to u_node_cache.bank[3].u_data_lo.u_macro/wd_in[10]; 1 of 115102 endpoints miss
+
+It ends on a macro input, whose view is typical only, so the figure is an
+estimate. route-8, the layout of the last commit, shows no hold miss in the
+reports written so far (``runs/route.rst``, section 8).
+
+4 IR drop and power
+===================
+
+The drop, read from ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of
+the run, is 13.9 mV on VDD (1.99%) and 12.7 mV on VSS (1.81%) against
+2.4%. In signoff-1, with M8 and M9 straps at half the metal, it was 2.67%
+and 2.83%.
+
+5 Not run or not judged here
+============================
+
+The checks named in section 1 had not reported. The own checks of route-6
+are in ``runs/route.rst``, section 6: the hold-buffer share was 7.82%, over
+its limit, which route-8 brings to 6.25%.

@@ -10,79 +10,117 @@ and reported as verdict records; update records mark extents that are being
 rewritten, so that no stale hash is judged. An APB3 slave holds the
 configuration and counters, and an IEEE 1149.1 TAP runs March C- memory
 BIST on all 21 SRAM macros. The block is one flat level on ASAP7 with
-`core_clk` at 1.05 GHz.
+`core_clk` at 1.05 GHz, 16 balanced scan chains with lockup latches, and
+clock trees for `core_clk`, `pclk` and `tck`.
 
-![Placed layout](runs/ctv_placed.png)
+![Routed layout](runs/ctv_routed.png)
 
-The picture is the placed design of run `place-4` (see `runs/runs.rst`):
+The picture is the routed design of run `route-8` (see `runs/runs.rst`):
 cache field and verdict queue along the north edge, the four hash lanes
 between their staging macros along the south edge.
 
 ## Status
 
-The design is **not signed off**. Closed: the specification, interface and
-review table; the two Murphi protocol models (`make model`); the reference
-model; the whole RTL at full size, which passes all ten testbench runs; the
-four mode constraints, which pass the early sign-off checks; and the
-full-size placement on the designed floorplan at -11.4 ps of setup slack.
-Open: clock trees, routing, scan stitching, the whole sign-off run, the
-equivalence proof of the placed netlist (undecided after 13 minutes), the
-mutant check (a fault of the sign-off command's own RTL rewrite), coverage,
-and a design about twice its planned size. Each open sign-off item stands
-in `signoff/pending`.
+The design is **not signed off**. The second whole sign-off run
+(`signoff-2`, `runs/signoff.rst`) judged the routed layout of `route-6`
+in all four modes at SS, TT and FF. It had not finished when these figures were committed: its routing, clock,
+constraint, goal and record checks had not reported, so it has no verdict.
+Of the checks that reported, all pass except two: one hold endpoint
+misses by 2.2 ps at FF on a macro input, and two AXI read-ID inputs meet
+logic without a port buffer. IR drop (1.99% and 1.81%), the gate-level runs
+of every bench test, DRC, LVS, equivalence, crossings, coverage and the
+mutation check pass.
+
+The flow of the last commit adds one step to route-6's: after the clock
+tree, each scan chain is ordered again by nearest neighbour with a
+preference for the flop's clock leaf. Its layout, `route-8`, brings the
+hold-buffer share under its limit (6.25%, against 7.82% for route-6), and
+was judged by sign-off's `slack` and `electrical` checks and by the
+project's own checks, not by a whole run. Its slack reports written so far meet setup and hold in every mode at SS
+and FF, and its ECO left one pin 31% over its slew limit.
+
+Closed: the specification, interface and both review tables
+(`doc/design_review.rst`); the two Murphi protocol models (`make model`);
+the reference model; the whole RTL, frozen at commit `f23d2d1` (one later
+change, `9aad2f1`, gives a byte-identical netlist), which passes all twelve
+testbench runs with 98% line and 96% branch coverage and sign-off's
+mutation check (29 of 30 and the control draw caught); the four mode
+constraints; scan stitching with the chain hand-off file; clock trees;
+routing to GDS; equivalence of the laid-out netlist; and the project's own
+checks.
+
+Open items stand in `signoff/pending`, each with its figure:
+the two unbuffered read-ID inputs and route-8's slew pin. The whole
+sign-off run of route-8 is still to be made. The design is about twice its planned size (173,120 synthesized
+cells against about 80,000), which the `size` check still allows.
 
 ## Targets
 
 The next table gives each target of the requirements against the measured
-result. Figures come from commit `635979a` unless a row names another.
+result. Figures come from commit `34c7a98` (signoff-2 on route-6, whose
+flow is that of `0185e88`) and from commit `ebe6d2c` (route-8).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sustained stream | 16.0 B/cycle | 16.00 | bench `test=workload` | met |
-| Passthrough latency | at most 5 cycles | 4 | bench `test=latency` | met |
-| Update acknowledge | at most 5 cycles | 5 | bench `test=latency` | met |
-| MBIST of 21 macros through the TAP | at most 40,000 cycles | 4,456 (RTL) | bench `test=mbist` | met on RTL; routed netlist not run |
-| Placed setup slack, SS, 5% OCV | no worse than -48 ps | -11.4 ps (TNS -27.3 ps) | `place-4` | met (ideal clocks, one corner) |
-| Setup and hold, four modes, SS and FF | 0 | not run | | open: no clock tree or routing yet |
-| SLVT share of instances | at most 32% | 7.5% of the placed netlist | `place-4` | counted once; project script not written |
-| Hold buffers | under 7% of cell area | not run | | open: no hold repair yet |
-| Static IR drop per rail | at most 2.4% at 1.0x | not run | | open |
-| Scan chains | 16, within one flop | not stitched | | open |
-| Scan wiring | at most 6% of wirelength | not run | | open |
-| Starting utilization | 62% | 62.01% | `place-4`, `make checks` | met |
-| Instances | about 80,000 | 166,699 synthesized, 199,376 placed | `place-4` | far over: see `runs/synth.rst` |
+| Sustained stream | 16.0 B/cycle | 16.00 | bench `test=workload` (signoff-2) | met |
+| Passthrough latency | at most 5 cycles | 4 | bench `test=latency` (signoff-2) | met |
+| Update acknowledge | at most 5 cycles | 5 | bench `test=latency` (signoff-2) | met |
+| MBIST of 21 macros through the TAP | at most 40,000 cycles | 4,456 (RTL), 3,382 (final netlist) | bench `test=mbist`; `make own-checks` on route-6 and route-8 | met |
+| Coverage | 90% lines and branches | 98.0% lines, 95.8% branches | sign-off `coverage` (signoff-2) | met |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, control passed | sign-off `mutants` (signoff-2) | met |
+| Setup, all four modes, SS | 0 | +184 ps (route-6), +199 ps (route-8) | signoff-2; `--only slack` on route-8 | met |
+| Hold, all four modes, SS and FF | 0 | -2.2 ps at FF, one endpoint (route-6); +3.4 ps (route-8, FF, reports so far) | signoff-2; `--only slack` on route-8 | missed on route-6, met so far on route-8 |
+| Static IR drop per rail | at most 2.4% | VDD 1.99%, VSS 1.81% | signoff-2 on route-6 | met |
+| Slew, load, port buffers | none over | 2 unbuffered inputs (route-6); 1 slew pin (route-8 ECO) | signoff-2; route-8 ECO | missed (`signoff/pending`) |
+| Router violations | 0 | 0 after the ECO (route-6 and route-8) | router | met; sign-off `routing` not reported |
+| DRC and LVS of the GDS | clean | DRC 3 of 3, LVS 7 of 7 | signoff-2 on route-6 | met |
+| Equivalence with the RTL | proved | 6 of 6 | sign-off `equiv` (signoff-2) | met |
+| Gate-level bench | every run passes | 24 of 24 | sign-off `gatesim` (signoff-2) | met |
+| SLVT share of instances | at most 32% | 8.24% | `scripts/check_netlist.py`, route-8 | met |
+| Hold buffers | under 7% of cell area | 6.25% (7.82% on route-6) | `scripts/check_netlist.py`, route-8 | met |
+| Scan chains | 16, within one flop | 16 of 3,520 or 3,521 flops, 2 lockups | `scripts/check_chains.py`, route-8 | met |
+| Scan shift on the netlist | every bit | 16 chains, 10,611 shifts | `make own-checks`, route-8 | met |
+| Scan wiring | at most 6% of wirelength | 3.94% | `scripts/check_scan_wiring.py`, route-8 | met |
+| Starting utilization | 62% | 62.01% | floorplan of route-6 | met |
+| Outline (die) | from the frozen netlist | 422.44 x 213.30 um, 90,107 um2 | floorplan of route-6 | stated |
+| Instances | about 80,000 | 173,120 synthesized cells | synthesis | far over (`runs/synth.rst`); sign-off `size` passes |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog, one module per file; top `ctv` |
-| `tb/` | top-level testbench (`ctv_tb`), SRAM macro models, `tb/vectors` from the reference model |
+| `tb/` | top-level testbench (`ctv_tb`), SRAM macro models, `tb/vectors` from the reference model, gate-level bench (`tb/gate`) |
 | `model/` | Python reference model and its test, Murphi protocol models (`make model`) |
-| `constraints/` | SDC for the modes `func`, `shift`, `capture` and `mbist` |
-| `flow/` | floorplan, grid and placement scripts (OpenROAD commands) |
+| `constraints/` | SDC for the modes `func`, `shift`, `capture` and `mbist`, and the layout flow's SDC |
+| `flow/` | floorplan, grid, placement with scan stitching, clock with scan ordering, route, ECO and final stages (OpenROAD commands), GDS merge |
 | `tools/` | synthesis script and the command lines of the synthesis, layout, simulation and equivalence tools, with their versions (`tools/README.rst`) |
 | `signoff/` | sign-off configuration, locked limits, generated bump feed points, pending list |
-| `scripts/`, `tests/cases/` | floorplan check and its bad inputs |
-| `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review table |
-| `runs/` | table of runs, run records, layout picture |
+| `handoff/` | scan chain definitions, generated by the stitching and ordering scripts |
+| `scripts/`, `tests/cases/` | the project's own checks and their bad inputs |
+| `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review tables |
+| `runs/` | table of runs, run records, sign-off excerpts, layout picture |
 
 ## Building
 
-Required tools: the `signoff` command (the project's sign-off), the
-synthesis, layout, simulation and equivalence tools listed in
-`tools/README.rst`, OpenROAD, Verilator and the ASAP7 platform of
-OpenROAD-flow-scripts (`$FLOW_HOME`). `make` builds through placement:
+Required tools: the `signoff` command (the project's sign-off; only its
+SIGNOFF PASS signs the design off), the synthesis, layout, simulation and
+equivalence tools listed in `tools/README.rst`, OpenROAD, KLayout's Python
+module (`$PYTHON_EXE`), Verilator and the ASAP7 platform of
+OpenROAD-flow-scripts (`$FLOW_HOME`). `make` builds from RTL to GDS:
 
-    make            # synthesis, floorplan, placement
-    make checks     # floorplan check, and its bad cases
-    make early      # sign-off's early checks on the placed design
-    make equiv      # equivalence of the placed netlist with the RTL
-    make model      # Murphi protocol models (needs the rumur package)
+    make                # synthesis, floorplan, placement, clock, route, ECO, final DEF and GDS
+    make checks         # floorplan check and every bad-input case
+    make own-checks     # SLVT and hold shares, chains, scan wiring and gate-level runs on the final layout
+    make early          # sign-off's early checks on the placed design
+    make equiv EQUIV_NETLIST=build/ctv/final/ctv.v   # equivalence with the RTL
+    make capture-check  # crossing hold margins if the capture clocks were pulsed together
+    make signoff        # the whole sign-off run and the own checks
+    make model          # Murphi protocol models (needs the rumur package)
+    python3 scripts/mutants.py   # an extra mutation run of 22 hand-written mutants
 
-The test command, which CI runs (`.ci/run`), is
-
-    signoff run signoff/ctv.toml --only lock,design,bench,mutants
-
-followed by the flow, the early sign-off checks, the floorplan check and
-the equivalence check.
+CI (`.ci/run`) runs the model test, `signoff run signoff/ctv.toml --only
+lock,design,bench,mutants,coverage` beside the flow, the flow to GDS, the
+early sign-off checks, the floorplan and own checks, the equivalence check
+of the final netlist and the layout and slack checks of sign-off. It fails
+on any sign-off miss that `signoff/pending` does not list.
