@@ -122,5 +122,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`). `make` builds from RTL to GDS:
 CI (`.ci/run`) runs the model test, `signoff run signoff/ctv.toml --only
 lock,design,bench,mutants,coverage` beside the flow, the flow to GDS, the
 early sign-off checks, the floorplan and own checks, the equivalence check
-of the final netlist and the layout and slack checks of sign-off. It fails
-on any sign-off miss that `signoff/pending` does not list.
+of the final netlist and sign-off's placement and grid checks. It fails on
+any sign-off miss that `signoff/pending` does not list. Sign-off's routing
+and slack checks take over an hour each at this size, so they are not in CI
+and run only in the whole sign-off (`make signoff`).
