@@ -264,20 +264,8 @@ Gate-level       no unknown control output after reset; MBIST DONE     40,000
 ===============  ====================================================  ========
 
 Sign-off's ``slack`` and ``electrical`` checks were run on this layout alone
-(``signoff run --only slack,electrical``). The reports that were written
-before this record gave the worst slack of each mode and corner as the next
-table shows; every one is met.
-
-=========  ======  ==========  =========
-Mode       Corner  Setup (ns)  Hold (ns)
-=========  ======  ==========  =========
-func       SS      +0.1992     +0.0077
-func       FF      +0.5722     +0.0034
-shift      SS      +0.1992     +0.0077
-shift      FF      +0.5722     +0.0034
-capture    SS      +0.1992     +0.0077
-=========  ======  ==========  =========
-
-The remaining mode and corner reports and the electrical verdict had not
-been written when this record was committed; route-8 has had no whole
-sign-off run.
+(``signoff run --only slack,electrical``). Every slack item of the four
+modes passes at SS, TT and FF: worst setup +18.1 ps (SS), worst hold
++3.4 ps (FF). The electrical check fails on the one slew pin, 0.403 ns at SS
+against 0.32 ns in every mode, and on the two read-ID ports without a
+buffer (``signoff/pending``). route-8 has had no whole sign-off run.

@@ -36,8 +36,9 @@ tree, each scan chain is ordered again by nearest neighbour with a
 preference for the flop's clock leaf. Its layout, `route-8`, brings the
 hold-buffer share under its limit (6.25%, against 7.82% for route-6), and
 was judged by sign-off's `slack` and `electrical` checks and by the
-project's own checks, not by a whole run. Its slack reports written so far meet setup and hold in every mode at SS
-and FF, and its ECO left one pin 31% over its slew limit.
+project's own checks, not by a whole run. It meets setup and hold in every mode at SS, TT and FF (+18.1 ps and
++3.4 ps), and misses the slew limit on one pin and the port buffers of
+the same two inputs.
 
 Closed: the specification, interface and both review tables
 (`doc/design_review.rst`); the two Murphi protocol models (`make model`);
@@ -68,10 +69,10 @@ flow is that of `0185e88`) and from commit `ebe6d2c` (route-8).
 | MBIST of 21 macros through the TAP | at most 40,000 cycles | 4,456 (RTL), 3,382 (final netlist) | bench `test=mbist`; `make own-checks` on route-6 and route-8 | met |
 | Coverage | 90% lines and branches | 98.0% lines, 95.8% branches | sign-off `coverage` (signoff-2) | met |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, control passed | sign-off `mutants` (signoff-2) | met |
-| Setup, all four modes, SS | 0 | +184 ps (route-6), +199 ps (route-8) | signoff-2; `--only slack` on route-8 | met |
-| Hold, all four modes, SS and FF | 0 | -2.2 ps at FF, one endpoint (route-6); +3.4 ps (route-8, FF, reports so far) | signoff-2; `--only slack` on route-8 | missed on route-6, met so far on route-8 |
+| Setup, all four modes, SS | 0 | +12.3 ps (route-6), +18.1 ps (route-8) | signoff-2; `--only slack` on route-8 | met |
+| Hold, all four modes, SS and FF | 0 | -2.2 ps at FF, one endpoint (route-6); +3.4 ps at FF (route-8) | signoff-2; `--only slack` on route-8 | missed on route-6, met on route-8 |
 | Static IR drop per rail | at most 2.4% | VDD 1.99%, VSS 1.81% | signoff-2 on route-6 | met |
-| Slew, load, port buffers | none over | 2 unbuffered inputs (route-6); 1 slew pin (route-8 ECO) | signoff-2; route-8 ECO | missed (`signoff/pending`) |
+| Slew, load, port buffers | none over | 2 unbuffered inputs (route-6 and route-8); 1 slew pin at 0.403 ns against 0.32 ns (route-8) | signoff-2; `--only electrical` on route-8 | missed (`signoff/pending`) |
 | Router violations | 0 | 0 after the ECO (route-6 and route-8) | router | met; sign-off `routing` not reported |
 | DRC and LVS of the GDS | clean | DRC 3 of 3, LVS 7 of 7 | signoff-2 on route-6 | met |
 | Equivalence with the RTL | proved | 6 of 6 | sign-off `equiv` (signoff-2) | met |
