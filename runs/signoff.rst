@@ -147,7 +147,12 @@ and ``levels`` had not reported when this record was committed, about 3
 hours 15 minutes into the run, so the run has no verdict yet. The early
 run of the same constraints on the placed design passed ``sdc`` (44 of 44)
 and ``exceptions``, and found ``scan_in`` without an input delay in
-``func`` and ``mbist`` (fixed in ``01f9fa5``, before this run).
+``func`` and ``mbist`` (fixed in ``01f9fa5``, before this run). A second
+early run, on route-8's placement, passed ``constrained`` (33 of 33) and
+``exceptions`` but failed ``sdc`` because no port entry gave ``scan_in`` a
+budget in those modes; ``signoff/ctv.toml`` now has one ([0, 0] ns, as the
+constraints write it), which had not been run through the early check when
+it was committed.
 
 2 Results by check
 ==================

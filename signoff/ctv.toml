@@ -52,6 +52,19 @@ model = ["tb/models/fakeram7_64x256.v"]
 # Scan inserted by the layout flow
 # --------------------------------------------------------------------------
 
+# --------------------------------------------------------------------------
+# Scan inputs outside the test modes
+# --------------------------------------------------------------------------
+
+# scan_in feeds only SI pins, which the scan enable ignores in func and
+# mbist; the constraints count it from core_clk with no outside share.
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func", "mbist"]
+input_ns = [0.0, 0.0]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 10
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
