@@ -62,12 +62,13 @@ if {$ctv_mode in {func mbist}} {
 
     # Scan inputs
     # scan_in reaches only SI pins, which SE ignores here, but their arcs are
-    # still timed. It counts from core_clk with no outside share, because the
-    # first flop of its chain may be a pclk or tck flop under the crossing
-    # bound.
+    # still timed. It counts from core_clk with the 400 ps outside share of
+    # the stream ports. Where the head of its chain is a pclk or tck flop,
+    # the path falls under the one-period crossing bound, which the 400 ps
+    # share leaves room for.
     set scan_in [get_ports {scan_in[*]}]
-    set_input_delay {*}$core -max 0 $scan_in
-    set_input_delay {*}$core -min 0 $scan_in
+    set_input_delay {*}$core -max 400 $scan_in
+    set_input_delay {*}$core -min 0   $scan_in
 }
 
 # --------------------------------------------------------------------------
