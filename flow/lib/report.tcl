@@ -15,7 +15,63 @@ proc report_stage {stage folder} {
     report_check_types -max_slew -max_capacitance -violators          > $prefix.drv.rpt
     report_failing_paths -format tsv -max_count 200 -file $prefix.failing.tsv
     report_design_area                                                > $prefix.area.rpt
+    set misses [port_buffer_misses]
+    set out [open $prefix.ports.rpt w]
+    puts $out "ports without a lone buffer: [llength $misses]"
+    foreach name $misses { puts $out $name }
+    close $out
 
     puts "$stage: [string trim [exec cat $prefix.slack.rpt]]"
     puts "$stage: [string trim [exec cat $prefix.area.rpt]]"
+    puts "$stage: ports without a lone buffer: [llength $misses] [lrange $misses 0 9]"
+}
+
+# --------------------------------------------------------------------------
+# Port buffers
+# --------------------------------------------------------------------------
+
+# Each port that switches meets a lone buffer or inverter: an input drives
+# only the input of one, and an output is driven by one alone. The
+# clock inputs, which meet their trees, the test pins, which repair
+# buffers as nets held by case analysis, unread inputs and outputs tied
+# to a constant are left out.
+set port_buffer_exempt {core_clk pclk tck test_mode scan_en}
+
+proc port_buffer_misses {} {
+    global port_buffer_exempt
+    set misses {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getName] in $port_buffer_exempt} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set iterms [$net getITerms]
+        set masters [lmap iterm $iterms { [[$iterm getInst] getMaster] getName }]
+        # An unread input and an output tied to a constant never switch.
+        if {[llength $masters] == 0 || [lsearch -glob $masters TIE*] >= 0} continue
+        set lone [expr {[llength $masters] == 1 && [regexp {^(BUF|HB|INV)} [lindex $masters 0]]}]
+        if {!$lone} {
+            lappend misses [$bterm getName]
+        }
+    }
+    return $misses
+}
+
+# The buffers that buffer_ports placed are held, so that setup repair does
+# not take them into a rebuilt gate (route-8: m_axi_rid[2] and [3]).
+proc hold_port_buffers {} {
+    global port_buffer_exempt
+    set held 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getName] in $port_buffer_exempt} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1} continue
+        set inst [[lindex $iterms 0] getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr held
+        }
+    }
+    puts "ports: $held port buffers held"
 }
