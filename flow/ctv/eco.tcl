@@ -41,6 +41,44 @@ repair_routed_timing \
 # --------------------------------------------------------------------------
 
 detailed_route -output_drc $reports/eco.drc.rpt -droute_end_iter $eco_route_rounds -verbose 1
+
+# --------------------------------------------------------------------------
+# Port buffers
+# --------------------------------------------------------------------------
+
+# Setup repair may rebuild the logic behind a port and take the port's
+# buffer into a gate (route-8: m_axi_rid[2] and [3] fed an OR4). Such a
+# port gets a buffer again, placed inside the core beside its pin, and the
+# router wires the changed nets.
+proc restore_port_buffers {names} {
+    global filler_cells eco_route_rounds reports
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    remove_fillers
+    global_route -start_incremental
+    foreach name $names {
+        set bterm [$block findBTerm $name]
+        set box   [$bterm getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $dbu), [$core xMax] - 2 * $dbu)}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $dbu), [$core yMax] - 2 * $dbu)}]
+        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$bterm getNet] getName] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name port_buffer -net_name port_net]
+        puts "eco: port $name gets buffer [get_full_name $buffer]"
+    }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/eco.congestion_ports.rpt
+    filler_placement $filler_cells
+    check_placement -verbose
+    detailed_route -output_drc $reports/eco_ports.drc.rpt -droute_end_iter $eco_route_rounds -verbose 1
+}
+
+set misses [port_buffer_misses]
+puts "eco: ports without a lone buffer after repair: [llength $misses] $misses"
+if {[llength $misses] > 0} {
+    restore_port_buffers $misses
+}
 global_connect
 
 save_stage eco

@@ -32,7 +32,6 @@ stitch_scan_chains $build/scan_chains.txt
 
 estimate_parasitics -placement
 buffer_ports
-hold_port_buffers
 
 # scan_en is held by case analysis in the functional constraints, and it
 # fans out to every scan flop, so its net is repaired with the others.

@@ -55,23 +55,3 @@ proc port_buffer_misses {} {
     }
     return $misses
 }
-
-# The buffers that buffer_ports placed are held, so that setup repair does
-# not take them into a rebuilt gate (route-8: m_axi_rid[2] and [3]).
-proc hold_port_buffers {} {
-    global port_buffer_exempt
-    set held 0
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[$bterm getName] in $port_buffer_exempt} continue
-        set net [$bterm getNet]
-        if {$net eq "NULL"} continue
-        set iterms [$net getITerms]
-        if {[llength $iterms] != 1} continue
-        set inst [[lindex $iterms 0] getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
-            $inst setDoNotTouch 1
-            incr held
-        }
-    }
-    puts "ports: $held port buffers held"
-}
