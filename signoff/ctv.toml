@@ -57,12 +57,11 @@ model = ["tb/models/fakeram7_64x256.v"]
 # --------------------------------------------------------------------------
 
 # scan_in feeds only SI pins, which the scan enable ignores in func and
-# mbist; the constraints count it from core_clk with the stream ports'
-# 400 ps outside share.
+# mbist; the constraints count it from core_clk with a 200 ps outside share.
 [[timing.port]]
 name     = "scan_in*"
 modes    = ["func", "mbist"]
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.2]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 10
 
