@@ -20,8 +20,8 @@ source [file join $here ctv_clocks.tcl]
 source [file join $here ctv_ports.tcl]
 
 # scan_in keeps the zero outside share with which the placement and chains
-# of route-8 were made. Sign-off's func and mbist modes give it 200 ps
-# (ctv_ports.tcl), which its 16 paths meet with about 180 ps to spare on
+# of route-8 were made. Sign-off's func and mbist modes give it 210 ps
+# (ctv_ports.tcl), which its 16 paths meet with about 170 ps to spare on
 # route-8's layout; repairing against a larger share changed the placement
 # and the chains (route-12).
 set_input_delay {*}$core -max 0 [get_ports {scan_in[*]}]

@@ -62,13 +62,14 @@ if {$ctv_mode in {func mbist}} {
 
     # Scan inputs
     # scan_in reaches only SI pins, which SE ignores here, but their arcs are
-    # still timed. It counts from core_clk with a 200 ps outside share. Where
-    # the head of its chain is a pclk or tck flop, the path falls under the
-    # one-period crossing bound, which counts the reference clock pin's
-    # latency as well (about 490 ps at SS): with the stream ports' 400 ps,
-    # scan_in[7] missed that bound by 19.5 ps (signoff-3).
+    # still timed. It counts from core_clk with 210 ps outside, 10 ps above
+    # its 200 ps budget in ctv.toml. Where the head of its chain is a pclk or
+    # tck flop, the path falls under the one-period crossing bound, which
+    # counts the reference clock pin's latency as well (about 490 ps at SS):
+    # with the stream ports' 400 ps, scan_in[7] missed that bound by 19.5 ps
+    # (signoff-3).
     set scan_in [get_ports {scan_in[*]}]
-    set_input_delay {*}$core -max 200 $scan_in
+    set_input_delay {*}$core -max 210 $scan_in
     set_input_delay {*}$core -min 0   $scan_in
 }
 
