@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. route.rst: clock tree and routing runs route-1 to route-8
+.. route.rst: clock tree and routing runs route-1 to route-13
 .. ==========================================================================
 
 ==============================
@@ -70,7 +70,7 @@ their flops about 300 ps before core_clk. The capture procedure pulses one
 clock per cycle for that reason (review case R2-6).
 
 4 route-5: delay cells for hold, and the ECO stage
-=================================================
+==================================================
 
 route-5 (commit ``641212b``) is the run that sign-off judged. It frees the
 delay cells for hold repair, lowers the hold margin to 3 ps, lets north and
@@ -269,3 +269,115 @@ modes passes at SS, TT and FF: worst setup +18.1 ps (SS), worst hold
 +3.4 ps (FF). The electrical check fails on the one slew pin, 0.403 ns at SS
 against 0.32 ns in every mode, and on the two read-ID ports without a
 buffer (``signoff/pending``). route-8 has had no whole sign-off run.
+
+9 route-9: port buffers held, and the scan_in budget
+=====================================================
+
+route-9 is route-8's flow with three changes: ``scan_in`` counts from
+``core_clk`` with the stream ports' 400 ps in ``func`` and ``mbist`` (the
+early sign-off had refused a zero budget), every port gets a
+``BUFx2_ASAP7_75t_R`` of its own (without a cell named, ``buffer_ports``
+took the hold delay cell ``HB1xp67``), and those 953 buffers are marked
+dont-touch so that setup repair can no longer fold them into a rebuilt
+gate, as it did with ``m_axi_rid[2]`` and ``[3]`` in route-8. Each stage
+report now lists the switching ports that meet anything but one buffer or
+inverter; on route-8's final database that list is exactly those two ports,
+and on every stage of route-9 it is empty.
+
+Global placement was the same as route-8's (the same overflow and TNS at
+every reported iteration). The figures:
+
+==================================  ==========================================
+Stage                               Result
+==================================  ==========================================
+Placement                           WNS +6.1 ps (estimates)
+Clock trees                         WNS -4.9 ps
+Global route, after two repairs     WNS -48.8 ps, no gcell edge short
+Detailed route (20 rounds)          303 violations left
+ECO: clean-up route                 44 left: 32 shorts on M6, 5 on M4 and
+                                    7 spacing markers, all within
+                                    x = 236 to 242 um, y = 185 to 212 um
+ECO: repair on extracted wires      not possible: extraction refused the
+                                    layout with 73 faults (RCX-0577), so
+                                    the reports fall back on estimates
+                                    (WNS -14.0 ps)
+==================================  ==========================================
+
+A second ECO from the same routed database, with the clean-up bounded at
+20 rounds instead of 8, stopped after 7 rounds with the same 44 violations,
+so the bound was not the cause. The router called each place "more nets
+than tracks". The fill bus (``m_axi_ar*`` and ``m_axi_r*``, 330 pins) was
+packed at three tracks a pin into x = 220 to 280 um (139 pins in the 20 um
+from 240 um), partly above the bank-2 data macro (x = 226 to 243 um), which
+stands against the north edge. The wires of the pins above the macro turn
+east along the edge to the channel at 243 um, and the shorts sit at that
+channel's mouth. route-8 had the same pins and the same hot spot (its trial
+global route peaked at 145% near x = 239 um) but ended its clean-up with no
+violation.
+
+10 route-10: fill pins at six tracks
+====================================
+
+route-10 laid every pin group out at six tracks a pin instead of three,
+which spread the fill bus over x = 160 to 280 um (about 70 pins in each
+20 um). The placement changed with the pins and timed far worse
+(placement -61.5 ps, clock trees -113.3 ps, global route -154.8 ps; the
+worst paths run from the bank-0 MBIST collar to its data macro and through
+the scoreboard's tree). The detailed route left 66 violations and the ECO's
+clean-up 10 to 12, now at x = 205 to 210 um, the west edge of the bank-2
+tag macro and the mouth of the tag channel. The repair rounds ended at
+-148.5 ps with 45 router violations; most rounds were undone. The run was
+dropped. Both runs point at one cause: fill pins that stand above macros.
+
+11 route-11: fill pins above the channels
+=========================================
+
+route-11 kept three tracks a pin and stood the fill pins only above the
+two channels beside the fill logic, found from the placed macros: the read
+address and the low data half above the tag channel (x = 176 to 204 um),
+the high half and the response above bank 2's data channel (x = 244 to
+272 um). The trial global route still peaked at 145% near x = 239 um, 16%
+of the die over its capacity (13% in route-9), and global-route timing read
+-94.8 ps. The detailed router stopped after 7 of 20 rounds with 2,106
+violations, 610 of them shorts on M6, at x = 239 to 240 um, 206 to 210 um
+and 170 um: the edges of the macros on either side of both channels. Each
+30 um channel already carries the pins of the two macros that face into
+it, so the fill wires added there crowd it further. The run was stopped.
+
+12 route-12: route-8's flow with the port buffers restored by the ECO
+=====================================================================
+
+Since the pins and the placement of route-8 are the only ones of these
+that routed clean, route-12 went back to them. It kept route-9's
+``scan_in`` budget and stage reports, but not the held buffers, and added
+one step to the ECO: after the last router pass, each switching port that
+no longer meets a lone buffer or inverter gets a ``BUFx2_ASAP7_75t_R``
+beside its pin. The fillers are taken out, the buffer is placed and
+legalised, the changed nets are routed again incrementally, and the
+fillers go back in. On route-8's ECO database the step found
+``m_axi_rid[2]`` and ``[3]``, added ``port_buffer88785`` and
+``port_buffer88786``, and the router ended with no violation; the list of
+ports without a buffer was then empty.
+
+route-12 itself was stopped after its clock stage: the 400 ps ``scan_in``
+budget had changed placement repair (206,511 placed components against
+route-8's 205,665) and, through the tree, the scan chains, so its route
+would not have been route-8's.
+
+13 route-13: route-8's placement, with the ECO's port buffers
+==============================================================
+
+route-13 gives ``scan_in`` no outside share in the layout flow's
+constraints, as route-8 had, while sign-off's ``func`` and ``mbist`` give
+it 210 ps against a 200 ps budget. Its placed DEF and its scan chains after placement are route-8's
+byte for byte.
+Its ECO repeated route-8's (WNS +3.0 ps, hold +3.8 ps on extracted
+wires, no router violation after the last pass) and then found
+``m_axi_rid[2]`` and ``[3]`` without a buffer, added ``port_buffer88785``
+and ``port_buffer88786`` and routed them with no violation left; the
+stage report then lists no port without a buffer. Its final netlist is
+the one that the trial on route-8's ECO database gave, and only the wires
+of the two port nets differ from it. An own timing run (OpenROAD, extracted
+wires, ``ctv_func.sdc`` at SS) on that trial layout put the new buffers'
+cost at 35 ps on ``m_axi_rid[2]`` and 30 ps on ``[3]``, which keep 69.5 ps
+and 73.3 ps there, while every other reported path moved by under 0.1 ps.

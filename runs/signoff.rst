@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. signoff.rst: whole sign-off runs signoff-1 and signoff-2
+.. signoff.rst: whole sign-off runs signoff-1 to signoff-3
 .. ==========================================================================
 
 ==========================
@@ -228,3 +228,112 @@ and 2.83%.
 The checks named in section 1 had not reported. The own checks of route-6
 are in ``runs/route.rst``, section 6: the hold-buffer share was 7.82%, over
 its limit, which route-8 brings to 6.25%.
+
+==========================
+Whole sign-off: signoff-3
+==========================
+
+1 The run
+=========
+
+``signoff run signoff/ctv.toml -j 4 --record`` ran every check on the final
+layout of route-8 with the configuration, constraints, RTL and bench of
+commit ``35d457d``, in all four modes at SS, TT and FF. That commit gives
+``scan_in`` a 400 ps budget in ``func`` and ``mbist``; route-8's layout was
+made with none (``runs/route.rst``, section 13). The run started at 15:50;
+its largest process held about 18.6 GB. When this record was committed,
+about 3 hours 30 minutes into the run, the checks ``routing``, ``clocks``,
+``sdc``, ``constrained``, ``exceptions``, ``goals``, ``faults``,
+``record`` and ``levels`` had not reported: their timing audits of
+``func`` and ``shift`` had taken an hour, and those of ``capture`` and
+``mbist`` were running. The run has no verdict.
+
+Beside it, ``signoff run --only routing`` judged the same layout:
+``routing`` passed 6 of 6 in 1,670 s (items ``rules``, ``opens``,
+``shorts``, ``inside``, ``top_layer`` and ``top_supply_layer``).
+
+2 Results by check
+==================
+
+=============  ======  ==========================================================
+Check          Result  Figure or reason
+=============  ======  ==========================================================
+lock           PASS    2 of 2
+size           PASS    2 of 2
+structure      PASS    7 of 7
+design         PASS    14 of 14
+bench          PASS    17 of 17
+coverage       PASS    3 of 3
+grid           PASS    7 of 7
+placement      PASS    4 of 4
+equiv          PASS    6 of 6, with scan_en and test_mode at 0
+rtl            PASS    6 of 6
+lvs            PASS    7 of 7, macros as their LEF pins
+crossings      PASS    13 of 13
+gatesim        PASS    24 of 24
+power          PASS    5 of 5
+ir             PASS    2 of 2
+drc            PASS    3 of 3, on 190 of 946 windows drawn by the check
+mutants        PASS    2 of 2; survivors 4 and 107, as in signoff-2
+macros         PASS    15 of 15
+electrical     OPEN    12 of 25; every failing item is under a pending row: the
+                       slew pin ``load_slew88766/A`` (0.403 ns at SS, 0.397 ns
+                       at TT, 0.393 ns at FF, against 0.32 ns, in every mode)
+                       and the port buffers of ``m_axi_rid[2]`` and ``[3]``
+parasitics     PASS    3 of 3
+slack          FAIL    82 of 84: setup at SS in ``func`` and ``mbist`` (section 3)
+corners        PASS    17 of 17
+antenna        N/A     the kit has no antenna rules
+frozen         N/A     the configuration freezes nothing
+rebuilt        N/A     no view is listed
+routing        --      not reported in the run; passed 6 of 6 on its own
+clocks         --      not reported
+sdc            --      not reported
+constrained    --      not reported
+exceptions     --      not reported
+goals          --      not reported
+faults         --      not reported
+record         --      not reported
+levels         --      not reported
+=============  ======  ==========================================================
+
+3 Timing
+========
+
+Worst slack by mode and corner, read from the check's reports
+(``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``):
+
+=======  ======================  ======================
+Mode     Setup SS / FF (ps)      Hold SS / FF (ps)
+=======  ======================  ======================
+func     -19.5 / +216.7          +7.7 / +3.4
+shift    +199.2 / +572.2         +7.7 / +3.4
+capture  +199.2 / +572.2         +7.7 / +3.4
+mbist    -19.5 / +216.7          +7.7 / +3.4
+=======  ======================  ======================
+
+The two failing endpoints in ``func`` and ``mbist`` are ``SI`` pins at the
+head of a chain, fed from ``scan_in[7]`` (-19.5 ps) and ``scan_in[4]``
+(-3.4 ps)::
+
+    Startpoint: scan_in[7] (input port clocked by core_clk)
+    Endpoint: u_apb_regs.key[242]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by pclk)
+     0.4913 ^ lane[3].u_lane.res_hash[228]$_DFF_P_/CLK (reference pin)
+     0.8913 ^ input external delay
+     0.9401 ^ u_apb_regs.key[242]$_DFFE_PP_/SI
+     0.9206   data required time (max_delay 0.952, setup 0.0314)
+    -0.0195   slack (VIOLATED)
+
+The path is a crossing into ``pclk``, bounded at one ``core_clk`` period
+with ``-ignore_clock_latency``, but the input delay counts from the
+reference pin's arrival (491 ps at SS), so only 61 ps are left for the
+port's 400 ps. The last commit gives ``scan_in`` a 200 ps budget, written
+as 210 ps in the constraints, which leaves about 170 ps. Without the ``scan_in`` paths, the worst setup slack
+is +18.1 ps (``m_axi_rvalid``) in ``func`` and ``mbist`` at SS.
+
+4 IR drop
+=========
+
+The drop, read from ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``: the
+lowest VDD node is at 0.686596 V, 13.4 mV or 1.92% of 0.7 V, and the
+highest VSS node at 12.7 mV, 1.81%, against 2.4%.

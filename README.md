@@ -21,24 +21,34 @@ between their staging macros along the south edge.
 
 ## Status
 
-The design is **not signed off**. The second whole sign-off run
-(`signoff-2`, `runs/signoff.rst`) judged the routed layout of `route-6`
-in all four modes at SS, TT and FF. It had not finished when these figures were committed: its routing, clock,
-constraint, goal and record checks had not reported, so it has no verdict.
-Of the checks that reported, all pass except two: one hold endpoint
-misses by 2.2 ps at FF on a macro input, and two AXI read-ID inputs meet
-logic without a port buffer. IR drop (1.99% and 1.81%), the gate-level runs
-of every bench test, DRC, LVS, equivalence, crossings, coverage and the
-mutation check pass.
+The design is **not signed off**.
 
-The flow of the last commit adds one step to route-6's: after the clock
-tree, each scan chain is ordered again by nearest neighbour with a
-preference for the flop's clock leaf. Its layout, `route-8`, brings the
-hold-buffer share under its limit (6.25%, against 7.82% for route-6), and
-was judged by sign-off's `slack` and `electrical` checks and by the
-project's own checks, not by a whole run. It meets setup and hold in every mode at SS, TT and FF (+18.1 ps and
-+3.4 ps), and misses the slew limit on one pin and the port buffers of
-the same two inputs.
+The third whole sign-off run (`signoff-3`, `runs/signoff.rst`) judged the
+final layout of `route-8` in all four modes at SS, TT and FF, with the
+constraints and configuration of commit `35d457d`. Of the checks that had
+reported when these figures were committed, all pass except two: `slack`
+fails on two `scan_in` paths into the head of a `pclk` chain (-19.5 ps at
+SS in `func` and `mbist`), and `electrical` is open on the two pending
+rows (one slew pin, and the two read-ID inputs without a port buffer).
+Routing (also passed on its own, `--only routing`), IR drop (1.92% and
+1.81%), DRC, LVS, equivalence, the gate-level runs of every bench test,
+crossings, coverage and the mutation check pass. The checks
+`routing`, `clocks`, `sdc`, `constrained`, `exceptions`, `goals`,
+`faults`, `record` and `levels` of the run had not reported when these
+figures were committed, so signoff-3 has no verdict; its timing audits of
+the four modes take about an hour each.
+
+The commit's flow answers both misses. `scan_in` now has a 200 ps budget
+in sign-off's `func` and `mbist`, written as 210 ps (about 170 ps to spare
+on that path by the figures of signoff-3), and
+the ECO gives a buffer back to any port that repair left without one. Its
+layout, `route-13`, is route-8's placement, tree and route byte for byte,
+with the two read-ID buffers added by the ECO (`runs/route.rst`,
+sections 9 to 13). route-13 has had no sign-off run of its own. The
+project's own checks pass on it (`make own-checks`): SLVT share 8.24%,
+hold buffers 6.25% of the cell area, 16 chains of 3,520 or 3,521 flops,
+scan wiring 3.94%, no unknown control output after reset, MBIST done after
+3,382 cycles, and 10,611 shifts through the chains.
 
 Closed: the specification, interface and both review tables
 (`doc/design_review.rst`); the two Murphi protocol models (`make model`);
@@ -50,16 +60,18 @@ constraints; scan stitching with the chain hand-off file; clock trees;
 routing to GDS; equivalence of the laid-out netlist; and the project's own
 checks.
 
-Open items stand in `signoff/pending`, each with its figure:
-the two unbuffered read-ID inputs and route-8's slew pin. The whole
-sign-off run of route-8 is still to be made. The design is about twice its planned size (173,120 synthesized
-cells against about 80,000), which the `size` check still allows.
+Open items stand in `signoff/pending`, each with its figure: route-8's
+slew pin, which route-13 keeps. A whole sign-off run of route-13 is still
+to be made. The design is about twice its planned size (173,120
+synthesized cells against about 80,000), which the `size` check still
+allows.
 
 ## Targets
 
 The next table gives each target of the requirements against the measured
 result. Figures come from commit `34c7a98` (signoff-2 on route-6, whose
-flow is that of `0185e88`) and from commit `ebe6d2c` (route-8).
+flow is that of `0185e88`), from commit `ebe6d2c` (route-8) and from
+commit `35d457d` (signoff-3 on route-8).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -69,14 +81,14 @@ flow is that of `0185e88`) and from commit `ebe6d2c` (route-8).
 | MBIST of 21 macros through the TAP | at most 40,000 cycles | 4,456 (RTL), 3,382 (final netlist) | bench `test=mbist`; `make own-checks` on route-6 and route-8 | met |
 | Coverage | 90% lines and branches | 98.0% lines, 95.8% branches | sign-off `coverage` (signoff-2) | met |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, control passed | sign-off `mutants` (signoff-2) | met |
-| Setup, all four modes, SS | 0 | +12.3 ps (route-6), +18.1 ps (route-8) | signoff-2; `--only slack` on route-8 | met |
-| Hold, all four modes, SS and FF | 0 | -2.2 ps at FF, one endpoint (route-6); +3.4 ps at FF (route-8) | signoff-2; `--only slack` on route-8 | missed on route-6, met on route-8 |
-| Static IR drop per rail | at most 2.4% | VDD 1.99%, VSS 1.81% | signoff-2 on route-6 | met |
-| Slew, load, port buffers | none over | 2 unbuffered inputs (route-6 and route-8); 1 slew pin at 0.403 ns against 0.32 ns (route-8) | signoff-2; `--only electrical` on route-8 | missed (`signoff/pending`) |
-| Router violations | 0 | 0 after the ECO (route-6 and route-8) | router | met; sign-off `routing` not reported |
-| DRC and LVS of the GDS | clean | DRC 3 of 3, LVS 7 of 7 | signoff-2 on route-6 | met |
-| Equivalence with the RTL | proved | 6 of 6 | sign-off `equiv` (signoff-2) | met |
-| Gate-level bench | every run passes | 24 of 24 | sign-off `gatesim` (signoff-2) | met |
+| Setup, all four modes, SS | 0 | -19.5 ps on `scan_in[7]` with its former 400 ps budget (2 endpoints, `func` and `mbist`); +18.1 ps on every other endpoint | signoff-3 on route-8 | missed; the 210 ps of the commit leave about +170 ps on that path (not yet judged by sign-off) |
+| Hold, all four modes, SS and FF | 0 | +3.4 ps at FF | signoff-3 on route-8 | met |
+| Static IR drop per rail | at most 2.4% | VDD 1.92%, VSS 1.81% | signoff-3 on route-8 | met |
+| Slew, load, port buffers | none over | 1 slew pin at 0.403 ns against 0.32 ns; 2 unbuffered inputs | signoff-3 on route-8 | missed (`signoff/pending`); route-13 buffers the two inputs (stage report), keeps the pin |
+| Router violations and sign-off routing | 0 | 0 after the ECO; sign-off `routing` 6 of 6 | router; `--only routing` on route-8 | met |
+| DRC and LVS of the GDS | clean | DRC 3 of 3, LVS 7 of 7 | signoff-3 on route-8 | met |
+| Equivalence with the RTL | proved | 6 of 6 | sign-off `equiv` (signoff-3) | met |
+| Gate-level bench | every run passes | 24 of 24 | sign-off `gatesim` (signoff-3) | met |
 | SLVT share of instances | at most 32% | 8.24% | `scripts/check_netlist.py`, route-8 | met |
 | Hold buffers | under 7% of cell area | 6.25% (7.82% on route-6) | `scripts/check_netlist.py`, route-8 | met |
 | Scan chains | 16, within one flop | 16 of 3,520 or 3,521 flops, 2 lockups | `scripts/check_chains.py`, route-8 | met |
