@@ -381,3 +381,12 @@ of the two port nets differ from it. An own timing run (OpenROAD, extracted
 wires, ``ctv_func.sdc`` at SS) on that trial layout put the new buffers'
 cost at 35 ps on ``m_axi_rid[2]`` and 30 ps on ``[3]``, which keep 69.5 ps
 and 73.3 ps there, while every other reported path moved by under 0.1 ps.
+
+On route-13's final layout, sign-off's ``placement`` and ``grid`` checks
+pass (``signoff run --only placement,grid``: 4 of 4 and 7 of 7), the
+equivalence tool proves the final netlist equal to the RTL with
+``scan_en`` and ``test_mode`` at 0 (``make equiv``), and the project's own
+checks pass (``make own-checks``): SLVT 8.24%, hold buffers 6.25%, chains
+of 3,520 or 3,521 flops with 2 lockups, scan wiring 3.94%, no unknown
+control output after reset, MBIST done after 3,382 cycles, 10,611 scan
+shifts. The chains are those of ``handoff/ctv_scan_chains.txt``, unchanged.

@@ -241,12 +241,14 @@ layout of route-8 with the configuration, constraints, RTL and bench of
 commit ``35d457d``, in all four modes at SS, TT and FF. That commit gives
 ``scan_in`` a 400 ps budget in ``func`` and ``mbist``; route-8's layout was
 made with none (``runs/route.rst``, section 13). The run started at 15:50;
-its largest process held about 18.6 GB. When this record was committed,
-about 3 hours 30 minutes into the run, the checks ``routing``, ``clocks``,
-``sdc``, ``constrained``, ``exceptions``, ``goals``, ``faults``,
-``record`` and ``levels`` had not reported: their timing audits of
-``func`` and ``shift`` had taken an hour, and those of ``capture`` and
-``mbist`` were running. The run has no verdict.
+its largest process held about 18.6 GB. It was stopped after 3 hours 27
+minutes, because it could not end before the session's hand-in, and to
+free memory for the early run and the layout checks of route-13: the
+checks ``routing``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
+``goals``, ``faults``, ``record`` and ``levels`` had not reported. Their
+timing audits of ``func`` and ``shift`` had taken an hour each, and those
+of ``capture`` and ``mbist`` had run for 13 minutes. The run has no
+verdict, and its ``--record`` wrote no ``runs/signoff.csv``.
 
 Beside it, ``signoff run --only routing`` judged the same layout:
 ``routing`` passed 6 of 6 in 1,670 s (items ``rules``, ``opens``,

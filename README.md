@@ -32,11 +32,11 @@ SS in `func` and `mbist`), and `electrical` is open on the two pending
 rows (one slew pin, and the two read-ID inputs without a port buffer).
 Routing (also passed on its own, `--only routing`), IR drop (1.92% and
 1.81%), DRC, LVS, equivalence, the gate-level runs of every bench test,
-crossings, coverage and the mutation check pass. The checks
-`routing`, `clocks`, `sdc`, `constrained`, `exceptions`, `goals`,
-`faults`, `record` and `levels` of the run had not reported when these
-figures were committed, so signoff-3 has no verdict; its timing audits of
-the four modes take about an hour each.
+crossings, coverage and the mutation check pass. The run was
+stopped after 3 hours 27 minutes, before its checks `routing`, `clocks`,
+`sdc`, `constrained`, `exceptions`, `goals`, `faults`, `record` and
+`levels` reported, so signoff-3 has no verdict: its timing audits take
+about an hour for each mode.
 
 The commit's flow answers both misses. `scan_in` now has a 200 ps budget
 in sign-off's `func` and `mbist`, written as 210 ps (about 170 ps to spare
@@ -44,8 +44,10 @@ on that path by the figures of signoff-3), and
 the ECO gives a buffer back to any port that repair left without one. Its
 layout, `route-13`, is route-8's placement, tree and route byte for byte,
 with the two read-ID buffers added by the ECO (`runs/route.rst`,
-sections 9 to 13). route-13 has had no sign-off run of its own. The
-project's own checks pass on it (`make own-checks`): SLVT share 8.24%,
+sections 9 to 13). route-13 has had no whole sign-off run. Sign-off's
+`placement` (4 of 4) and `grid` (7 of 7) pass on it (`--only
+placement,grid`), the equivalence tool proves its final netlist equal to
+the RTL (`make equiv`), and the project's own checks pass on it (`make own-checks`): SLVT share 8.24%,
 hold buffers 6.25% of the cell area, 16 chains of 3,520 or 3,521 flops,
 scan wiring 3.94%, no unknown control output after reset, MBIST done after
 3,382 cycles, and 10,611 shifts through the chains.
@@ -62,7 +64,9 @@ checks.
 
 Open items stand in `signoff/pending`, each with its figure: route-8's
 slew pin, which route-13 keeps. A whole sign-off run of route-13 is still
-to be made. The design is about twice its planned size (173,120
+to be made, with `--record`, since the `record` check's baseline
+`runs/signoff.csv` does not exist yet. A whole run takes more than four
+hours at this size, most of it in the timing audits of the four modes. The design is about twice its planned size (173,120
 synthesized cells against about 80,000), which the `size` check still
 allows.
 
