@@ -382,7 +382,10 @@ wires, ``ctv_func.sdc`` at SS) on that trial layout put the new buffers'
 cost at 35 ps on ``m_axi_rid[2]`` and 30 ps on ``[3]``, which keep 69.5 ps
 and 73.3 ps there, while every other reported path moved by under 0.1 ps.
 
-On route-13's final layout, sign-off's ``placement`` and ``grid`` checks
+Sign-off's early run on route-13's placement (``signoff run --early``,
+the constraints of ``132d204``) passes ``sdc`` 44 of 44, ``constrained``
+33 of 33 and ``exceptions`` 3 of 3. On route-13's final layout, sign-off's
+``placement`` and ``grid`` checks
 pass (``signoff run --only placement,grid``: 4 of 4 and 7 of 7), the
 equivalence tool proves the final netlist equal to the RTL with
 ``scan_en`` and ``test_mode`` at 0 (``make equiv``), and the project's own

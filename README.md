@@ -45,8 +45,10 @@ the ECO gives a buffer back to any port that repair left without one. Its
 layout, `route-13`, is route-8's placement, tree and route byte for byte,
 with the two read-ID buffers added by the ECO (`runs/route.rst`,
 sections 9 to 13). route-13 has had no whole sign-off run. Sign-off's
-`placement` (4 of 4) and `grid` (7 of 7) pass on it (`--only
-placement,grid`), the equivalence tool proves its final netlist equal to
+early run on its placement passes `sdc` (44 of 44, with the new `scan_in`
+budget), `constrained` (33 of 33) and `exceptions` (3 of 3); its
+`placement` (4 of 4) and `grid` (7 of 7) pass on the final layout
+(`--only placement,grid`); the equivalence tool proves its final netlist equal to
 the RTL (`make equiv`), and the project's own checks pass on it (`make own-checks`): SLVT share 8.24%,
 hold buffers 6.25% of the cell area, 16 chains of 3,520 or 3,521 flops,
 scan wiring 3.94%, no unknown control output after reset, MBIST done after
