@@ -52,7 +52,7 @@ registered their long paths (commit ``413b056``), which gave ``place-3``:
 WNS -6.2 ps, TNS -11.5 ps. ``place-4`` adds the scoreboard's registered
 answer and two-stage read port (commit ``c29af81``), so the scoreboard no
 longer rests on long buffer chains. It ends at WNS -11.4 ps and TNS
--27.3 ps, inside the milestone's bound of -48 ps (5% of the period), with
+-27.3 ps, inside the placement bound of -48 ps (5% of the period), with
 one failing endpoint in the lanes' loop::
 
     place: worst slack max -11.4

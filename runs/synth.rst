@@ -51,7 +51,7 @@ was cut to reach the plan's figure.
 
 The limits allow 1.5 x 160,000 synthesized cells, so the size check holds,
 but a whole sign-off run of ASAP7 fits this machine's memory only up to
-about 110,000 cells. The whole run of the next milestone is at risk until
+about 110,000 cells. A whole sign-off run is at risk until
 the lanes or the scoreboard shrink. The likely candidates are the lanes'
 three-block queues (3,072 flops a lane) and the scoreboard's separate
 chunk-merge table.
