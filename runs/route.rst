@@ -393,3 +393,10 @@ checks pass (``make own-checks``): SLVT 8.24%, hold buffers 6.25%, chains
 of 3,520 or 3,521 flops with 2 lockups, scan wiring 3.94%, no unknown
 control output after reset, MBIST done after 3,382 cycles, 10,611 scan
 shifts. The chains are those of ``handoff/ctv_scan_chains.txt``, unchanged.
+
+route-13 was built again from commit ``e902fc3`` in a new build folder
+(``make final``, four threads). The rebuild repeated its figures: ECO WNS
++3.0 ps and hold +3.8 ps, no router violation, the same two port buffers,
+the same scan chains, and the same own-check figures. That build is the
+layout of the whole sign-off run signoff-4 (``runs/signoff.rst``); the
+layout picture ``runs/ctv_routed.png`` is drawn from it (``make picture``).
