@@ -5,6 +5,10 @@
 include = ["signoff/ctv.limits.toml", "signoff/ctv_bumps.toml"]
 design  = "design.json"
 
+# The timing audits of one mode took just under and just over an hour at
+# 173,120 cells (signoff-3, signoff-4), where patience 3 allows 60 minutes.
+patience = 6
+
 [files]
 synth = "build/ctv/synth/ctv.v"
 def   = "build/ctv/final/ctv.def"
