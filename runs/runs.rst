@@ -53,3 +53,21 @@ detailed route (route-11). route-12 was stopped after its clock stage
 (WNS by placement estimates). route-13's placement, tree and route are
 route-8's byte for byte. route-2's failure was
 in its second global route; its first had no overflow.
+
+Whole sign-off runs (``signoff run signoff/ctv.toml``, every check, four
+modes at SS, TT and FF), recorded in ``runs/signoff.rst``:
+
+==========  ========  =======  ==========  ========================================
+Run         Layout    Commit   Verdict     Misses
+==========  ========  =======  ==========  ========================================
+signoff-1   route-5   lost     none        stopped after 2 h 14 min; structure,
+                                           crossings, ir, electrical and slack
+                                           failed, mutants open
+signoff-2   route-6   34c7a98  none        stopped unfinished; electrical (two
+                                           unbuffered ports), slack (hold, -2.2 ps)
+signoff-3   route-8   35d457d  none        stopped after 3 h 27 min; electrical
+                                           (pending), slack (``scan_in``, -19.5 ps)
+signoff-4   route-13  e902fc3  FAIL        clocks, sdc, constrained, exceptions:
+                                           audit time-out (60 min); electrical
+                                           open (pending slew pin)
+==========  ========  =======  ==========  ========================================

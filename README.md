@@ -15,7 +15,7 @@ clock trees for `core_clk`, `pclk` and `tck`.
 
 ![Routed layout](runs/ctv_routed.png)
 
-The picture is the routed design of run `route-8` (see `runs/runs.rst`):
+The picture is the routed design of run `route-13` (see `runs/runs.rst`):
 cache field and verdict queue along the north edge, the four hash lanes
 between their staging macros along the south edge.
 
@@ -23,36 +23,19 @@ between their staging macros along the south edge.
 
 The design is **not signed off**.
 
-The third whole sign-off run (`signoff-3`, `runs/signoff.rst`) judged the
-final layout of `route-8` in all four modes at SS, TT and FF, with the
-constraints and configuration of commit `35d457d`. Of the checks that had
-reported when these figures were committed, all pass except two: `slack`
-fails on two `scan_in` paths into the head of a `pclk` chain (-19.5 ps at
-SS in `func` and `mbist`), and `electrical` is open on the two pending
-rows (one slew pin, and the two read-ID inputs without a port buffer).
-Routing (also passed on its own, `--only routing`), IR drop (1.92% and
-1.81%), DRC, LVS, equivalence, the gate-level runs of every bench test,
-crossings, coverage and the mutation check pass. The run was
-stopped after 3 hours 27 minutes, before its checks `routing`, `clocks`,
-`sdc`, `constrained`, `exceptions`, `goals`, `faults`, `record` and
-`levels` reported, so signoff-3 has no verdict: its timing audits take
-about an hour for each mode.
-
-The commit's flow answers both misses. `scan_in` now has a 200 ps budget
-in sign-off's `func` and `mbist`, written as 210 ps (about 170 ps to spare
-on that path by the figures of signoff-3), and
-the ECO gives a buffer back to any port that repair left without one. Its
-layout, `route-13`, is route-8's placement, tree and route byte for byte,
-with the two read-ID buffers added by the ECO (`runs/route.rst`,
-sections 9 to 13). route-13 has had no whole sign-off run. Sign-off's
-early run on its placement passes `sdc` (44 of 44, with the new `scan_in`
-budget), `constrained` (33 of 33) and `exceptions` (3 of 3); its
-`placement` (4 of 4) and `grid` (7 of 7) pass on the final layout
-(`--only placement,grid`); the equivalence tool proves its final netlist equal to
-the RTL (`make equiv`), and the project's own checks pass on it (`make own-checks`): SLVT share 8.24%,
-hold buffers 6.25% of the cell area, 16 chains of 3,520 or 3,521 flops,
-scan wiring 3.94%, no unknown control output after reset, MBIST done after
-3,382 cycles, and 10,611 shifts through the chains.
+The fourth whole sign-off run (`signoff-4`, `runs/signoff.rst`) judged
+route-13, built from commit `e902fc3`, in all four modes at SS, TT and FF,
+and ended with SIGNOFF FAIL after 4 hours 40 minutes. 23 checks pass,
+among them `slack` (84 of 84: setup +18.1 ps at SS, hold +3.4 ps at FF),
+`routing`, `drc`, `lvs`, `ir` (1.92% and 1.81%), `equiv`, `gatesim`,
+`crossings`, `power`, `coverage`, `mutants` and `goals`. `electrical` is
+open on the one pending slew pin. `clocks`, `sdc`, `constrained` and
+`exceptions` report an error: their timing audit of `func` at SS was
+stopped by the check's 60-minute time-out, so they have no finding.
+The configuration now sets `patience = 6`, which no run has used yet; the
+early run on the same placement passed `sdc`, `constrained` and
+`exceptions`. The run's figures are in `runs/signoff.csv`, written by
+`signoff run --record`.
 
 Closed: the specification, interface and both review tables
 (`doc/design_review.rst`); the two Murphi protocol models (`make model`);
@@ -64,44 +47,43 @@ constraints; scan stitching with the chain hand-off file; clock trees;
 routing to GDS; equivalence of the laid-out netlist; and the project's own
 checks.
 
-Open items stand in `signoff/pending`, each with its figure: route-8's
-slew pin, which route-13 keeps. A whole sign-off run of route-13 is still
-to be made, with `--record`, since the `record` check's baseline
-`runs/signoff.csv` does not exist yet. A whole run takes more than four
-hours at this size, most of it in the timing audits of the four modes. The design is about twice its planned size (173,120
-synthesized cells against about 80,000), which the `size` check still
-allows.
+Open items stand in `signoff/pending`, each with its figure: the slew pin
+`load_slew88766/A` (0.403 ns against 0.32 ns at SS), whose net detours
+round the congested north channel mouth near x = 239 um; the path through
+it keeps 520 ps of setup slack (`runs/signoff.rst`, signoff-4, section 4).
+The design is about twice its planned size (173,120 synthesized cells
+against about 80,000), which the `size` check still allows.
 
 ## Targets
 
 The next table gives each target of the requirements against the measured
-result. Figures come from commit `34c7a98` (signoff-2 on route-6, whose
-flow is that of `0185e88`), from commit `ebe6d2c` (route-8) and from
-commit `35d457d` (signoff-3 on route-8).
+result. Unless a row says otherwise, figures come from `signoff-4`, the
+whole sign-off run on route-13, built from commit `e902fc3`; the own
+checks were run on the same build (`make own-checks`).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Sustained stream | 16.0 B/cycle | 16.00 | bench `test=workload` (signoff-2) | met |
 | Passthrough latency | at most 5 cycles | 4 | bench `test=latency` (signoff-2) | met |
 | Update acknowledge | at most 5 cycles | 5 | bench `test=latency` (signoff-2) | met |
-| MBIST of 21 macros through the TAP | at most 40,000 cycles | 4,456 (RTL), 3,382 (final netlist) | bench `test=mbist`; `make own-checks` on route-6 and route-8 | met |
-| Coverage | 90% lines and branches | 98.0% lines, 95.8% branches | sign-off `coverage` (signoff-2) | met |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, control passed | sign-off `mutants` (signoff-2) | met |
-| Setup, all four modes, SS | 0 | -19.5 ps on `scan_in[7]` with its former 400 ps budget (2 endpoints, `func` and `mbist`); +18.1 ps on every other endpoint | signoff-3 on route-8 | missed; the 210 ps of the commit leave about +170 ps on that path (not yet judged by sign-off) |
-| Hold, all four modes, SS and FF | 0 | +3.4 ps at FF | signoff-3 on route-8 | met |
-| Static IR drop per rail | at most 2.4% | VDD 1.92%, VSS 1.81% | signoff-3 on route-8 | met |
-| Slew, load, port buffers | none over | 1 slew pin at 0.403 ns against 0.32 ns; 2 unbuffered inputs | signoff-3 on route-8 | missed (`signoff/pending`); route-13 buffers the two inputs (stage report), keeps the pin |
-| Router violations and sign-off routing | 0 | 0 after the ECO; sign-off `routing` 6 of 6 | router; `--only routing` on route-8 | met |
-| DRC and LVS of the GDS | clean | DRC 3 of 3, LVS 7 of 7 | signoff-3 on route-8 | met |
-| Equivalence with the RTL | proved | 6 of 6 | sign-off `equiv` (signoff-3) | met |
-| Gate-level bench | every run passes | 24 of 24 | sign-off `gatesim` (signoff-3) | met |
-| SLVT share of instances | at most 32% | 8.24% | `scripts/check_netlist.py`, route-8 | met |
-| Hold buffers | under 7% of cell area | 6.25% (7.82% on route-6) | `scripts/check_netlist.py`, route-8 | met |
-| Scan chains | 16, within one flop | 16 of 3,520 or 3,521 flops, 2 lockups | `scripts/check_chains.py`, route-8 | met |
-| Scan shift on the netlist | every bit | 16 chains, 10,611 shifts | `make own-checks`, route-8 | met |
-| Scan wiring | at most 6% of wirelength | 3.94% | `scripts/check_scan_wiring.py`, route-8 | met |
-| Starting utilization | 62% | 62.01% | floorplan of route-6 | met |
-| Outline (die) | from the frozen netlist | 422.44 x 213.30 um, 90,107 um2 | floorplan of route-6 | stated |
+| MBIST of 21 macros through the TAP | at most 40,000 cycles | 4,456 (RTL), 3,382 (final netlist) | bench `test=mbist`; `make own-checks` on route-13 | met |
+| Coverage | 90% lines and branches | 98.0% lines, 95.8% branches | sign-off `coverage` (signoff-2; 3 of 3 in signoff-4) | met |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, control passed | sign-off `mutants` (signoff-2; 2 of 2 in signoff-4) | met |
+| Setup, all four modes, SS | 0 | +18.1 ps (`m_axi_rvalid`, `func` and `mbist`); `scan_in[7]` +170.5 ps | sign-off `slack` 84 of 84 (signoff-4) | met |
+| Hold, all four modes, SS and FF | 0 | +3.4 ps at FF, +7.7 ps at SS | sign-off `slack` (signoff-4) | met |
+| Static IR drop per rail | at most 2.4% | VDD 1.92%, VSS 1.81% | sign-off `ir` 2 of 2 (signoff-4) | met |
+| Slew, load, port buffers | none over | 1 slew pin at 0.403 ns against 0.32 ns; every port buffered | sign-off `electrical` 13 of 25 (signoff-4) | missed (`signoff/pending`) |
+| Router violations and sign-off routing | 0 | 0 after the ECO; sign-off `routing` 6 of 6 | router; signoff-4 | met |
+| DRC and LVS of the GDS | clean | DRC 3 of 3, LVS 7 of 7 | signoff-4 | met |
+| Equivalence with the RTL | proved | 6 of 6 | sign-off `equiv` (signoff-4) | met |
+| Gate-level bench | every run passes | 24 of 24 | sign-off `gatesim` (signoff-4) | met |
+| SLVT share of instances | at most 32% | 8.24% | `scripts/check_netlist.py`, route-13 | met |
+| Hold buffers | under 7% of cell area | 6.25% | `scripts/check_netlist.py`, route-13 | met |
+| Scan chains | 16, within one flop | 16 of 3,520 or 3,521 flops, 2 lockups | `scripts/check_chains.py`, route-13 | met |
+| Scan shift on the netlist | every bit | 16 chains, 10,611 shifts | `make own-checks`, route-13 | met |
+| Scan wiring | at most 6% of wirelength | 3.94% | `scripts/check_scan_wiring.py`, route-13 | met |
+| Starting utilization | 62% | 62.01% | floorplan stage of route-13's build (its log) | met |
+| Outline (die) | from the frozen netlist | 422.44 x 213.30 um, 90,107 um2 | floorplan of route-6; route-13's DEF has the same die | stated |
 | Instances | about 80,000 | 173,120 synthesized cells | synthesis | far over (`runs/synth.rst`); sign-off `size` passes |
 
 ## Layout of the repository
