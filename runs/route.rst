@@ -268,7 +268,7 @@ Sign-off's ``slack`` and ``electrical`` checks were run on this layout alone
 modes passes at SS, TT and FF: worst setup +18.1 ps (SS), worst hold
 +3.4 ps (FF). The electrical check fails on the one slew pin, 0.403 ns at SS
 against 0.32 ns in every mode, and on the two read-ID ports without a
-buffer (``signoff/pending``). route-8 has had no whole sign-off run.
+buffer (``signoff/pending``). route-8 had no whole sign-off run then (signoff-3 judged it later).
 
 9 route-9: port buffers held, and the scan_in budget
 =====================================================
