@@ -20,6 +20,7 @@ PLACE       := flow/ctv/setup.tcl flow/ctv/place.tcl
 CLOCK       := flow/ctv/setup.tcl flow/ctv/clock.tcl flow/lib/scan_order.tcl
 ROUTE       := flow/ctv/setup.tcl flow/ctv/route.tcl
 ECO         := flow/ctv/setup.tcl flow/ctv/eco.tcl
+REROUTE     := flow/ctv/setup.tcl flow/ctv/reroute.tcl
 FINAL       := flow/ctv/setup.tcl flow/ctv/final.tcl flow/lib/gds.py
 
 PICTURE       := runs/ctv_routed.png
@@ -30,7 +31,7 @@ PICTURE_WIDTH := 1200
 
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan place clock route eco final picture early bumps checks check-cases own-checks capture-check handoff signoff equiv model clean FORCE
+.PHONY: all synth floorplan place clock route eco reroute final picture early bumps checks check-cases own-checks capture-check handoff signoff equiv model clean FORCE
 
 all: final
 
@@ -66,8 +67,11 @@ $(BUILD)/route.sha256: $(BUILD)/clock.sha256 FORCE
 $(BUILD)/eco.sha256: $(BUILD)/route.sha256 FORCE
 	$(call stamp,eco,$(BUILD)/route.sha256 $(ECO) $(FLOW_LIB))
 
-$(BUILD)/final.sha256: $(BUILD)/eco.sha256 FORCE
-	$(call stamp,final,$(BUILD)/eco.sha256 $(FINAL) $(FLOW_LIB))
+$(BUILD)/reroute.sha256: $(BUILD)/eco.sha256 FORCE
+	$(call stamp,reroute,$(BUILD)/eco.sha256 $(REROUTE) $(FLOW_LIB))
+
+$(BUILD)/final.sha256: $(BUILD)/reroute.sha256 FORCE
+	$(call stamp,final,$(BUILD)/reroute.sha256 $(FINAL) $(FLOW_LIB))
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -124,11 +128,19 @@ $(BUILD)/eco.def: $(BUILD)/eco.sha256 $(BUILD)/routed.def
 		|| { tail -20 $(BUILD)/logs/eco.log; exit 1; }
 	@grep -h "^eco:" $(BUILD)/logs/eco.log
 
+# Nets whose pins break a slew limit after the ECO are routed again.
+reroute: $(BUILD)/reroute.def
+
+$(BUILD)/reroute.def: $(BUILD)/reroute.sha256 $(BUILD)/eco.def
+	$(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/reroute.log flow/ctv/reroute.tcl > /dev/null \
+		|| { tail -20 $(BUILD)/logs/reroute.log; exit 1; }
+	@grep -h "^reroute:" $(BUILD)/logs/reroute.log
+
 # The final stage writes the sign-off DEF and netlist, and the GDS merged
 # from the cell layouts by KLayout.
 final: $(BUILD)/final/$(TOP).gds
 
-$(BUILD)/final/$(TOP).gds: $(BUILD)/final.sha256 $(BUILD)/eco.def
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final.sha256 $(BUILD)/reroute.def
 	@mkdir -p $(BUILD)/final
 	$(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/final.log flow/ctv/final.tcl > /dev/null \
 		|| { tail -20 $(BUILD)/logs/final.log; exit 1; }

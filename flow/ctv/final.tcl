@@ -6,7 +6,7 @@ source flow/ctv/setup.tcl
 source flow/lib/common.tcl
 
 set ::clock_tree_built 1
-open_stage eco
+open_stage reroute
 
 file mkdir $build/final
 write_db      $build/final/$design.odb
