@@ -400,3 +400,40 @@ route-13 was built again from commit ``e902fc3`` in a new build folder
 the same scan chains, and the same own-check figures. That build is the
 layout of the whole sign-off run signoff-4 (``runs/signoff.rst``); the
 layout picture ``runs/ctv_routed.png`` is drawn from it (``make picture``).
+
+14 route-14: the slew net routed again
+======================================
+
+route-14 is route-13's flow with one stage added between the ECO and the
+final database (``flow/ctv/reroute.tcl``, commit ``c7bcd23``). The stage
+extracts the wires, reads the pins over their slew limit, takes the wires
+of their nets away and routes those nets again, globally and in detail; it
+adds no cell and moves none. On route-13's ECO database it found one pin,
+``load_slew88766/A``, whose net ``net86139`` ran 229.6 um for two buffers
+48 um apart, over and round the macros of node-cache bank 2, as the ECO's
+incremental routing had laid it. Routed again, the net runs 58.4 um.
+
+The build was made from route-13's build folder, so that only the new
+stage and the final stage ran (``make final``, four threads):
+
+==================================  ==========================================
+Stage                               Result
+==================================  ==========================================
+Reroute: pins over a slew limit     1 before (``load_slew88766/A``), 0 after
+Reroute: router                     0 violations; 355 nets' wires differ
+                                    from route-13's final DEF
+Reroute: own timing (extracted      WNS +2.9 ps (route-13: +3.0 ps), TNS 0,
+wires, layout constraints)          hold +3.8 ps (route-13: +3.8 ps)
+Final netlist                       byte for byte route-13's
+==================================  ==========================================
+
+An own timing run on a trial of the same step (the net's load pin
+reconnected instead of its last pin, 56.1 um of wire) gave the path through
+the pin 266.1 ps of setup slack at SS, against 70.6 ps on route-13's
+ECO database, and a slew of 18.8 ps at the pin against 418.9 ps.
+
+The project's own checks pass on route-14's final DEF (``make
+own-checks``): SLVT 20,084 of 243,862 logic instances (8.24%), hold buffers
+6.252%, chains of 3,520 or 3,521 flops with 2 lockups as in the hand-off
+file, scan wiring 102,692 of 2,604,174 um (3.94%), no unknown control
+output after reset, MBIST done after 3,382 cycles, 10,611 scan shifts.

@@ -11,8 +11,8 @@ size (``LANES`` = 4, 21 macros) with 5% derates. The placement runs are at
 the SS corner with ideal clocks and the ``func`` constraints; from route-1
 on, the flow repairs at SS and FF with the layout constraints
 (``constraints/ctv_layout.sdc``), and WNS is the global-route figure at
-SS, except for route-5, route-6, route-8 and route-13, whose figures are those of
-their ECO stage on extracted wires. Hold is the worst at either corner. Overflow is the count of gcell
+SS, except for route-5, route-6, route-8, route-13 and route-14, whose figures are those of
+their ECO or reroute stage on extracted wires. Hold is the worst at either corner. Overflow is the count of gcell
 edges short of tracks after the first global route, and DRC the router's
 violations left at the end of the detailed route.
 
@@ -37,6 +37,7 @@ route-10    35d457d  global route  -154.8    n/a          +7.3       0         4
 route-11    35d457d  global route  -94.8     n/a          +5.6       0         2,106  173,120       ``route.rst``
 route-12    932824c  clock         +0.6      n/a          n/a        n/a       n/a    173,120       ``route.rst``
 route-13    b9a705c  ECO           +3.0      0.0          +3.8       0         0      173,120       ``route.rst``
+route-14    c7bcd23  reroute       +2.9      0.0          +3.8       0         0      173,120       ``route.rst``
 ==========  =======  ============  ========  ===========  =========  ========  =====  ============  ==============
 
 Cells are the synthesized netlist's, before the scan swap and repair. The
@@ -51,7 +52,8 @@ that ``runs/route.rst`` (sections 9 to 11) gives, and their DRC column is
 the count after the ECO's clean-up route (route-9, route-10) or after the
 detailed route (route-11). route-12 was stopped after its clock stage
 (WNS by placement estimates). route-13's placement, tree and route are
-route-8's byte for byte. route-2's failure was
+route-8's byte for byte. route-14 is route-13 with the slew net routed
+again; its netlist is route-13's byte for byte. route-2's failure was
 in its second global route; its first had no overflow.
 
 Whole sign-off runs (``signoff run signoff/ctv.toml``, every check, four

@@ -455,9 +455,11 @@ macro. Its net, ``net86139``, joins ``load_slew88765`` (BUFx12f at x =
 250.1 um, y = 208.2 um) to ``load_slew88766`` (x = 201.7 um, y = 209.0 um),
 48 um apart along the north rows, but its route runs 229.6 um: south to
 y = 136 um on the east side of the congested north channel mouth near
-x = 239 um, and back up on its west side. An own timing run (OpenROAD, the
-ECO database, extracted wires, SS) gives the path through it 520.6 ps of
-setup slack, so the pin costs no timing. In the ECO's repair it was the
+x = 239 um, and back up on its west side, over the macros of node-cache
+bank 2. An own timing run (OpenROAD, the ECO database, extracted wires
+loaded for timing, SS) gives the path through it 70.6 ps of setup slack,
+so the pin costs no timing. (The 520.6 ps first written here came from a
+run in which the extracted wires had not reached the timer.) In the ECO's repair it was the
 only pin left over its limit from round 17 on; rounds 18 to 21 each put one
 repeater near the wire and were undone, three because the worst setup
 slack of the design fell to -11.8, -47.6 and -11.9 ps, and one because
