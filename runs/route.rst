@@ -437,3 +437,16 @@ own-checks``): SLVT 20,084 of 243,862 logic instances (8.24%), hold buffers
 6.252%, chains of 3,520 or 3,521 flops with 2 lockups as in the hand-off
 file, scan wiring 102,692 of 2,604,174 um (3.94%), no unknown control
 output after reset, MBIST done after 3,382 cycles, 10,611 scan shifts.
+
+Sign-off's ``electrical`` and ``slack`` checks were run on route-14's final
+layout alone (``signoff run --only electrical,slack -j 2``, run r14-elec,
+2 h, beside the whole run signoff-5 on route-13). ``slack`` passes 84 of 84
+items: worst setup +17.9 ps at SS (``m_axi_rvalid`` to
+``u_axi_fill.outstanding[1]``, ``func`` and ``mbist``; route-13: +18.1 ps),
+worst hold +3.4 ps at FF. Every ``electrical`` item of the design passes
+in all four modes and three corners: no pin over its slew limit (the worst
+is ``rebuffer81052/A``, 0.307 ns at SS against 0.32 ns), none over its
+capacitance limit (worst 15.33 of 23.04 fF), and every port meets a buffer.
+The check's only failing item was the pending row for the slew pin, which
+no longer matched anything ("nothing fails under the pending row: remove
+the row"); the row has since been removed.
