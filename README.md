@@ -15,7 +15,8 @@ clock trees for `core_clk`, `pclk` and `tck`.
 
 ![Routed layout](runs/ctv_routed.png)
 
-The picture is the routed design of run `route-13` (see `runs/runs.rst`):
+The picture is the routed design of run `route-14` (see `runs/runs.rst`), drawn by
+`make picture` from commit `57680e3`:
 cache field and verdict queue along the north edge, the four hash lanes
 between their staging macros along the south edge.
 
