@@ -72,4 +72,7 @@ signoff-3   route-8   35d457d  none        stopped after 3 h 27 min; electrical
 signoff-4   route-13  e902fc3  FAIL        clocks, sdc, constrained, exceptions:
                                            audit time-out (60 min); electrical
                                            open (pending slew pin)
+signoff-5   route-13  08a4678  FAIL        clocks (clock-pin slew at TT, port
+                                           skew at SS); electrical open (pending
+                                           slew pin); 26 checks pass
 ==========  ========  =======  ==========  ========================================

@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. signoff.rst: whole sign-off runs signoff-1 to signoff-4
+.. signoff.rst: whole sign-off runs signoff-1 to signoff-5
 .. ==========================================================================
 
 ==========================
@@ -472,3 +472,85 @@ The drop, read from ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``: the
 lowest VDD node is at 0.686596 V, 13.4 mV or 1.92% of 0.7 V, and the
 highest VSS node at 12.7 mV, 1.81%, against 2.4%, as in signoff-3.
 
+
+==========================
+Whole sign-off: signoff-5
+==========================
+
+1 The run
+=========
+
+``signoff run signoff/ctv.toml -j 6 --record`` ran every check on the final
+layout of route-13, the build of commit ``e902fc3`` that signoff-4 judged,
+from a clean worktree of commit ``08a4678``, whose only changes since
+``e902fc3`` are records and the configuration's ``patience = 6``. The run
+started at 03:48. Its reports of ``slack``, ``electrical`` and ``corners``
+equal signoff-4's byte for byte (every ``setup.rpt``, ``hold.rpt`` and
+``max_slew.rpt`` of the four modes at SS, TT and FF), so the timing figures
+of signoff-4's section 3 stand for this run too.
+
+The run ended at 09:23, after 5 hours 35 minutes, with SIGNOFF FAIL: 26
+checks passed, ``electrical`` is open on the pending slew pin, and
+``clocks`` failed. With patience 6 the four timing audits ran to the end,
+two at a time: ``func`` and ``shift`` from 06:28 to about 07:50, ``capture``
+and ``mbist`` from about 07:50 to 09:05; ``routing`` followed. ``sdc``
+(44 of 44), ``constrained`` (33 of 33) and ``exceptions`` (3 of 3) pass on
+the routed layout. ``record`` wrote 17 figures to ``runs/signoff.csv``
+(committed as generated) and, as the check says, compared none.
+``levels``, ``faults``, ``antenna``, ``frozen`` and ``rebuilt`` had
+nothing to judge.
+
+2 Results by check
+==================
+
+=============  ======  ==========================================================
+Check          Result  Figure or reason
+=============  ======  ==========================================================
+lock           PASS    2 of 2
+size           PASS    2 of 2
+structure      PASS    7 of 7
+design         PASS    14 of 14
+bench          PASS    17 of 17
+coverage       PASS    3 of 3
+placement      PASS    4 of 4
+equiv          PASS    6 of 6, with scan_en and test_mode at 0
+rtl            PASS    6 of 6
+gatesim        PASS    24 of 24
+mutants        PASS    2 of 2; survivors 4 and 107, as in signoff-2
+lvs            PASS    7 of 7, macros as their LEF pins
+grid           PASS    7 of 7
+drc            PASS    3 of 3, on 190 of 946 windows drawn by the check
+macros         PASS    15 of 15
+crossings      PASS    13 of 13
+power          PASS    5 of 5
+ir             PASS    2 of 2
+parasitics     PASS    3 of 3
+electrical     OPEN    13 of 25; the 12 failing items are the slew pin
+                       ``load_slew88766/A`` in every mode and corner (0.4033 ns
+                       at SS, 0.3965 ns at TT, 0.3931 ns at FF, against 0.32
+                       ns), listed in ``signoff/pending`` at ``08a4678``
+slack          PASS    84 of 84
+corners        PASS    17 of 17
+routing        PASS    6 of 6
+goals          PASS    4 of 4
+exceptions     PASS    3 of 3
+constrained    PASS    33 of 33
+sdc            PASS    44 of 44
+clocks         FAIL    38 of 44. Clock-pin slew at TT over 60 ps in every mode:
+                       278 of 56,341 pins, worst 84.763 ps at
+                       ``u_node_cache.slot_data[2][86]/CLK``. Port skew of
+                       ``core_clk`` at SS in ``func`` and ``mbist``: 12 of 1,381
+                       port registers more than 47.6 ps from the mean, worst
+                       ``u_axi_fill.rsp_data[248]/CLK`` at 511.9 ps against
+                       458.1 ps (53.76 ps). Both now stand in ``signoff/pending``
+record         N/A     17 figures written, none compared
+=============  ======  ==========================================================
+
+3 What follows
+==============
+
+The slew pin of ``electrical`` is gone on route-14 (``runs/route.rst``,
+section 14), which sign-off's ``electrical`` and ``slack`` checks passed on
+their own. The two ``clocks`` misses belong to the clock tree, which
+route-14 keeps; their cause has not been analysed yet. No whole run has
+judged route-14.

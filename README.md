@@ -24,19 +24,25 @@ between their staging macros along the south edge.
 
 The design is **not signed off**.
 
-The fourth whole sign-off run (`signoff-4`, `runs/signoff.rst`) judged
-route-13, built from commit `e902fc3`, in all four modes at SS, TT and FF,
-and ended with SIGNOFF FAIL after 4 hours 40 minutes. 23 checks pass,
-among them `slack` (84 of 84: setup +18.1 ps at SS, hold +3.4 ps at FF),
-`routing`, `drc`, `lvs`, `ir` (1.92% and 1.81%), `equiv`, `gatesim`,
-`crossings`, `power`, `coverage`, `mutants` and `goals`. `electrical` is
-open on the one pending slew pin. `clocks`, `sdc`, `constrained` and
-`exceptions` report an error: their timing audit of `func` at SS was
-stopped by the check's 60-minute time-out, so they have no finding.
-The configuration now sets `patience = 6`, which no run has used yet; the
-early run on the same placement passed `sdc`, `constrained` and
-`exceptions`. The run's figures are in `runs/signoff.csv`, written by
-`signoff run --record`.
+The fifth whole sign-off run (`signoff-5`, `runs/signoff.rst`) judged
+route-13, built from commit `e902fc3`, with the configuration of commit
+`08a4678` (patience 6), in all four modes at SS, TT and FF. It ran to the
+end in 5 hours 35 minutes and gave SIGNOFF FAIL: 26 checks pass, among
+them `slack` (84 of 84: setup +18.1 ps at SS, hold +3.4 ps at FF), `sdc`
+(44 of 44), `constrained` (33 of 33), `exceptions` (3 of 3), `routing`,
+`drc`, `lvs`, `ir`, `equiv`, `gatesim`, `crossings`, `power`, `coverage`,
+`mutants` and `goals`. `electrical` is open on the pending slew pin.
+`clocks` fails 6 of 44 items: clock-pin slew at TT over 60 ps on 278 of
+56,341 pins (worst 84.8 ps), and `core_clk` port skew at SS in `func` and
+`mbist` (12 of 1,381 port registers, worst 53.8 ps against 47.6 ps). Both
+now stand in `signoff/pending`; their cause is not analysed yet. The run's
+figures are in `runs/signoff.csv`, written by `signoff run --record`.
+
+The flow at this commit builds route-14: route-13 with the slew net routed
+again after the ECO (`flow/ctv/reroute.tcl`). Sign-off's `electrical` and
+`slack` checks, run alone on route-14, pass (every electrical item; setup
++17.9 ps, hold +3.4 ps), so its pending row is removed. route-14 keeps
+route-13's clock tree, and no whole run has judged it yet.
 
 Closed: the specification, interface and both review tables
 (`doc/design_review.rst`); the two Murphi protocol models (`make model`);
@@ -48,23 +54,18 @@ constraints; scan stitching with the chain hand-off file; clock trees;
 routing to GDS; equivalence of the laid-out netlist; and the project's own
 checks.
 
-Open items stand in `signoff/pending`, each with its figure: the slew pin
-`load_slew88766/A` (0.403 ns against 0.32 ns at SS), whose net, as the
-ECO's incremental routing laid it, runs 229.6 um for 48 um of distance; the
-path through it keeps 70.6 ps of setup slack in an own timing run
-(`runs/signoff.rst`, signoff-4, section 4). The flow now routes such nets
-again after the ECO (`flow/ctv/reroute.tcl`, route-14 in `runs/route.rst`):
-the net then runs 58.4 um and no pin is over a limit in an own timing run,
-but no sign-off run has judged route-14 yet.
+Open items stand in `signoff/pending`, each with its figure: the clock-pin
+slew at TT and the `core_clk` port skew of the `clocks` check (signoff-5).
 The design is about twice its planned size (173,120 synthesized cells
 against about 80,000), which the `size` check still allows.
 
 ## Targets
 
 The next table gives each target of the requirements against the measured
-result. Unless a row says otherwise, figures come from `signoff-4`, the
-whole sign-off run on route-13, built from commit `e902fc3`; the own
-checks were run on the same build (`make own-checks`).
+result. Unless a row says otherwise, figures come from `signoff-5`, the
+whole sign-off run on route-13, built from commit `e902fc3` (signoff-4
+gave the same timing reports byte for byte); the own checks were run on
+route-13 and on route-14 with the same figures (`make own-checks`).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -72,16 +73,18 @@ checks were run on the same build (`make own-checks`).
 | Passthrough latency | at most 5 cycles | 4 | bench `test=latency` (signoff-2) | met |
 | Update acknowledge | at most 5 cycles | 5 | bench `test=latency` (signoff-2) | met |
 | MBIST of 21 macros through the TAP | at most 40,000 cycles | 4,456 (RTL), 3,382 (final netlist) | bench `test=mbist`; `make own-checks` on route-13 | met |
-| Coverage | 90% lines and branches | 98.0% lines, 95.8% branches | sign-off `coverage` (signoff-2; 3 of 3 in signoff-4) | met |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, control passed | sign-off `mutants` (signoff-2; 2 of 2 in signoff-4) | met |
-| Setup, all four modes, SS | 0 | +18.1 ps (`m_axi_rvalid`, `func` and `mbist`); `scan_in[7]` +170.5 ps | sign-off `slack` 84 of 84 (signoff-4) | met |
-| Hold, all four modes, SS and FF | 0 | +3.4 ps at FF, +7.7 ps at SS | sign-off `slack` (signoff-4) | met |
-| Static IR drop per rail | at most 2.4% | VDD 1.92%, VSS 1.81% | sign-off `ir` 2 of 2 (signoff-4) | met |
-| Slew, load, port buffers | none over | 1 slew pin at 0.403 ns against 0.32 ns; every port buffered | sign-off `electrical` 13 of 25 (signoff-4) | missed (`signoff/pending`) |
-| Router violations and sign-off routing | 0 | 0 after the ECO; sign-off `routing` 6 of 6 | router; signoff-4 | met |
-| DRC and LVS of the GDS | clean | DRC 3 of 3, LVS 7 of 7 | signoff-4 | met |
-| Equivalence with the RTL | proved | 6 of 6 | sign-off `equiv` (signoff-4) | met |
-| Gate-level bench | every run passes | 24 of 24 | sign-off `gatesim` (signoff-4) | met |
+| Coverage | 90% lines and branches | 98.0% lines, 95.8% branches | sign-off `coverage` (signoff-2; 3 of 3 in signoff-5) | met |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, control passed | sign-off `mutants` (signoff-2; 2 of 2 in signoff-5) | met |
+| Setup, all four modes, SS | 0 | +18.1 ps (`m_axi_rvalid`, `func` and `mbist`); `scan_in[7]` +170.5 ps | sign-off `slack` 84 of 84 (signoff-5; route-14 alone: +17.9 ps) | met |
+| Hold, all four modes, SS and FF | 0 | +3.4 ps at FF, +7.7 ps at SS | sign-off `slack` (signoff-5) | met |
+| Static IR drop per rail | at most 2.4% | VDD 1.92%, VSS 1.81% | sign-off `ir` 2 of 2 (signoff-5) | met |
+| Slew, load, port buffers | none over | route-13: 1 slew pin at 0.403 ns against 0.32 ns; route-14: none over (worst 0.307 ns), every port buffered | sign-off `electrical` 13 of 25 (signoff-5); 25 of 25 items of the design on route-14 (`--only electrical,slack`) | met on route-14, not yet in a whole run |
+| Clock-pin slew at TT, port skew | 60 ps; 5% of the period | 84.8 ps on 278 of 56,341 pins; 53.8 ps on 12 of 1,381 port registers | sign-off `clocks` 38 of 44 (signoff-5) | missed (`signoff/pending`) |
+| Constraints | no easier than the specification, nothing unconstrained | `sdc` 44 of 44, `constrained` 33 of 33, `exceptions` 3 of 3 | signoff-5 | met |
+| Router violations and sign-off routing | 0 | 0 after the ECO; sign-off `routing` 6 of 6 | router; signoff-5 | met |
+| DRC and LVS of the GDS | clean | DRC 3 of 3, LVS 7 of 7 | signoff-5 | met |
+| Equivalence with the RTL | proved | 6 of 6 | sign-off `equiv` (signoff-5) | met |
+| Gate-level bench | every run passes | 24 of 24 | sign-off `gatesim` (signoff-5) | met |
 | SLVT share of instances | at most 32% | 8.24% | `scripts/check_netlist.py`, route-13 | met |
 | Hold buffers | under 7% of cell area | 6.25% | `scripts/check_netlist.py`, route-13 | met |
 | Scan chains | 16, within one flop | 16 of 3,520 or 3,521 flops, 2 lockups | `scripts/check_chains.py`, route-13 | met |
