@@ -147,3 +147,9 @@ max    = 5
 [[goal]]
 figure = "bench_mbist_cycles"
 max    = 40000
+
+# Outline at RTL freeze: the frozen netlist at 62% starting utilization,
+# 422.44 x 213.30 um with its core margin (about 2:1, long side west to east)
+[[goal]]
+figure = "die_area_um2"
+max    = 90110
