@@ -386,38 +386,35 @@ more than half the cycle free.
 ------------------------
 
 The core is a rectangle of about 2:1, long side west to east, sized for a
-starting utilization of 62% (standard cells with scan flops, plus macros, over
-the core, measured after the floorplan). The next table gives the area from
-the estimates of section 2. Cell sizes are from the kit's standard-cell LEF
-view.
+starting utilization of 62% (standard cells with scan flops, plus macros,
+over the core, measured after the floorplan). The outline is derived from
+the frozen netlist, which has 173,120 cells (run synth-1 of the frozen RTL,
+``runs/synth.rst``). The first estimate of section 2 (about 83,000 cells and
+a core of 360 x 180 um) is superseded, because the scoreboard's tables and
+the lanes came out at about twice their planned size.
 
-==========================================  ==========  ================  ==========
-Item                                        Count       Area each (um2)   Area (um2)
-==========================================  ==========  ================  ==========
-Scan flops, ``SDFHx1`` (1.350 x 0.270 um)   40,000      0.3645            14,580
-Other cells                                 43,000      about 0.1         4,300
-Macros                                      21                            21,219
-Total                                                                     40,099
-Core at 62%                                                               64,700
-==========================================  ==========  ================  ==========
+The registers keep their names in the flat netlist, so they show where the
+cells go. The next table counts the named instances of the frozen netlist by
+unit. The remaining 116,534 cells are the flattened logic, most of it the
+lanes' compression rounds and the scoreboard's read and compare paths (about
+80,000 and 55,000 cells in ``place-4``, ``runs/synth.rst``).
 
-Typical logic cells are ``NAND2xp5`` (0.058 um2), ``AOI21xp5`` (0.073),
-``XOR2xp5`` (0.131) and ``FAx1`` (0.204). With the lanes' adders and XOR
-gates, 0.1 um2 is taken as the mean. A core of 2:1 at 64,700 um2 is about
-360 x 180 um (64,800 um2, 61.9%).
+==================  ===============
+Unit                Named instances
+==================  ===============
+``lane[0..3]``      27,092
+``u_scoreboard``    22,012
+``u_node_cache``    2,928
+``u_localizer``     1,320
+``u_passthrough``   1,300
+``u_ingress``       752
+``u_apb_regs``      668
+other               514
+==================  ===============
 
-The final figure comes from the frozen netlist. The floorplan script computes
-the core from the synthesized cell area rather than from this table. Hold
-buffers (up to 7% of cell area, about 1,300 um2) and timing repair add about 2
-points of utilization after placement.
-
-The RTL was frozen at commit ``f23d2d1``. One change followed, with its
-reason in the commit (``9aad2f1``: every function declared automatic, for
-the front end of the mutation check), and it leaves the synthesized netlist
-byte-identical. The netlist, with scan flops swapped in, gives the outline
-in the next table (run route-6, floorplan stage). The cells are about twice the estimate above, because the
-scoreboard's tables and the lanes came out at about twice their planned
-size (``runs/synth.rst``).
+The netlist, with scan flops swapped in, gives the outline in the next table
+(run route-6, floorplan stage). The floorplan script computes the core from
+the synthesized cell area in the same way.
 
 ==========================================  ================
 Item                                        Value
@@ -428,8 +425,16 @@ Core, 2:1 at 62.0%                          418.12 x 208.98 um, 87,379 um2
 Die (core and a 2.16 um margin)             422.44 x 213.30 um, 90,107 um2
 ==========================================  ================
 
-The die area of 90,107 um2 is the outline that can join the limits as a
-goal on ``die_area_um2``.
+The die area of 90,107 um2 is under the limit of 90,110 um2 on
+``die_area_um2``, and the outline stays fixed from here on. Floorplan changes
+move macros, pins, channels or blockages inside it. Hold buffers (up to 7% of
+cell area) and timing repair add about 4 points of utilization after
+placement (64% after placement and 68% after the clock tree in route-13).
+
+The RTL was frozen at commit ``f23d2d1``. One change followed, with its
+reason in the commit (``9aad2f1``: every function declared automatic, for
+the front end of the mutation check), and it leaves the synthesized netlist
+byte-identical.
 
 9.2 Placement
 -------------
