@@ -17,7 +17,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 FLOW_LIB    := flow/lib/common.tcl flow/lib/scan.tcl flow/lib/report.tcl $(CONSTRAINTS)
 FLOORPLAN   := flow/ctv/setup.tcl flow/ctv/floorplan.tcl flow/ctv/macros.tcl flow/ctv/pins.tcl flow/ctv/pdn.tcl
 PLACE       := flow/ctv/setup.tcl flow/ctv/place.tcl
-CLOCK       := flow/ctv/setup.tcl flow/ctv/clock.tcl flow/lib/scan_order.tcl
+CLOCK       := flow/ctv/setup.tcl flow/ctv/clock.tcl flow/ctv/clock_report.tcl flow/lib/scan_order.tcl
 ROUTE       := flow/ctv/setup.tcl flow/ctv/route.tcl
 ECO         := flow/ctv/setup.tcl flow/ctv/eco.tcl
 REROUTE     := flow/ctv/setup.tcl flow/ctv/reroute.tcl
@@ -109,10 +109,22 @@ $(BUILD)/placed.v: $(BUILD)/placed.def
 
 clock: $(BUILD)/clocked.def
 
+# The tree is judged before routing: clock-pin slew and the spread of the
+# core_clk port registers' arrivals, at each corner in each mode, on
+# placement estimates.
+CLOCK_MODES   := func shift capture mbist
+CLOCK_CORNERS := SS TT FF
+
 $(BUILD)/clocked.def: $(BUILD)/clock.sha256 $(BUILD)/placed.def
 	$(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/clock.log flow/ctv/clock.tcl > /dev/null \
 		|| { tail -20 $(BUILD)/logs/clock.log; exit 1; }
 	@grep -h "^clock:" $(BUILD)/logs/clock.log
+	@rm -f $(BUILD)/reports/clock_tree_*.rpt
+	@for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do echo $$mode $$corner; done; done \
+		| xargs -P 3 -n 2 sh -c 'CLOCK_REPORT_MODE=$$0 CLOCK_REPORT_CORNER=$$1 $(LAYOUT) $(LAYOUT_LOG) \
+			$(BUILD)/logs/clock_report_$$0_$$1.log flow/ctv/clock_report.tcl > /dev/null \
+			|| { tail -20 $(BUILD)/logs/clock_report_$$0_$$1.log; exit 1; }'
+	@grep -h "^clock_tree" $(BUILD)/reports/clock_tree_*.rpt
 
 route: $(BUILD)/routed.def
 

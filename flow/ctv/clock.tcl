@@ -43,15 +43,18 @@ clock_tree_synthesis \
     -max_sink_slew $clock_max_sink_slew \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
+    -distance_between_buffers $clock_buffer_distance \
     -apply_ndr root_only
 
 # --------------------------------------------------------------------------
 # Macros onto the register tree
 # --------------------------------------------------------------------------
 
-# Each macro takes the nearest leaf net of its own ungated tree: the nets
-# reached from its original clock net through tree buffers alone, never
-# through a clock gate, that clock scan flops.
+# Each macro gets a leaf buffer of its own, beside its clock pin, driven
+# from the net that feeds the nearest register leaf of its own ungated
+# tree. A macro clock pin loads 25 fF, as much as 40 flops: hung on a
+# register leaf, it slowed that leaf's edges to 85 ps at TT and made its
+# registers arrive 54 ps after the mean (route-13).
 set leaf_drivers {}
 foreach {inst root} $macro_clocks {
     if {[dict exists $leaf_drivers [$root getName]]} continue
@@ -87,6 +90,9 @@ foreach {inst root} $macro_clocks {
     dict set leaf_drivers [$root getName] $leaves
 }
 
+set dbu [$block getDbUnitsPerMicron]
+set macro_leaf_master [[ord::get_db] findMaster $clock_macro_buffer]
+set count 0
 foreach {inst root} $macro_clocks {
     set pin [$inst findITerm clk]
     lassign [$pin getAvgXY] found px py
@@ -96,13 +102,32 @@ foreach {inst root} $macro_clocks {
         lassign [$driver getLocation] dx dy
         set distance [expr {abs($dx - $px) + abs($dy - $py)}]
         if {$distance < $best_distance} {
-            set best $net
+            set best $driver
             set best_distance $distance
         }
     }
-    $pin connect $best
+    set feed [[$best findITerm A] getNet]
+
+    set buffer [odb::dbInst_create $block $macro_leaf_master clkbuf_macro_$count]
+    set net    [odb::dbNet_create $block clknet_macro_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+
+    # Beside the pin, outside the macro and its halo
+    set box [$inst getBBox]
+    set gap [expr {int(($macro_halo + 1.0) * $dbu)}]
+    if {$px - [$box xMin] < [$box xMax] - $px} {
+        set bx [expr {[$box xMin] - $gap - [$macro_leaf_master getWidth]}]
+    } else {
+        set bx [expr {[$box xMax] + $gap}]
+    }
+    $buffer setLocation $bx $py
+    $buffer setPlacementStatus PLACED
+    incr count
 }
-puts "clock: [expr {[llength $macro_clocks] / 2}] macro clock pins on register leaf nets"
+puts "clock: $count macro clock pins on leaf buffers of their own ($clock_macro_buffer)"
 
 # --------------------------------------------------------------------------
 # Scan order by leaf

@@ -33,7 +33,7 @@ set hold_cells  {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4
 # Two corners from the floorplan on: setup is repaired at SS and hold at
 # both, because the fast corner binds hold.
 set corners     {slow SS fast FF}
-foreach {corner process} $corners {
+foreach {corner process} {slow SS typical TT fast FF} {
     set libs($corner) {}
     foreach vt {LVT RVT SLVT} {
         foreach group {SIMPLE AO OA INVBUF} {
@@ -105,6 +105,10 @@ set clock_root_buffer      BUFx24_ASAP7_75t_L
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew         40
 set clock_max_sink_slew    75
+# Repeaters at most 150 um apart: without them the nets that feed clock
+# gates spanned up to 164 um and their edges reached 56 ps at TT (route-13).
+set clock_buffer_distance  150
+set clock_macro_buffer     BUFx8_ASAP7_75t_L
 set clock_cluster_size     30
 set clock_cluster_diameter 20
 set setup_margin           10
