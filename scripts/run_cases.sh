@@ -4,8 +4,8 @@
 # ==========================================================================
 
 # Each case holds one fault and its name starts with the rule that must
-# report it. Netlist and scan cases must trip that rule alone, and every
-# "# expect: TEXT" line of a case must appear in its FAIL line.
+# report it. Netlist, scan and route cases must trip that rule alone, and
+# every "# expect: TEXT" line of a case must appear in its FAIL line.
 
 set -u
 cd "$(dirname "$0")/.." || exit 1
@@ -15,7 +15,8 @@ trap 'rm -f "$log"' EXIT
 failed=0
 count=0
 
-for input in tests/cases/*.def tests/cases/*.toml tests/cases/chains_*.txt tests/cases/mutants_*.txt; do
+for input in tests/cases/*.def tests/cases/*.toml tests/cases/chains_*.txt tests/cases/mutants_*.txt \
+             tests/cases/route_*.pending; do
     [ -e "$input" ] || continue
     name=$(basename "$input")
     only=yes
@@ -33,6 +34,9 @@ for input in tests/cases/*.def tests/cases/*.toml tests/cases/chains_*.txt tests
         scan_wiring_*)
             rule=scan_wiring
             set -- python3 scripts/check_scan_wiring.py --def "$input" --chains "${input%.def}.chains" ;;
+        route_*)
+            rule=route
+            set -- python3 scripts/check_route.py --reports "${input%.pending}" --pending "$input" ;;
         *.def)
             rule=${name%%_*}
             only=no
