@@ -144,6 +144,10 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final.sha256 $(BUILD)/reroute.def
 	@mkdir -p $(BUILD)/final
 	$(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/final.log flow/ctv/final.tcl > /dev/null \
 		|| { tail -20 $(BUILD)/logs/final.log; exit 1; }
+	for corner in slow fast; do \
+		FINAL_CORNER=$$corner $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/final_$$corner.log flow/ctv/final.tcl > /dev/null \
+			|| { tail -20 $(BUILD)/logs/final_$$corner.log; exit 1; }; \
+	done
 	$(PYTHON_EXE) flow/lib/gds.py --def $(BUILD)/final/$(TOP).def --platform $(PLATFORM_DIR) \
 		--out $@ > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 
@@ -195,6 +199,7 @@ check-cases:
 # The project's own checks of the final layout, beside the sign-off command
 own-checks: $(BUILD)/final/$(TOP).gds check-cases
 	python3 scripts/check_netlist.py --def $(FINAL_DEF) --pending signoff/pending
+	python3 scripts/check_route.py --reports $(BUILD)/reports --pending signoff/pending
 	python3 scripts/check_chains.py --chains $(CHAINS) --netlist $(FINAL_V) --def $(FINAL_DEF)
 	python3 scripts/check_scan_wiring.py --def $(FINAL_DEF) --chains $(CHAINS)
 	$(MAKE) gate-reset gate-mbist gate-scan gate-cases GATE_NETLIST=$(FINAL_V)
