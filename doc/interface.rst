@@ -408,70 +408,174 @@ idle, and the verdict queue is empty.
 9 Test access port
 ==================
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. It enters
-Test-Logic-Reset, with ``IDCODE`` selected and the MBIST control register
-cleared, as soon as ``trst_n`` falls, even with ``tck`` stopped, and after
-five rising edges of ``tck`` with ``tms`` high.
+9.1 Controller and instructions
+-------------------------------
 
-=======  ==================  ===============================================
-Code     Instruction         Data register
-=======  ==================  ===============================================
-0001     ``IDCODE``          32 bits: version 31:28, part 27:12,
-                             manufacturer 11:1, 1 (parameters of ``tap``;
-                             the default is 0x1C7B_0001)
-1000     ``MBIST_CTRL``      2 bits: 0 ``START``, 1 ``ABORT``
-1001     ``MBIST_STATUS``    32 bits (below), read-only
-1111     ``BYPASS``          1 bit, captures 0
-other    ``BYPASS``          1 bit
-=======  ==================  ===============================================
+The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction
+register. It has no boundary-scan register and no ``EXTEST`` or
+``SAMPLE/PRELOAD`` instruction. Serial data enters on ``tdi`` at rising
+edges of ``tck`` and leaves on ``tdo``, which changes on falling edges.
+Bit 0 of the selected register is shifted out first. ``tdo_en`` is set at
+the falling edge of ``tck`` in Shift-IR and Shift-DR and cleared at the
+first falling edge after either state is left.
 
-The instruction register captures 0001. Writing ``MBIST_CTRL`` with
-``START`` set, at Update-DR, requests one March C- run. The request acts on
-the change of ``START`` from 0 to 1, so a second run needs ``START`` written
-to 0 first. The request acts only
-while ``CTRL.VERIFY`` is 0 and the block is drained; otherwise it is refused
-and ``REFUSED`` is set. ``ABORT`` stops a run; the macros then hold no
-defined data. After every run, ended or aborted, and after every core reset,
-all 1,024 cache tag words are written invalid before the first lookup.
+The controller enters Test-Logic-Reset as soon as ``trst_n`` falls, even
+with ``tck`` stopped, and after five rising edges of ``tck`` with ``tms``
+high. Test-Logic-Reset selects ``IDCODE`` and clears the MBIST control
+register. The reset itself is specified in section 11.
 
-=========  ================================================
-Bits       ``MBIST_STATUS`` field
-=========  ================================================
-0          ``DONE``: the last run ended (not aborted)
-1          ``FAIL``: the last run found a difference
-2          ``BUSY``
-3          ``REFUSED``: the last request was refused
-8:4        first failing macro (section 10)
-16:9       first failing address
-31:17      0
-=========  ================================================
+The next table lists the instructions. Every code that is not listed
+selects ``BYPASS``.
+
+=======  ==================  ======  =============================================
+Code     Instruction         Length  Data register
+=======  ==================  ======  =============================================
+0001     ``IDCODE``          32      device identification (section 9.3)
+1000     ``MBIST_CTRL``      2       MBIST control, read and write (section 9.4)
+1001     ``MBIST_STATUS``    32      MBIST status, read-only (section 9.4)
+1111     ``BYPASS``          1       bypass
+=======  ==================  ======  =============================================
+
+The instruction register captures 0001 in Capture-IR and takes the shifted
+code at Update-IR.
+
+9.2 Data registers
+------------------
+
+All data registers share one shift stage, which enters ``tdi`` at the top
+bit of the selected length. The shift stages of the instruction and data
+registers are set to 0001 and 0 while the synchronized ``trst_n`` is low.
+The next table gives the capture and update behaviour of each register.
+
+================  ======  ======================  ==========================  ===================
+Register          Length  Capture-DR loads        Update-DR                   After ``trst_n``
+================  ======  ======================  ==========================  ===================
+``IDCODE``        32      0x1C7B0001              no effect                   constant
+``BYPASS``        1       0                       no effect                   0
+``MBIST_CTRL``    2       the register's value    loads bits 1:0              0
+``MBIST_STATUS``  32      the latest status word  no effect                   0 (section 9.4)
+================  ======  ======================  ==========================  ===================
+
+9.3 IDCODE
+----------
+
+The identification value is the parameter ``IDCODE`` of ``tap``, which
+``ctv`` does not override, so every instance of the hardened block returns
+0x1C7B0001. Bit 0 is forced to 1 whatever the parameter holds. The next
+table gives its fields.
+
+=======  ===================  ==========
+Bits     Field                Value
+=======  ===================  ==========
+31:28    version              0x1
+27:12    part number          0xC7B0
+11:1     manufacturer         0x000
+0        fixed                1
+=======  ===================  ==========
+
+9.4 MBIST control and status
+----------------------------
+
+The next table gives the bits of ``MBIST_CTRL``. Both act on their change
+from 0 to 1 as seen in the core domain, so a bit must be written 0 before
+it can act again.
+
+======  ===========  =====================================================
+Bit     Name         Action
+======  ===========  =====================================================
+0       ``START``    requests one March C- run on all 21 macros
+1       ``ABORT``    stops the run in progress
+======  ===========  =====================================================
+
+A ``START`` request starts a run only while ``CTRL.VERIFY`` is 0, the block
+is drained (``STATUS.DRAINED``) and no run is in progress. Otherwise it is
+refused and changes nothing but ``REFUSED``. An ``ABORT`` outside a run is
+ignored. After an abort the macros hold no defined data. A ``START`` level
+left at 1 across a core reset starts no run, and clearing ``MBIST_CTRL``
+in Test-Logic-Reset does not stop a run. While a run is in progress,
+``s_axis_tready`` and ``upd_ready`` are low, no fill is issued and no
+verdict leaves, as during the initialization sweep. After every run, ended
+or aborted, all 1,024 cache tag words are written invalid before the first
+lookup.
+
+The next table gives the fields of ``MBIST_STATUS``.
+
+=======  ===============  ===========================================================
+Bits     Field            Meaning
+=======  ===============  ===========================================================
+0        ``DONE``         the last run ended without an abort
+1        ``FAIL``         the last run found a read that differed from the background
+2        ``BUSY``         a run is in progress, from its start to the end of its drain
+3        ``REFUSED``      the last ``START`` request was refused
+8:4      ``MACRO``        number of the first failing macro (section 10)
+16:9     ``ADDRESS``      word address of that failing read (section 10)
+31:17    reserved         0
+=======  ===============  ===========================================================
+
+An accepted ``START`` clears ``DONE``, ``FAIL``, ``MACRO``, ``ADDRESS`` and
+``REFUSED``. ``FAIL``, ``MACRO`` and ``ADDRESS`` are set at the first cycle
+in which any macro reads a word that differs from the expected background,
+and hold until the next accepted ``START``. When several macros fail in
+that cycle, ``MACRO`` is the lowest number among them. ``DONE`` is set when
+the drain after the last March element ends, and an aborted run leaves it
+at 0. A core reset clears every field.
+
+The status word reaches ``tck`` through a request and acknowledge
+handshake, so a captured word shows the core state of up to six ``tck``
+cycles earlier. It reads 0 after ``trst_n`` until the first handshake
+completes.
 
 10 Macro numbers
 ================
 
-The next table numbers the macros for ``MBIST_STATUS``.
+The next table numbers the macros for ``MBIST_STATUS`` and gives the
+address bits that ``ADDRESS`` carries for each. Instance names are those of
+the hardened netlist. Every macro steps through addresses 0 to 255, and the
+verdict queue is read and written only at addresses below 64, so its
+``ADDRESS`` bits 16:15 read 0.
 
-=========  =======================================  =====================
-Number     Use                                      Macro
-=========  =======================================  =====================
-0 to 7     lane ``k`` staging, low then high half   ``fakeram_256x64``
-           (number ``2k`` and ``2k+1``)
-8 to 11    cache tags and state, bank 0 to 3        ``fakeram_256x64``
-12 to 19   cache data, bank ``b`` low and high half ``fakeram_256x128``
-           (number ``12 + 2b`` and ``13 + 2b``)
-20         verdict queue                            ``fakeram7_64x256``
-=========  =======================================  =====================
+======  ==============================================  =====================  =========  ==============
+Number  Instance                                        Macro                  Words      ``ADDRESS``
+======  ==============================================  =====================  =========  ==============
+0       ``lane[0].u_lane.u_stage_lo.u_macro``           ``fakeram_256x64``     256        bits 16:9
+1       ``lane[0].u_lane.u_stage_hi.u_macro``           ``fakeram_256x64``     256        bits 16:9
+2       ``lane[1].u_lane.u_stage_lo.u_macro``           ``fakeram_256x64``     256        bits 16:9
+3       ``lane[1].u_lane.u_stage_hi.u_macro``           ``fakeram_256x64``     256        bits 16:9
+4       ``lane[2].u_lane.u_stage_lo.u_macro``           ``fakeram_256x64``     256        bits 16:9
+5       ``lane[2].u_lane.u_stage_hi.u_macro``           ``fakeram_256x64``     256        bits 16:9
+6       ``lane[3].u_lane.u_stage_lo.u_macro``           ``fakeram_256x64``     256        bits 16:9
+7       ``lane[3].u_lane.u_stage_hi.u_macro``           ``fakeram_256x64``     256        bits 16:9
+8       ``u_node_cache.bank[0].u_tag.u_macro``          ``fakeram_256x64``     256        bits 16:9
+9       ``u_node_cache.bank[1].u_tag.u_macro``          ``fakeram_256x64``     256        bits 16:9
+10      ``u_node_cache.bank[2].u_tag.u_macro``          ``fakeram_256x64``     256        bits 16:9
+11      ``u_node_cache.bank[3].u_tag.u_macro``          ``fakeram_256x64``     256        bits 16:9
+12      ``u_node_cache.bank[0].u_data_lo.u_macro``      ``fakeram_256x128``    256        bits 16:9
+13      ``u_node_cache.bank[0].u_data_hi.u_macro``      ``fakeram_256x128``    256        bits 16:9
+14      ``u_node_cache.bank[1].u_data_lo.u_macro``      ``fakeram_256x128``    256        bits 16:9
+15      ``u_node_cache.bank[1].u_data_hi.u_macro``      ``fakeram_256x128``    256        bits 16:9
+16      ``u_node_cache.bank[2].u_data_lo.u_macro``      ``fakeram_256x128``    256        bits 16:9
+17      ``u_node_cache.bank[2].u_data_hi.u_macro``      ``fakeram_256x128``    256        bits 16:9
+18      ``u_node_cache.bank[3].u_data_lo.u_macro``      ``fakeram_256x128``    256        bits 16:9
+19      ``u_node_cache.bank[3].u_data_hi.u_macro``      ``fakeram_256x128``    256        bits 16:9
+20      ``u_localizer.u_queue.u_macro``                 ``fakeram7_64x256``    64         bits 14:9
+======  ==============================================  =====================  =========  ==============
+
+The lane staging macros hold the low and high halves of a lane's staged
+words, the tag macros the tags and state of one cache bank, the data macros
+the low and high halves of that bank's node hashes, and the verdict queue
+the verdict records.
 
 11 Resets
 =========
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain, except for the TAP controller, the
-instruction register and the MBIST control register. These are cleared
-and released directly by ``trst_n``, so the TAP follows ``tms`` from the
-first rising edge of ``tck`` after ``trst_n`` rises. ``tms`` must be high
-at that release (IEEE 1149.1), and in Test-Logic-Reset with ``tms`` high
-all three hold their values, so the unsynchronized release is safe.
+instruction register, the MBIST control register and the ``tdo_en`` flop.
+These are cleared and released directly by ``trst_n``, so the TAP follows
+``tms`` from the first rising edge of ``tck`` after ``trst_n`` rises.
+``tms`` must be high at that release (IEEE 1149.1), and in Test-Logic-Reset
+with ``tms`` high all four hold their values, so the unsynchronized release
+is safe.
 
 ==============  ================================================  ====================
 Reset           Clears                                            Minimum low time
@@ -482,7 +586,7 @@ Reset           Clears                                            Minimum low ti
 ``presetn``     APB registers (``VERIFY`` 0, key and geometry     4 ``pclk`` cycles
                 0), the APB side of every crossing
 ``trst_n``      TAP controller, instruction register, MBIST       2 ``tck`` cycles,
-                control register (asynchronously)                 or any length with
+                control register and ``tdo_en`` (asynchronously)  or any length with
                                                                   ``tck`` stopped
 ==============  ================================================  ====================
 
