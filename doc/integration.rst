@@ -1,0 +1,410 @@
+.. ==========================================================================
+.. integration.rst: integration notes of the ctv block for the top level
+.. ==========================================================================
+
+=========================================
+Checksum tree verifier: integration notes
+=========================================
+
+1 Design
+========
+
+``ctv`` is a hardened, flat ASAP7 block that checks the extent checksum
+tree of the scrub stream between the scrub reader (west) and the RAID
+engine (east). It runs on three clocks, ``core_clk`` at 1.05 GHz, ``pclk``
+at 100 MHz and ``tck`` at 50 MHz, holds 21 SRAM macros and carries 16 scan
+chains, March C- memory BIST and an IEEE 1149.1 TAP. The storage-array
+controller carries two instances, one per drive complex.
+
+The die is 422.442 x 213.300 um (90,107 um2) with a core margin of
+2.16 um. Signals are routed on M1 to M7, and the power grid reaches M9.
+Ports, records and registers are specified in ``doc/interface.rst`` and
+the design itself in ``doc/plan.rst``. These notes give what the top level
+needs to place, connect, time, test and power the block.
+
+The block is not signed off. The last whole sign-off run, signoff-5,
+judged route-13 and failed on the ``clocks`` check (section 10). The layout
+handed over is route-14, which is route-13 with one net routed again and
+the same netlist. Figures below name the run that made them.
+
+2 Pins
+======
+
+The pins were generated from the final DEF of route-14 by
+``scripts/pin_table.py``, which also writes every pin with its centre and
+shape to ``handoff/ctv_pins.csv``. Coordinates are in um from the lower-left
+corner of the die, in the block's own orientation (N). Pins on the west and
+east edges are on M4 and pins on the north and south edges on M5, at a
+least pitch of 0.144 um.
+
+.. include:: ctv_pins.rst
+
+3 Clocks and port budgets
+=========================
+
+3.1 Clocks by mode
+------------------
+
+The block is timed in four modes, set by the two static test pins. The
+next table gives each mode's case settings and clocks, as
+``constraints/ctv_clocks.tcl`` and the mode files define them.
+
+=============  =============  ===========  ==============  ============  ============  ====================================
+Mode           ``test_mode``  ``scan_en``  ``core_clk``    ``pclk``      ``tck``       Relation
+=============  =============  ===========  ==============  ============  ============  ====================================
+``func``       0              0            0.952 ns        10 ns         20 ns         asynchronous
+``mbist``      0              0            0.952 ns        10 ns         20 ns         asynchronous, MBIST enable held at 1
+``shift``      1              1            10 ns           10 ns         10 ns         in phase, one synchronous group
+``capture``    1              0            10 ns           10 ns         10 ns         one clock pulsed per capture cycle
+=============  =============  ===========  ==============  ============  ============  ====================================
+
+Setup uncertainty is 30 ps on ``core_clk``, 300 ps on ``pclk`` and 600 ps
+on ``tck`` in ``func`` and ``mbist``, and 300 ps on every clock in the scan
+modes. Hold uncertainty is 8 ps throughout. Every timing run applies 5%
+OCV to cells and wires, and 10% to the SRAM macros, which have typical
+views only. Each crossing between clock domains and each reset input is
+bounded by a maximum delay of one ``core_clk`` period (952 ps) and has no
+hold check.
+
+3.2 Port budgets
+----------------
+
+Each budget is the share of the period taken outside the block. It counts
+from the mean clock arrival at the block's registers (a reference register
+chosen by the constraints), so the block's insertion delay does not use it.
+The next table gives the budgets by mode. Minimum delays are 0 on every
+port.
+
+==============================================  =============  ========================  ========================
+Ports                                           Clock          ``func`` and ``mbist``    ``shift`` and ``capture``
+==============================================  =============  ========================  ========================
+West ``s_axis_*`` in, ``s_axis_tready`` out     ``core_clk``   400 ps each way           5 ns each way
+East ``m_axis_*`` out, ``m_axis_tready`` in     ``core_clk``   400 ps each way           5 ns each way
+North ``upd_*``, ``vrd_*``, ``m_axi_*``         ``core_clk``   500 ps each way           5 ns each way
+South ``apb_*``                                 ``pclk``       4.5 ns each way           5 ns each way
+``tms``, ``tdi``                                ``tck``        10 ns                     5 ns
+``tdo``, ``tdo_en`` (from the falling edge)     ``tck``        10 ns                     5 ns
+``scan_in``                                     ``core_clk``   210 ps                    5 ns
+``scan_out``                                    ``core_clk``   held at 0                 5 ns
+``test_mode``, ``scan_en``, resets, clocks      none           held or bounded           held or bounded
+==============================================  =============  ========================  ========================
+
+3.3 Clock arrival
+-----------------
+
+The top balances its clock trees against the block's insertion delay. The
+next table gives the mean clock arrival at the registers that face the
+ports, from the ``clocks`` check of signoff-5 (route-13, whose clock tree
+route-14 keeps). It is the same in every mode.
+
+==============  ===========  ===========  ===========  ======================
+Clock           SS (ps)      TT (ps)      FF (ps)      Port registers
+==============  ===========  ===========  ===========  ======================
+``core_clk``    458.1        342.0        274.9        1,381 (1,397 in scan)
+``pclk``        179.1        135.9        110.8        343
+``tck``         138.5        100.1        78.6         10
+==============  ===========  ===========  ===========  ======================
+
+The ``core_clk`` port registers spread up to 53.8 ps from their mean at SS
+(``u_axi_fill.rsp_data[248]``), which is over the 47.6 ps that sign-off
+allows (section 10).
+
+4 Resets
+========
+
+The three resets are active low and asserted asynchronously. Each is
+released through a two-flop synchronizer in its own domain, except for the
+TAP controller, its instruction register, the MBIST control register and
+``tdo_en``, which ``trst_n`` clears and releases directly. What each reset
+clears, and its effect on the other domains, is specified in the interface
+specification, section 11. The next table gives the minimum low times at
+the nominal clocks.
+
+==============  ======================================  ===========================
+Reset           Minimum low time                        At the nominal clocks
+==============  ======================================  ===========================
+``core_rst_n``  40 ``core_clk`` cycles and              38.1 ns, with at least
+                3 ``pclk`` cycles                       3 ``pclk`` edges inside
+``presetn``     4 ``pclk`` cycles                       40 ns
+``trst_n``      2 ``tck`` cycles, or any length with    40 ns
+                ``tck`` stopped
+==============  ======================================  ===========================
+
+The ``core_rst_n`` length holds only at the specified clock ratio, because
+its ``core_clk`` and ``pclk`` parts add. After its release the stream,
+update, fill and verdict ports stay closed for the cache initialization
+sweep, at least 256 ``core_clk`` cycles.
+
+A reset of one domain alone asks the following of the top:
+
+- ``core_rst_n`` alone drops everything in flight in the core. The AXI read
+  fabric must share ``core_rst_n`` or complete every outstanding read before
+  the reset ends, because a late response cannot be told from a new fill
+  with the same ID.
+- ``presetn`` alone clears ``CTRL.VERIFY``, which ends the open pass.
+  Extents already being hashed finish and are compared.
+- ``trst_n`` alone clears the MBIST control register. A run in progress
+  goes on to its end, and ``tms`` must be high when ``trst_n`` rises.
+
+Each instance can take its own resets, since no reset crosses between
+instances.
+
+5 Test
+======
+
+5.1 Scan
+--------
+
+The block has 16 scan chains, defined in ``handoff/ctv_scan_chains.txt``,
+which the stitching and ordering scripts wrote and route-14's build
+repeats. The file gives each chain's
+``scan_in`` and ``scan_out`` port, its cells in shift order with their
+clock roots, its lockup latches and its inversion count. The next table
+gives the chains.
+
+======================  ==========  ====================================================  ==========
+Chains                  Flops       Clock domains in shift order                          Inversions
+======================  ==========  ====================================================  ==========
+0                       3,521       ``core_clk``                                          3,521
+1 to 3, 5, 6, 8 to 15   3,520 each  ``core_clk``                                          3,520
+4                       3,520       56 ``tck`` flops, lockup ``scan_lockup_4_0``,         3,520
+                                    3,464 ``core_clk`` flops
+7                       3,520       356 ``pclk`` flops, lockup ``scan_lockup_7_0``,       3,520
+                                    3,164 ``core_clk`` flops
+======================  ==========  ====================================================  ==========
+
+Every scan flop is an ``SDFH`` cell with an inverted output only, so each
+flop inverts. Chain 0 has an odd count and delivers the complement of the
+bit shifted in 3,521 cycles earlier. The other 15 chains deliver it true.
+Each lockup latch is a ``DLLx1`` clocked by the domain that the chain
+leaves. ``scan_out`` is gated with ``test_mode`` and reads 0 while
+``test_mode`` is low. The chains hold 56,321 flops. The six reset
+synchronizer flops, the eleven TAP flops that ``trst_n`` clears directly
+and the falling-edge ``tdo`` flop are not on a chain.
+
+The test procedure is as follows:
+
+- Shift with ``test_mode`` and ``scan_en`` at 1 and all three clocks pulsed
+  together at 10 ns, in phase. The lockup latches keep the chains safe
+  across the three clock trees. Loading one pattern takes 3,521 shift
+  cycles (35.2 us).
+- Capture with ``test_mode`` at 1 and ``scan_en`` at 0, pulsing exactly one
+  of ``core_clk``, ``pclk`` and ``tck`` in each capture cycle, with the other
+  two held low. Pulsing them together would let a flop of one domain catch
+  the new value of another domain's flop, because the three pins are not
+  aligned.
+- Hold ``core_rst_n``, ``presetn`` and ``trst_n`` high. Inputs and outputs
+  are timed at 5 ns of the 10 ns test period (section 3.2).
+
+A shift through all 16 chains on route-14's final netlist, with the resets
+high, passed 10,611 shifts without a mismatch (``make own-checks``). No
+capture pattern has been simulated, and no fault coverage has been
+computed (section 10).
+
+5.2 Memory BIST
+---------------
+
+MBIST runs in the functional mode (``test_mode`` and ``scan_en`` at 0) with
+``core_clk`` at its functional frequency, and is reached only through the
+TAP, whose registers are given in the interface specification, sections 9
+and 10. A run is started and read as follows:
+
+1. Bring the TAP to Test-Logic-Reset with ``trst_n`` or five ``tck`` edges
+   with ``tms`` high. Software must have cleared ``CTRL.VERIFY`` and waited
+   for ``STATUS.DRAINED``.
+2. Load instruction 1000 (``MBIST_CTRL``) and shift 01 through the data
+   register. ``START`` acts at Update-DR.
+3. Load instruction 1001 (``MBIST_STATUS``) and shift 32 bits until ``DONE``
+   or ``REFUSED`` reads 1. ``FAIL``, ``MACRO`` and ``ADDRESS`` then give the
+   first failing macro and word.
+4. Write ``MBIST_CTRL`` back to 00 before the next run.
+
+**Placeholder:** the MBIST duration figures (``core_clk`` cycles from the
+Update-DR of ``START`` to the capture that reads ``DONE``, on the RTL and
+on the final netlist) are being measured again and will be given here.
+
+6 Two instances on one controller
+=================================
+
+The block has one TAP with its own ``tdi`` and ``tdo``, so the two
+instances can share ``tck``, ``tms`` and ``trst_n`` and be chained from
+``tdo`` of the first to ``tdi`` of the second. ``tdo`` changes on the
+falling edge of ``tck`` and the next ``tdi`` is sampled on the rising edge.
+The order in the chain is the top's choice. The next table gives what the
+controller sees of the two instances.
+
+=================================  =========================================================
+Item                               Value
+=================================  =========================================================
+Instruction register               4 bits each, 8 bits in the chain
+``BYPASS`` register                1 bit each
+IDCODE                             0x1C7B0001 in both instances
+Telling the instances apart        only by their position in the chain
+MBIST of both at once              one Update-DR of ``MBIST_CTRL`` in both
+=================================  =========================================================
+
+Both instances return the same IDCODE, because it is fixed in the RTL and
+both are the same hardened block. A distinct value needs a second hardened
+block. Its manufacturer field is 0x000, which is not a JEDEC code, so the
+chip's own TAP must carry the chip's identification.
+
+``test_mode`` and ``scan_en`` can be shared, since both instances are always
+in the same mode. Each instance has its own 16 ``scan_in`` and 16
+``scan_out`` pins, and whether they reach separate tester channels or are
+joined into longer chains is the top's choice. A joined chain that enters
+chain 4 or chain 7 of the second instance passes from ``core_clk`` into a
+``tck`` or ``pclk`` head flop and needs a lockup latch at the top. The
+clocks of each drive complex can be separate, because no path crosses
+between instances.
+
+7 Power
+=======
+
+7.1 Rails and bumps
+-------------------
+
+The block has one supply pair, VDD and VSS, at 0.7 V at TT and 0.63 V at
+SS. Both rails are pinned as M9 straps across the core height
+(section 2). Sign-off
+feeds each rail only at the bump pads of that rail, which the top must
+place over the block as the next table gives (``signoff/ctv_bumps.toml``,
+written by ``flow/lib/bumps.tcl`` from the floorplan).
+
+=====================================  =====================================================
+Item                                   Value
+=====================================  =====================================================
+Array                                  9 columns by 4 rows, 36 bumps, centred on the core
+Pitch                                  50 um in x and y
+Pad                                    16 um
+Lower-left bump centre                 (11.221, 31.650) um, VDD
+Rails                                  VDD and VSS alternating as a checkerboard, 18 each
+Feed points                            156 on VDD and 162 on VSS, on the M9 straps under
+                                       each pad
+=====================================  =====================================================
+
+An instance placed mirrored or rotated must have its bumps moved with it,
+so that each rail's bumps stay over that rail's straps.
+
+7.2 IR drop
+-----------
+
+The requirements take static drop at 1.25 times the heavier of full-rate
+scrub and all-macro MBIST, with 3% per rail. The block's share is measured
+from its bump pads. Sign-off analyses the workload's power with every
+macro at its full figure, so the limit at 1.0 times is 2.4%. The next table
+gives the ``ir`` check of signoff-5 on route-13, at 0.7 V and the TT
+corner, with the top's share left in the 3%.
+
+=====  ===========  ============  ==============  =====================
+Rail   Drop         At 1.0 times  At 1.25 times   Left of the 3% share
+=====  ===========  ============  ==============  =====================
+VDD    13.4 mV      1.91%         2.39%           0.61%
+VSS    12.7 mV      1.81%         2.27%           0.73%
+=====  ===========  ============  ==============  =====================
+
+The analysis used 220.9 mW in total (82 mW of it the macro figures), about
+316 mA in each rail, or 17.5 mA on average for each of a rail's 18 bumps.
+Drop above the bump pads (package, bumps and the top's own grid) belongs
+to the top and is not in these figures. It adds to the block's drop, so
+the top's analysis must count both against the chip's budget. When both
+instances run MBIST at once, both draw their full macro power together.
+The drop has not been analysed at SS or FF, nor on route-14.
+
+7.3 SRAM power
+--------------
+
+The macro power figures of the requirements are 3, 5 and 6 mW for each
+256x64, 256x128 and 64x256 SRAM. ``signoff/ctv.limits.toml`` gives them to
+sign-off, which adds each figure to the instance's own Liberty power on the
+workload. The next table was generated by ``scripts/sram_power.py`` from the
+``power`` and ``ir`` results of signoff-5 on route-13 (``test=workload``,
+``func``, TT), and ``handoff/ctv_sram_power.csv`` gives each instance.
+
+.. include:: ctv_sram_power.rst
+
+All workload figures are estimates. The macros are the kit's abstract
+fake-RAM views, whose Liberty is characterized at one typical point
+(0.7 V, 25 C) and gives every type the same internal (2.83 mW) and leakage
+(0.129 mW) power. On the workload the outputs of the cache and
+verdict-queue macros did not toggle, so their switching power is 0.
+
+8 Timing at the ports
+=====================
+
+The next table gives the worst hold slack of the paths from each clock
+group's inputs and to its outputs at FF in ``func``. It comes from an own
+timing run in OpenROAD on signoff-5's database and FF parasitics of route-13
+with ``constraints/ctv_func.sdc`` (``report_checks -path_delay min`` from
+every input and to every output). The ``slack`` check of the same run gives
+the same worst input endpoints in all four modes.
+
+==============  =============================================  ==========  ==============================  ==========
+Clock           Worst input path                               Hold (ps)   Worst output                    Hold (ps)
+==============  =============================================  ==========  ==============================  ==========
+``core_clk``    ``m_axi_rdata[161]`` to                        +8.8        ``vrd_data[68]``                +67.4
+                ``u_axi_fill.rsp_data[161]``
+``pclk``        ``apb_pwdata[22]`` to ``u_apb_regs.key[86]``   +19.2       ``apb_prdata[25]``              +109.9
+``tck``         ``tms`` to ``u_tap.state[1]``                  +21.6       ``tdo``                         +61.1
+==============  =============================================  ==========  ==============================  ==========
+
+Inside the block the worst hold is +3.4 ps at FF (signoff-5 on route-13,
+and sign-off's ``slack`` check alone on route-14). The worst setup path
+starts at a port, ``m_axi_rvalid`` to ``u_axi_fill.outstanding[1]``, with
++18.1 ps at SS (+17.9 ps on route-14), so the 500 ps north budget has no
+margin to give. The worst output setup is ``m_axi_araddr[24]``, +64.6 ps at
+SS (signoff-5).
+
+Flat timing at the top will read hold inside an ASAP7 block 4 to 6 ps worse
+than the block's own timing, as sign-off's notes on the kit report
+(``signoff help closing``). Applied to these figures, the internal worst of
++3.4 ps would become -0.6 to -2.6 ps, and the worst input path would keep
++2.8 to +4.8 ps. This is an expectation, not a measurement. The top should
+run flat hold with the block's parasitics and repair inside the block if
+those paths fail.
+
+9 Hand-off views
+================
+
+``make handoff`` writes the hand-off views. The next table gives each file
+and the command that wrote it.
+
+**Placeholder:** the table is to be filled in.
+
+======================================  ======================================
+File                                    Written by
+======================================  ======================================
+(to be filled in)                       (to be filled in)
+======================================  ======================================
+
+10 Known limits and open items
+==============================
+
+The block is not signed off. signoff-5 (route-13) failed its ``clocks``
+check, and both misses stand in ``signoff/pending`` with their cause not
+yet analysed:
+
+- The clock-pin slew at TT is over 60 ps on 278 of 56,341 pins, worst
+  84.8 ps at ``u_node_cache.slot_data[2][86]``.
+- The ``core_clk`` port registers at SS in ``func`` and ``mbist`` spread
+  up to 53.8 ps from their mean, against 47.6 ps, on 12 of 1,381.
+
+route-14 keeps route-13's clock tree, so both misses are expected on it
+too. No whole sign-off run has judged route-14. Its ``electrical`` and
+``slack`` checks, run alone, pass.
+
+The following limits stand besides:
+
+- The block has 173,120 synthesized cells against the planned 80,000.
+- The SRAM macros are abstract views with typical-only Liberty, so their
+  timing is derated by 10% and their power is an estimate (section 7.3).
+- The TAP has no boundary-scan register and no ``EXTEST`` or
+  ``SAMPLE/PRELOAD``, both instances return the same IDCODE, and its
+  manufacturer field is 0x000 (section 6).
+- The internal hold margin of +3.4 ps is below the 4 to 6 ps that flat
+  timing can take (section 8).
+- Port hold was measured on route-13 at FF in ``func`` only, and IR drop
+  on route-13 at TT only.
+- No capture pattern has been simulated on the netlist, and no fault
+  coverage has been computed.
+- The MBIST duration figures are being measured again (section 5.2), and
+  the hand-off view table is not filled in (section 9).
