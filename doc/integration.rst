@@ -248,7 +248,7 @@ both are the same hardened block. A distinct value needs a second hardened
 block. Its manufacturer field is 0x000, which is not a JEDEC code, so the
 chip's own TAP must carry the chip's identification.
 
-``test_mode`` and ``scan_en`` can be shared, since both instances are always
+``test_mode`` and ``scan_en`` can drive both instances, since they are always
 in the same mode. Each instance has its own 16 ``scan_in`` and 16
 ``scan_out`` pins, and whether they reach separate tester channels or are
 joined into longer chains is the top's choice. A joined chain that enters
