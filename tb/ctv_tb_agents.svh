@@ -800,6 +800,9 @@ longint     jtag_issued;
 longint     jtag_finished;
 bit         jtag_pending;
 bit         jtag_tdo;
+longint     jtag_edge_cycle;
+longint     jtag_scan_first;
+longint     jtag_scan_last;
 
 initial begin
   tms <= 1'b1;
@@ -818,7 +821,8 @@ end
 
 always @(posedge tck) begin
   if (jtag_pending) begin
-    jtag_tdo = tdo;
+    jtag_tdo        = tdo;
+    jtag_edge_cycle = core_cycle;
     jtag_finished++;
     jtag_pending = 1'b0;
   end

@@ -97,7 +97,9 @@ static task jtag_reset();
   jtag_step(1'b0, 1'b0, unused);
 endtask
 
-// From Run-Test/Idle back to Run-Test/Idle; bits shift least significant first
+// From Run-Test/Idle back to Run-Test/Idle; bits shift least significant first.
+// jtag_scan_first and jtag_scan_last hold the core cycle counts at the tck
+// edges that leave and reenter Run-Test/Idle.
 static task jtag_shift(input bit instruction, input int length, input logic [63:0] data_in,
                        output logic [63:0] data_out);
   bit bit_out;
@@ -105,6 +107,7 @@ static task jtag_shift(input bit instruction, input int length, input logic [63:
   while (tap_state == TAP_RESET)
     jtag_step(1'b0, 1'b0, bit_out);
   jtag_step(1'b1, 1'b0, bit_out);
+  jtag_scan_first = jtag_edge_cycle;
   if (instruction)
     jtag_step(1'b1, 1'b0, bit_out);
   jtag_step(1'b0, 1'b0, bit_out);
@@ -115,6 +118,7 @@ static task jtag_shift(input bit instruction, input int length, input logic [63:
   end
   jtag_step(1'b1, 1'b0, bit_out);
   jtag_step(1'b0, 1'b0, bit_out);
+  jtag_scan_last = jtag_edge_cycle;
 endtask
 
 static task jtag_instruction(input logic [3:0] code);

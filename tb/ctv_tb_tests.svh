@@ -73,6 +73,9 @@ static task bench_initialize();
   jtag_issued         = 0;
   jtag_finished       = 0;
   jtag_pending        = 1'b0;
+  jtag_edge_cycle     = 0;
+  jtag_scan_first     = 0;
+  jtag_scan_last      = 0;
   tap_checks          = 1'b0;
 
   model_depth             = 0;
@@ -459,8 +462,9 @@ static task mbist_status(output logic [31:0] status);
   status = value[31:0];
 endtask
 
-// One March C- run through the TAP; returns the status and the core cycles
-// from the first scan to the scan that saw it done
+// One March C- run through the TAP. The core cycles are counted from the
+// first tck edge of the MBIST_CTRL instruction scan to the last edge of the
+// status scan that reads the end of the run.
 static task mbist_run(output logic [31:0] status, output int cycles);
   longint start;
   longint request;
@@ -468,9 +472,10 @@ static task mbist_run(output logic [31:0] status, output int cycles);
   bit busy_seen;
   int polls;
 
-  start = core_cycle;
   mbist_window = 1'b1;
-  mbist_control(2'b01);
+  jtag_instruction(IR_MBIST_CTRL);
+  start = jtag_scan_first;
+  jtag_data(2, 64'h1, value);
 
   // Update-DR was one tck before the scan returned
   request = core_cycle;
@@ -493,7 +498,7 @@ static task mbist_run(output logic [31:0] status, output int cycles);
     if (polls > 60)
       finish_fail($sformatf("MBIST still busy after %0d status reads (%08h)", polls, status));
   end
-  cycles = int'(core_cycle - start);
+  cycles = int'(jtag_scan_last - start);
   if (!busy_seen && !status[3])
     bench_error("MBIST_STATUS never showed BUSY after START");
   mbist_control(2'b00);
