@@ -331,19 +331,20 @@ task automatic jtag_step(input bit mode_bit, input bit data_bit, output logic da
 endtask
 
 // From Run-Test/Idle back to Run-Test/Idle, least significant bit first.
-// The capture and update edges are returned as core_clk cycle counts.
+// The tck edges that leave and reenter Run-Test/Idle are returned as
+// core_clk cycle counts.
 task automatic jtag_shift(input bit instruction, input int length, input logic [31:0] data_in,
-                          output logic [31:0] data_out, output longint capture_cycle,
-                          output longint update_cycle);
+                          output logic [31:0] data_out, output longint first_cycle,
+                          output longint last_cycle);
   logic bit_out;
 
   data_out = '0;
   jtag_step(1'b1, 1'b0, bit_out);
+  first_cycle = core_cycle;
   if (instruction)
     jtag_step(1'b1, 1'b0, bit_out);
   jtag_step(1'b0, 1'b0, bit_out);
   jtag_step(1'b0, 1'b0, bit_out);
-  capture_cycle = core_cycle;
   for (int index = 0; index < length; index++) begin
     jtag_step(index == length - 1, data_in[index], bit_out);
     data_out[index] = bit_out;
@@ -352,15 +353,14 @@ task automatic jtag_shift(input bit instruction, input int length, input logic [
   end
   jtag_step(1'b1, 1'b0, bit_out);
   jtag_step(1'b0, 1'b0, bit_out);
-  update_cycle = core_cycle;
+  last_cycle = core_cycle;
 endtask
 
-task automatic jtag_instruction(input logic [3:0] code);
+task automatic jtag_instruction(input logic [3:0] code, output longint first_cycle);
   logic [31:0] captured;
-  longint      capture_cycle;
-  longint      update_cycle;
+  longint      last_cycle;
 
-  jtag_shift(1'b1, 4, 32'(code), captured, capture_cycle, update_cycle);
+  jtag_shift(1'b1, 4, 32'(code), captured, first_cycle, last_cycle);
   if (captured[3:0] !== 4'b0001)
     bench_error($sformatf("instruction register captured %b, expected 0001", captured[3:0]));
 endtask
@@ -393,8 +393,8 @@ task automatic mbist_test();
   realtime     released;
   longint      sweep_start;
   longint      start_cycle;
-  longint      capture_cycle;
-  longint      update_cycle;
+  longint      first_cycle;
+  longint      last_cycle;
   longint      cycles;
   logic [31:0] idcode;
   logic [31:0] expected_idcode;
@@ -419,22 +419,22 @@ task automatic mbist_test();
 
   // IDCODE is selected after reset
   jtag_step(1'b0, 1'b0, unused[0]);
-  jtag_shift(1'b0, 32, 32'h0, idcode, capture_cycle, update_cycle);
+  jtag_shift(1'b0, 32, 32'h0, idcode, first_cycle, last_cycle);
   if (idcode !== expected_idcode)
     bench_error($sformatf("IDCODE reads %08h, expected %08h", idcode, expected_idcode));
 
-  // START
-  jtag_instruction(INSTRUCTION_MBIST_CTRL);
-  jtag_shift(1'b0, 2, 32'b01, unused, capture_cycle, start_cycle);
-  $display("[%0.3f ns] START written, core_clk cycle %0d", $realtime, start_cycle);
+  // START, counted from the first tck edge of its instruction scan
+  jtag_instruction(INSTRUCTION_MBIST_CTRL, start_cycle);
+  jtag_shift(1'b0, 2, 32'b01, unused, first_cycle, last_cycle);
+  $display("[%0.3f ns] START written, core_clk cycle %0d", $realtime, last_cycle);
 
-  // Status polls
-  jtag_instruction(INSTRUCTION_MBIST_STATUS);
+  // Status polls, each counted to its last tck edge
+  jtag_instruction(INSTRUCTION_MBIST_STATUS, first_cycle);
   polls = 0;
   do begin
-    jtag_shift(1'b0, 32, 32'h0, status, capture_cycle, update_cycle);
+    jtag_shift(1'b0, 32, 32'h0, status, first_cycle, last_cycle);
     polls++;
-    cycles = capture_cycle - start_cycle;
+    cycles = last_cycle - start_cycle;
   end while (status[0] !== 1'b1 && status[3] !== 1'b1 && cycles < MBIST_LIMIT);
 
   $display("[%0.3f ns] MBIST_STATUS %08h after %0d polls: DONE %b FAIL %b BUSY %b REFUSED %b macro %0d address %0d",
@@ -453,7 +453,7 @@ task automatic mbist_test();
 
   if (status[0] === 1'b1)
     $display("FIGURE gate_mbist_cycles %0d", cycles);
-  finish_run($sformatf("DONE read %0d core_clk cycles after START", cycles));
+  finish_run($sformatf("DONE read %0d core_clk cycles after the MBIST_CTRL scan began", cycles));
 endtask
 
 // --------------------------------------------------------------------------
