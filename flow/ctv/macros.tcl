@@ -78,21 +78,28 @@ foreach low $stage_lo high $stage_hi lane {0 1 2 3} {
 # Cache field
 # --------------------------------------------------------------------------
 
-# Along the north edge from the north-west towards the centre, flush with the
-# core so that no short rows remain above. Each bank is a facing pair, low
-# half with pins east and high half with pins west, around a channel wide
-# enough for tapped rows, so the collar logic sits beside the pins. The tag
-# and state macros form one more pair of stacked columns between banks 1
-# and 2, where every bank's lookup logic can reach them.
-set data_y [expr {$core_y1 - $tall_height}]
+# Along the north edge from the north-west towards the centre. Each bank is
+# a facing pair, low half with pins east and high half with pins west,
+# around a channel wide enough for tapped rows, so the collar logic sits
+# beside the pins. The tag and state macros form one more pair of stacked
+# columns between banks 1 and 2, where every bank's lookup logic can reach
+# them.
+#
+# The field stands below a routing strip along the north core edge. Flush
+# with the edge, M6 was the only horizontal layer over the macros, and the
+# north pins above bank 2 met the wires along the field at the mouth of its
+# channel (the trial global routes of route-8 and route-11 peaked there at
+# 145%, near x = 239 um).
+set field_top [expr {$core_y1 - $north_strip}]
+set data_y    [expr {$field_top - $tall_height}]
 set x      [expr {$core_x0 + $cache_west}]
 set pair_step [expr {2 * $data_width + $cache_channel + $back_gap}]
 foreach bank {0 1 tags 2 3} {
     set east_x [expr {$x + $data_width + $cache_channel}]
     if {$bank eq "tags"} {
-        put_macro [lindex $tags 0] $x      [expr {$core_y1 - $short_height}] MY
+        put_macro [lindex $tags 0] $x      [expr {$field_top - $short_height}] MY
         put_macro [lindex $tags 1] $x      $data_y MY
-        put_macro [lindex $tags 2] $east_x [expr {$core_y1 - $short_height}] R0
+        put_macro [lindex $tags 2] $east_x [expr {$field_top - $short_height}] R0
         put_macro [lindex $tags 3] $east_x $data_y R0
     } else {
         put_macro [lindex $data_lo $bank] $x      $data_y MY
@@ -108,7 +115,7 @@ foreach bank {0 1 tags 2 3} {
 # North-east of the centre, beside the cache field, with its pins east
 # towards the localizer.
 set queue_x $x
-put_macro [lindex $queue 0] $queue_x [expr {$core_y1 - $queue_height}] MY
+put_macro [lindex $queue 0] $queue_x [expr {$field_top - $queue_height}] MY
 set localizer_width [expr {$core_x1 - $queue_x - $queue_width}]
 if {$localizer_width < 20.0} {
     error "macros: $localizer_width um east of the verdict queue is too narrow for the localizer"
@@ -158,4 +165,31 @@ foreach left $placed {
             keep_out $lx1 $bottom $rx0 $top
         }
     }
+}
+
+# --------------------------------------------------------------------------
+# North routing strip
+# --------------------------------------------------------------------------
+
+# The rows above the field are cut back to its ends, so the strip carries
+# only wires and no M1 or M2 rails. A placement blockage would not do,
+# because tapcell fills blocked rows with taps and end caps.
+set field_x0 [expr {$core_x0 + $cache_west - $macro_halo}]
+set field_x1 [expr {$queue_x + $queue_width + $macro_halo}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < round($field_top * $dbu)} continue
+    set site    [$row getSite]
+    set orient  [$row getOrient]
+    set name    [$row getName]
+    set spacing [$row getSpacing]
+    set row_x0  [$box xMin]
+    set row_x1  [$box xMax]
+    set row_y   [$box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr {(round($field_x0 * $dbu) - $row_x0) / $spacing}]
+    set east_x     [expr {$row_x0 + (round($field_x1 * $dbu) - $row_x0 + $spacing - 1) / $spacing * $spacing}]
+    set east_sites [expr {($row_x1 - $east_x) / $spacing}]
+    odb::dbRow_create $block ${name}_west $site $row_x0 $row_y $orient HORIZONTAL $west_sites $spacing
+    odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $spacing
 }

@@ -67,6 +67,7 @@ set cache_west      21.6
 set cache_channel   30.0
 set queue_gap       10.8
 set corridor_min    21.6
+set north_strip     5.4
 
 # --------------------------------------------------------------------------
 # Pins and layers
