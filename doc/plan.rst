@@ -443,6 +443,12 @@ passthrough stages. The lanes form a row along the south, each between its two
 staging macros, whose pin edges face it. The MBIST controller, APB registers,
 TAP and reset synchronizers lie in a strip along the south edge.
 
+The cache field and the verdict queue stand below a 5.4 um strip along the
+north edge of the core. The rows of the strip are cut back to the ends of
+the field, so that it carries only wires. Flush with the edge, the field left M6
+as the only horizontal layer over its macros, and the wires of the north
+pins above bank 2 crowded the mouth of that bank's channel.
+
 The next table checks the north-to-south stack where it is tallest, at the
 cache field. The band heights are estimates from the cell areas of section 2
 at a local density of 70%.
@@ -454,7 +460,8 @@ Cache field (``fakeram_256x128``, 84.0 um tall)             84
 Lanes with their staging macros (10,900 um2 of cells at     59
 70% plus 5,618 um2 of macros, across 360 um)
 Test and register strip (1,250 um2 of cells at 70%)         5
-Corridor and halos (remainder)                              32
+North routing strip                                         5.4
+Corridor and halos (remainder)                              26.6
 Core height                                                 180
 ==========================================================  ============
 
@@ -486,7 +493,8 @@ The north edge is the densest. Its ``m_axi_*`` pins are placed at the centre and
 the ``upd_*`` and ``vrd_*`` pins east of the centre. Even if all 601 had to fit
 into the middle half of the edge (180 um), they would be 0.30 um (6 tracks)
 apart. The cache macros block only M1 to M4, so the north pins reach their
-logic on M5 and above across the cache field.
+logic on M5 and above across the cache field, and on M2 to M7 along the
+routing strip above it.
 
 10 Power grid and IR drop
 =========================
