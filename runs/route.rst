@@ -450,3 +450,86 @@ capacitance limit (worst 15.33 of 23.04 fF), and every port meets a buffer.
 The check's only failing item was the pending row for the slew pin, which
 no longer matched anything ("nothing fails under the pending row: remove
 the row"); the row has since been removed.
+
+15 route-15: the clock tree rebuilt, routed on the old floorplan
+================================================================
+
+15.1 Cause of the clock misses
+------------------------------
+
+signoff-5 failed ``clocks`` on two items. Both came from one cause: each of
+the 21 macro clock pins had been hung on the nearest register leaf net after
+the tree was built. A macro clock pin loads 25 fF, as much as about 40 flop
+clock pins, and the leaf buffers are ``BUFx4``. An own timing run on
+signoff-5's database and TT parasitics listed 284 clock pins over 60 ps at
+TT. They sit on 22 leaf nets, and 21 of those are the leaves that carry a
+macro pin (12 to 16 flops and one macro each, worst 84.8 ps). The 22nd is a
+``BUFx12`` net that feeds four clock gates of the scoreboard over 164 um
+(``clknet_leaf_16_core_clk``, 55.5 ps). Every other leaf has 5 sinks in the
+median and stays under 54 ps. The 12 port registers that arrived late at SS
+(``u_axi_fill.rsp_data[*]``, up to 511.9 ps against a mean of 458.1 ps) all
+share ``clknet_leaf_387_core_clk`` with the clock pin of
+``u_node_cache.bank[2].u_data_lo``. No port register outside the macro
+leaves was more than 48 ps from the mean.
+
+15.2 Fix and trials at the clock stage
+--------------------------------------
+
+Each macro now gets a ``BUFx8`` leaf buffer of its own beside its clock pin,
+fed from the net that feeds the nearest register leaf, so the macro sits at
+the same tree depth as the registers. Repeaters at most 150 um apart
+(``clock_buffer_distance``) split the long nets that feed clock gates. The
+clock stage now reports, at SS, TT and FF in each of the four modes, the
+worst clock-pin slew with the count over 54 ps and the farthest arrival of
+the ``core_clk`` port registers from their mean (``flow/ctv/clock_report.tcl``,
+placement estimates). On route-14's placed database the report read 84.6 ps
+and 298 pins over 54 ps at TT, and a farthest port register at +38.9 ps at
+SS, close to what sign-off measured on the routed layout (84.8 ps, 300 pins
+over 54 ps).
+
+The next table gives the trials, each a clock stage on route-14's placement
+in ``func`` mode.
+
+=========  ====================================  =========  ========  ===========  ===========  =========
+Trial      Tree settings                         TT slew    Over 54   Spread TT    Spread SS    Mean TT
+                                                 (ps)       ps (TT)   (ps)         (ps)         (ps)
+=========  ====================================  =========  ========  ===========  ===========  =========
+route-14   macros on register leaves             84.6       298       +27.9        +38.9        328.3
+clock-1    macro leaf buffers                    51.0       0         +14.4        +20.2        328.3
+clock-2    clock-1, sink slew 60 ps              51.0       0         +14.4        +20.2        328.3
+clock-3    clock-1, repeaters 80 um apart        42.7       0         -7.7         +8.2         429.0
+clock-4    clock-1, aim slew 45 ps               49.9       0         +17.1        +20.6        321.5
+clock-5    clock-1, repeaters 150 um apart       44.0       0         +8.0         +13.6        330.7
+=========  ====================================  =========  ========  ===========  ===========  =========
+
+clock-2 built the same tree as clock-1. clock-3 met both limits best but
+added about 100 ps of insertion delay to the whole tree, so clock-5 was
+taken. Its setup slack at the clock stage was +5.8 ps against +0.2 ps on
+route-14, for 133 um2 more cell area.
+
+15.3 Routed result
+------------------
+
+route-15 is commit ``ef69f30``'s flow (clock-5) on route-14's floorplan,
+built from synthesis in a new folder. Its placement is route-14's, and the
+clock reports read as clock-5 in every mode (worst TT slew 44.0 ps, port
+registers within +13.8 ps at SS). The route did not close. The first global
+route put its tightest area at (239.4, 191.5) um, 123% of what detailed
+routing can fill, the north channel mouth again. The detailed route left 278
+violations after 20 rounds (route-14: 290), which the ECO's first pass
+cleared, but on extracted wires the ECO read setup slack near -230 ps and 87
+pins over their slew limit, and undid each of its three rounds. The nets
+behind those pins ran 150 to 270 um along the north edge, at x = 186 to 262
+um and y = 190 to 211 um, between pins that lie 45 to 70 um apart. The
+reroute stage took 50 of them up and routed them again (to 54 to 159 um),
+but its 6-round detailed route left 3,397 violations. The new route check
+fails the layout on them::
+
+    FAIL route: 3397 violations left by the detailed router in reroute.drc.rpt: ...
+    PASS route: setup at SS (slow) on extracted wires, worst slack +14.053 ps, no endpoint below zero
+    PASS route: hold at FF (fast) on extracted wires, worst slack +3.455 ps, no endpoint below zero
+
+route-15 is therefore not a candidate. It shows review finding RV-2 on a new
+tree, which the floorplan change of route-16 addresses, and the reroute
+stage now gives its detailed route the main route's 20 rounds when the
+short pass leaves violations.
