@@ -9,6 +9,7 @@ SDC     := constraints/ctv_func.sdc
 include tools/tools.mk
 include tools/gatesim.mk
 include model/model.mk
+include flow/handoff.mk
 
 .DEFAULT_GOAL := all
 
@@ -201,10 +202,8 @@ own-checks: $(BUILD)/final/$(TOP).gds check-cases
 	@cmp -s $(CHAINS) handoff/ctv_scan_chains.txt \
 		|| { echo "handoff/ctv_scan_chains.txt is not the one this layout gives"; exit 1; }
 
-# The chain definitions of the scan test, committed as a hand-off file
-handoff: $(BUILD)/final/$(TOP).gds
-	@mkdir -p handoff
-	cp $(CHAINS) handoff/ctv_scan_chains.txt
+# The hand-off views and the committed chain file are built by the handoff
+# rule of flow/handoff.mk.
 
 # Hold margins of the crossings if the tester pulsed the three clocks
 # together in capture (the plan, section 12.1, pulses one at a time)
