@@ -158,7 +158,7 @@ def design_setup(platform, corner, netlist, top):
             f"read_verilog {{{netlist}}}\n"
             f"link_design {top}\n"
             f"set unlinked 0\n"
-            f"foreach cell [get_cells *] {{ if {{[get_property $cell liberty_cell] eq \"\"}} {{ incr unlinked }} }}\n"
+            f"foreach cell [get_cells *] {{ if {{[get_property $cell liberty_cell] in {{\"\" NULL}}}} {{ incr unlinked }} }}\n"
             f"puts \"fact cells [llength [get_cells *]]\"\n"
             f"puts \"fact no_liberty $unlinked\"\n")
 
