@@ -290,8 +290,9 @@ proc scan_reverse {tour_name pos_name low high} {
 
 # Shortens a path by 2-opt and or-opt moves. The two end nodes stay, and
 # every move keeps each clock segment on its own run of positions, so a
-# segment keeps its place in the chain.
-proc scan_improve {xs ys tour segment_of first last near} {
+# segment keeps its place in the chain. A move is priced by the command
+# prefix price, called with xs, ys and two nodes.
+proc scan_improve {xs ys tour segment_of first last near {price scan_gap}} {
     set pos [lrepeat [llength $xs] -1]
     set index 0
     foreach node $tour {
@@ -330,9 +331,9 @@ proc scan_improve {xs ys tour segment_of first last near} {
             } else {
                 set b [lindex $tour [expr {$i - 1}]]
             }
-            set old [scan_gap $xs $ys $a $b]
+            set old [{*}$price $xs $ys $a $b]
             foreach c [lindex $near $a] {
-                set new [scan_gap $xs $ys $a $c]
+                set new [{*}$price $xs $ys $a $c]
                 if {$new >= $old} {
                     break
                 }
@@ -352,7 +353,7 @@ proc scan_improve {xs ys tour segment_of first last near} {
                         set range [list $i [expr {$j - 1}]]
                     }
                 }
-                if {$new + [scan_gap $xs $ys $b $e] < $old + [scan_gap $xs $ys $c $e]} {
+                if {$new + [{*}$price $xs $ys $b $e] < $old + [{*}$price $xs $ys $c $e]} {
                     scan_reverse tour pos {*}$range
                     set touched [list $a $b $c $e]
                     break
@@ -370,13 +371,13 @@ proc scan_improve {xs ys tour segment_of first last near} {
                 set tail [lindex $tour $end]
                 set p    [lindex $tour [expr {$i - 1}]]
                 set n    [lindex $tour [expr {$end + 1}]]
-                set saved [expr {[scan_gap $xs $ys $p $a] + [scan_gap $xs $ys $tail $n] - [scan_gap $xs $ys $p $n]}]
+                set saved [expr {[{*}$price $xs $ys $p $a] + [{*}$price $xs $ys $tail $n] - [{*}$price $xs $ys $p $n]}]
                 if {$saved <= 0} {
                     continue
                 }
                 foreach {near_end far_end} [list $a $tail $tail $a] {
                     foreach c [lindex $near $near_end] {
-                        set joint [scan_gap $xs $ys $near_end $c]
+                        set joint [{*}$price $xs $ys $near_end $c]
                         if {$joint >= $saved} {
                             break
                         }
@@ -396,10 +397,10 @@ proc scan_improve {xs ys tour segment_of first last near} {
                             set u [lindex $tour $gap]
                             set v [lindex $tour [expr {$gap + 1}]]
                             if {$gap == $j} {
-                                set cost [expr {$joint + [scan_gap $xs $ys $far_end $v] - [scan_gap $xs $ys $u $v]}]
+                                set cost [expr {$joint + [{*}$price $xs $ys $far_end $v] - [{*}$price $xs $ys $u $v]}]
                                 set leading $near_end
                             } else {
-                                set cost [expr {$joint + [scan_gap $xs $ys $u $far_end] - [scan_gap $xs $ys $u $v]}]
+                                set cost [expr {$joint + [{*}$price $xs $ys $u $far_end] - [{*}$price $xs $ys $u $v]}]
                                 set leading $far_end
                             }
                             if {$cost >= $saved} {
