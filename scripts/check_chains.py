@@ -113,6 +113,7 @@ class Netlist:
         self.loads = {}
         self.driver = {}
         self.aliases = {}
+        self.branch_cache = {}
         body = text[text.index(";") + 1:text.rindex("endmodule")]
         for statement in self.statements(body):
             words = statement.split(None, 1)
@@ -164,6 +165,42 @@ class Netlist:
                 pins[pin] = plain(net)
         self.cells[plain(name)] = (master, pins)
 
+    def root_branch(self, net, cache):
+        """Clock port, root branch and edge behind a clock net. The branch is
+        the cell hanging from the first net below the port that feeds more
+        than one pin, or the register itself when it hangs there."""
+        if net in cache:
+            return cache[net]
+        start = net
+        path = []
+        inverted = False
+        while net in self.driver:
+            name, _ = self.driver[net]
+            master, pins = self.cells[name]
+            if CLOCK_GATE.match(master):
+                upstream = pins.get("CLK")
+            elif BUFFER.match(master) or INVERTER.match(master):
+                upstream = pins.get("A")
+                inverted ^= bool(INVERTER.match(master))
+            else:
+                cache[start] = (f"logic cell {name}", None, False)
+                return cache[start]
+            path.append(name)
+            if upstream is None or len(path) > 64:
+                cache[start] = (f"open pin of {name}", None, False)
+                return cache[start]
+            net = upstream
+        if self.ports.get(net) != "input":
+            cache[start] = (f"undriven net {net}", None, False)
+            return cache[start]
+        port = net
+        below = len(path) - 1
+        while below >= 0 and len(self.loads.get(net, [])) == 1:
+            net = self.cells[path[below]][1].get("Y") or self.cells[path[below]][1].get("GCLK")
+            below -= 1
+        cache[start] = (port, path[below] if below >= 0 else None, inverted)
+        return cache[start]
+
     def clock_source(self, net, cache):
         """Clock port behind a net and whether it reaches the flop inverted."""
         if net in cache:
@@ -190,7 +227,7 @@ class Netlist:
 # Rules on the chain file alone
 # --------------------------------------------------------------------------
 
-def check_file(chains, count):
+def check_file(chains, count, before_tree):
     if sorted(chains) != list(range(count)):
         fail("chains", f"chains {sorted(chains)} where 0 to {count - 1} are due")
     lengths = []
@@ -222,13 +259,16 @@ def check_file(chains, count):
         roots = [flop[2] for flop in flops]
         runs = [root for position, root in enumerate(roots) if position == 0 or roots[position - 1] != root]
         if len(runs) != len(set(runs)):
-            fail("domains", f"chain {index} visits a clock twice: {' '.join(runs)}")
+            fail("domains", f"chain {index} visits a clock or root branch twice: {' '.join(runs)}")
+        unnamed = [element[1] for element in elements if "/" not in element[2]]
+        if unnamed and not before_tree:
+            fail("branch", f"chain {index}: {len(unnamed)} elements name no root branch, such as {unnamed[0]}")
         for element, after in zip(elements, elements[1:] + [("scan_out", "", "")]):
             if element[0] == "flop" and after[0] != "flop" and any(word in element[1] for word in FORBIDDEN_END):
                 fail("end", f"chain {index}: synchronizer flop {element[1]} feeds {after[0]} {after[1]}".rstrip())
         lengths.append(len(flops))
     for rule, text in (("lockup", f"{sum(chain['lockups'] for chain in chains.values())} lockup latches, "
-                                  "one at each change of clock"),
+                                  "one at each change of clock or root branch"),
                        ("end", "no run ends on a synchronizer's first stage")):
         if not any(line.startswith(f"FAIL {rule}:") for line in failures):
             passed(rule, text)
@@ -324,20 +364,24 @@ def walk_chain(netlist, index, clock_cache):
                 fail("scan_out", f"gate {name} on scan_out[{index}] takes {other}, not test_mode")
             return elements, inversions, name
         root, fall = netlist.clock_source(pins.get("CLK", ""), clock_cache)
+        port, top, _ = netlist.root_branch(pins.get("CLK", ""), netlist.branch_cache)
+        branch = f"{port}/{top or name}" if netlist.ports.get(port) == "input" else port
         if SCAN_FLOP.match(master):
-            elements.append(("flop", name, root, fall, pins.get("CLK")))
+            elements.append(("flop", name, root, fall, pins.get("CLK"), branch))
             inversions += 1
             net = pins.get("QN")
         else:
-            elements.append(("lockup", name, root, fall, pins.get("CLK")))
+            elements.append(("lockup", name, root, fall, pins.get("CLK"), branch))
             net = pins.get("Q")
         if net is None:
             fail("order", f"chain {index}: {name} has no output net")
             return elements, inversions, None
 
 
-def check_netlist(netlist, chains, count):
+def check_netlist(netlist, chains, count, before_tree):
     clock_cache = {}
+    crossings = 0
+    branches = {}
     on_chain = set()
     gates = {}
     flops_total = 0
@@ -349,11 +393,18 @@ def check_netlist(netlist, chains, count):
         flops_total += len(flops)
         on_chain.update(element[1] for element in walked)
 
-        if [(kind, name, root) for kind, name, root, _, _ in walked] != listed["elements"]:
+        traced = [(kind, name, root if before_tree else branch) for kind, name, root, _, _, branch in walked]
+        if [element[:2] for element in traced] != [element[:2] for element in listed["elements"]]:
             mismatch = next((position for position, (got, want) in
-                             enumerate(zip([e[:3] for e in walked], listed["elements"])) if got != want),
-                            min(len(walked), len(listed["elements"])))
+                             enumerate(zip([e[:2] for e in traced], [e[:2] for e in listed["elements"]]))
+                             if got != want), min(len(traced), len(listed["elements"])))
             fail("order", f"chain {index}: the netlist and the chain file part at position {mismatch}")
+        else:
+            wrong = [(got, want) for got, want in zip(traced, listed["elements"]) if got[2] != want[2]]
+            if wrong:
+                got, want = wrong[0]
+                fail("branch", f"chain {index}: {len(wrong)} elements are not on the root branch the chain "
+                               f"file gives, such as {got[1]} on {got[2]}, not {want[2]}")
         # Repair may add inverter pairs, which keep the chain's polarity
         extra = inversions - listed["inversions"]
         if extra % 2 or extra < 0:
@@ -361,8 +412,29 @@ def check_netlist(netlist, chains, count):
                                f"{listed['inversions']} in the chain file")
         added_inverters += extra
 
+        # Each change of root branch between two flops needs a lockup latch
+        # on the branch of the flop before it, found here from the netlist alone.
+        launch = None
+        latched = False
+        bare = []
+        for kind, name, root, fall, clock, branch in walked:
+            key = root if before_tree else branch
+            if kind == "lockup":
+                latched = True
+                continue
+            branches.setdefault(root, set()).add(key)
+            if launch is not None and launch[1] != key:
+                crossings += 1
+                if not latched:
+                    bare.append(f"{launch[0]} ({launch[1]}) and {name} ({key})")
+            launch = (name, key)
+            latched = False
+        if bare:
+            fail("lockup", f"chain {index}: {len(bare)} changes of clock or root branch in the netlist "
+                           f"without a lockup latch, first between {bare[0]}")
+
         rising_seen = False
-        for position, (kind, name, root, fall, clock) in enumerate(walked):
+        for position, (kind, name, root, fall, clock, branch) in enumerate(walked):
             if netlist.ports.get(root) != "input":
                 fail("clock", f"chain {index}: the clock of {name} comes from {root}")
             if kind == "flop" and not fall:
@@ -371,9 +443,9 @@ def check_netlist(netlist, chains, count):
                 fail("edge", f"chain {index}: falling-edge flop {name} follows a rising-edge flop")
             if kind == "lockup":
                 before = walked[position - 1] if position else None
-                # After the clock tree the two sit on different leaf nets, so
-                # the clock is compared at its root and edge.
-                if before is None or before[2] != root or before[3] != fall:
+                # Before the clock tree only the port and edge can be compared
+                if before is None or before[2] != root or before[3] != fall \
+                        or (not before_tree and before[5] != branch):
                     fail("lockup", f"chain {index}: {name} is not clocked like the flop before it")
                 if before is not None and before[3]:
                     fail("lockup", f"chain {index}: {name} follows the falling-edge flop {before[1]}")
@@ -391,6 +463,11 @@ def check_netlist(netlist, chains, count):
     if added_inverters:
         print(f"note inversions: {added_inverters} inverters on the chains beyond the flops, in pairs")
     passed("netlist", f"{flops_total} flops walked from scan_in to scan_out")
+    if not any(line.startswith("FAIL lockup:") for line in failures):
+        kind = "clock domains" if before_tree else "root branches"
+        held = ", ".join(f"{root} {len(keys)}" for root, keys in sorted(branches.items()))
+        passed("lockup", f"{crossings} changes of {kind} in the netlist, each behind a lockup latch "
+                         f"clocked like the flop before it; {kind} with scan flops: {held}")
     return gates
 
 
@@ -466,14 +543,16 @@ def check_wire(chains, places, gates):
 
 def main():
     parser = argparse.ArgumentParser(description="Holds ctv's scan chains to the chain file and the scan rules.")
-    parser.add_argument("--chains", required=True, help="chain file written by stitch_scan_chains")
+    parser.add_argument("--chains", required=True, help="chain file written by the scan stitching or the reordering after the tree")
     parser.add_argument("--netlist", help="Verilog netlist after stitching")
     parser.add_argument("--def", dest="def_file", help="DEF after stitching, for the scan wire length")
     parser.add_argument("--count", type=int, default=16, help="number of chains")
+    parser.add_argument("--before-tree", action="store_true",
+                        help="chains of the stitched placement, compared by clock port, not root branch")
     args = parser.parse_args()
 
     chains = read_chain_file(args.chains)
-    check_file(chains, args.count)
+    check_file(chains, args.count, args.before_tree)
 
     platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     gates = {}
@@ -482,7 +561,7 @@ def main():
         if not outputs:
             fail("netlist", f"no LEF views under {platform}")
     if args.netlist:
-        gates = check_netlist(Netlist(args.netlist, outputs), chains, args.count)
+        gates = check_netlist(Netlist(args.netlist, outputs), chains, args.count, args.before_tree)
     if args.def_file:
         check_wire(chains, read_def_places(args.def_file, sizes), gates)
 
