@@ -624,7 +624,8 @@ one flop of each other. The frozen netlist has 56,321 scan flops, which
 gives 3,520 or 3,521 a chain, and loading one pattern takes 3,521 shift
 cycles, 35 us at 10 ns. The stitching script writes the chain definitions
 (``handoff/ctv_scan_chains.txt``): scan-in, the ordered cells with their
-clock roots, the lockup latches, scan-out and the inversions.
+clock roots and root branches, the lockup latches, scan-out and the
+inversions.
 
 A lockup latch (``DLLx1``) is placed wherever a chain passes from one clock
 domain, or from one root branch of a clock tree, to another. In the shift mode
@@ -632,6 +633,43 @@ the three clocks are in phase but reach the flops through different trees. Clock
 gates are transparent while ``test_mode`` or ``scan_en`` is high. ``SDFHx1``
 has only an inverted output, so the chains invert between flops. Each
 ``scan_out`` is held at 0 while ``test_mode`` is low.
+
+A root branch is defined on the tree as built. The clock is traced from its
+port through the root buffer and any buffers of fanout one to the first net
+that feeds more than one cell. Each cell on that net starts one root branch,
+which holds everything the cell drives, so a buffer or clock gate further
+down belongs to the branch above it. A register on that net would be a branch
+of its own. Branches are named after their top cell (for example
+``core_clk/clkbuf_leaf_0_core_clk``), and the number of branches follows the
+tree settings.
+
+Root branches exist only once the tree is built, so the stitching after global
+placement places lockups at the domain crossings alone. The clock stage then
+reorders each chain into one run for each root branch it holds, with a lockup
+at every change of branch, and no flop leaves its chain. Each lockup takes
+the clock of the leaf net of the flop before it. ``DLLx1`` is transparent while
+its clock is low, so the value launched at a rising edge passes the latch half
+a period later, and the first flop of the next branch keeps half a period of
+hold margin against the skew between the branches. Within a run, flops on one
+leaf net are kept next to each other where the extra wire is small, because a
+hop between leaves needs hold buffers at the fast corner. On route-14's
+placement the reordering lengthens the scan connections (Manhattan, between
+cell centres) from 87,150 um, with the leaf order alone, to 105,520 um.
+
+The root branches of the tree that route-14's tree settings build on its
+placement are listed below, with the scan flops on each.
+
+==========  ========  ==========================================
+Clock       Branches  Scan flops on each branch
+==========  ========  ==========================================
+core_clk    4         22,668, 20,799, 11,162 and 1,280
+pclk        5         102, 100, 91, 33 and 30
+tck         4         47, 9, 0 and 0
+==========  ========  ==========================================
+
+Every chain holds flops of all four ``core_clk`` branches. Chain 4 also holds
+the two ``tck`` branches and chain 7 the five ``pclk`` branches, which gives 3
+lockups on 14 chains, 5 on chain 4 and 8 on chain 7, 55 in all.
 
 Flops make up about 77% of the cell area, which puts the mean distance between
 neighbouring flops at about 1 um. A nearest-neighbour order within each
