@@ -82,6 +82,12 @@ if {[llength $nets] > 0} {
     }
     global_route -end_incremental -congestion_report_file $reports/reroute.congestion.rpt
     detailed_route -output_drc $reports/reroute.drc.rpt -droute_end_iter $eco_route_rounds -verbose 1
+
+    # With many nets taken up at once (50 on route-15), the short pass left
+    # 3,397 violations: the router then gets the main route's rounds.
+    if {[file size $reports/reroute.drc.rpt] > 0} {
+        detailed_route -output_drc $reports/reroute.drc.rpt -droute_end_iter $route_rounds -verbose 1
+    }
     foreach net $nets {
         puts [format "reroute: net %s, %.1f um of wire after" [$net getName] [wire_length $net]]
     }
