@@ -21,6 +21,7 @@ PLACE       := flow/ctv/setup.tcl flow/ctv/place.tcl
 CLOCK       := flow/ctv/setup.tcl flow/ctv/clock.tcl flow/ctv/clock_report.tcl flow/lib/scan_order.tcl
 ROUTE       := flow/ctv/setup.tcl flow/ctv/route.tcl
 ECO         := flow/ctv/setup.tcl flow/ctv/eco.tcl
+HOLD        := flow/ctv/setup.tcl flow/ctv/hold.tcl
 REROUTE     := flow/ctv/setup.tcl flow/ctv/reroute.tcl
 FINAL       := flow/ctv/setup.tcl flow/ctv/final.tcl flow/lib/gds.py
 
@@ -32,7 +33,7 @@ PICTURE_WIDTH := 1200
 
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan place clock route eco reroute final picture early bumps checks check-cases own-checks capture-check handoff signoff equiv model clean FORCE
+.PHONY: all synth floorplan place clock route eco hold reroute final picture early bumps checks check-cases own-checks capture-check handoff signoff equiv model clean FORCE
 
 all: final
 
@@ -68,8 +69,11 @@ $(BUILD)/route.sha256: $(BUILD)/clock.sha256 FORCE
 $(BUILD)/eco.sha256: $(BUILD)/route.sha256 FORCE
 	$(call stamp,eco,$(BUILD)/route.sha256 $(ECO) $(FLOW_LIB))
 
-$(BUILD)/reroute.sha256: $(BUILD)/eco.sha256 FORCE
-	$(call stamp,reroute,$(BUILD)/eco.sha256 $(REROUTE) $(FLOW_LIB))
+$(BUILD)/hold.sha256: $(BUILD)/eco.sha256 FORCE
+	$(call stamp,hold,$(BUILD)/eco.sha256 $(HOLD) $(FLOW_LIB))
+
+$(BUILD)/reroute.sha256: $(BUILD)/hold.sha256 FORCE
+	$(call stamp,reroute,$(BUILD)/hold.sha256 $(REROUTE) $(FLOW_LIB))
 
 $(BUILD)/final.sha256: $(BUILD)/reroute.sha256 FORCE
 	$(call stamp,final,$(BUILD)/reroute.sha256 $(FINAL) $(FLOW_LIB))
@@ -141,10 +145,19 @@ $(BUILD)/eco.def: $(BUILD)/eco.sha256 $(BUILD)/routed.def
 		|| { tail -20 $(BUILD)/logs/eco.log; exit 1; }
 	@grep -h "^eco:" $(BUILD)/logs/eco.log
 
+# Hold at FF is repaired again with the fast corner alone, as sign-off
+# times it.
+hold: $(BUILD)/hold.def
+
+$(BUILD)/hold.def: $(BUILD)/hold.sha256 $(BUILD)/eco.def
+	$(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/hold.log flow/ctv/hold.tcl > /dev/null \
+		|| { tail -20 $(BUILD)/logs/hold.log; exit 1; }
+	@grep -h "^hold:" $(BUILD)/logs/hold.log
+
 # Nets whose pins break a slew limit after the ECO are routed again.
 reroute: $(BUILD)/reroute.def
 
-$(BUILD)/reroute.def: $(BUILD)/reroute.sha256 $(BUILD)/eco.def
+$(BUILD)/reroute.def: $(BUILD)/reroute.sha256 $(BUILD)/hold.def
 	$(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/reroute.log flow/ctv/reroute.tcl > /dev/null \
 		|| { tail -20 $(BUILD)/logs/reroute.log; exit 1; }
 	@grep -h "^reroute:" $(BUILD)/logs/reroute.log

@@ -13,10 +13,10 @@ import sys
 # --------------------------------------------------------------------------
 
 # Router reports in the order the flow writes them. The ECO's last pass
-# writes eco.drc.rpt in every run, while the port buffer pass and the
-# reroute write theirs only when they route, so an older copy of either is
-# left from an earlier run.
-ROUTER_REPORTS = ("eco.drc.rpt", "eco_ports.drc.rpt", "reroute.drc.rpt")
+# writes eco.drc.rpt in every run, while the port buffer pass, the hold
+# repair at FF and the reroute write theirs only when they route, so an
+# older copy of any of them is left from an earlier run.
+ROUTER_REPORTS = ("eco.drc.rpt", "eco_ports.drc.rpt", "hold.drc.rpt", "reroute.drc.rpt")
 ROUTE_REPORT = "final.route.rpt"
 
 # Corner, check and what the corner is called in the kit

@@ -18,7 +18,7 @@ source flow/lib/common.tcl
 source flow/lib/report.tcl
 
 set ::clock_tree_built 1
-open_stage eco
+open_stage hold
 set reports $build/reports
 set block   [ord::get_db_block]
 
