@@ -15,7 +15,7 @@ trap 'rm -f "$log"' EXIT
 failed=0
 count=0
 
-for input in tests/cases/*.def tests/cases/*.toml tests/cases/chains_*.txt tests/cases/mutants_*.txt \
+for input in tests/cases/*.def tests/cases/*.toml tests/cases/chains_*.txt tests/cases/chains_*.chains tests/cases/mutants_*.txt \
              tests/cases/route_*.pending; do
     [ -e "$input" ] || continue
     name=$(basename "$input")
@@ -27,6 +27,12 @@ for input in tests/cases/*.def tests/cases/*.toml tests/cases/chains_*.txt tests
         mutants_*)
             rule=$(sed -n 's/^name: *//p' "$input" | head -1)
             set -- python3 scripts/mutants.py --list "$input" ;;
+        chains_*.chains)
+            # A chain file that hides a root-branch crossing, traced in its
+            # netlist: the branch rule trips too, and the lockup rule must.
+            rule=lockup
+            only=no
+            set -- python3 scripts/check_chains.py --chains "$input" --netlist "${input%.chains}.v" --count 1 ;;
         chains_*)
             rule=${name#chains_}
             rule=${rule%%_*}
