@@ -20,7 +20,12 @@ set reports $build/reports
 set block   [ord::get_db_block]
 
 proc worst_hold {} {
-    regexp {(-?[0-9.]+)} [report_worst_slack -min -digits 2] -> slack
+    sta::redirect_string_begin
+    report_worst_slack -min -digits 2
+    set text [sta::redirect_string_end]
+    if {![regexp {(-?[0-9]+\.[0-9]+)} $text -> slack]} {
+        error "hold: unread worst slack report: $text"
+    }
     return $slack
 }
 
