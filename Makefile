@@ -1,5 +1,5 @@
 # ==========================================================================
-# Makefile: ctv build from RTL through placement
+# Makefile: ctv build from RTL to GDS, checks and hand-off views
 # ==========================================================================
 
 TOP     := ctv
@@ -26,6 +26,7 @@ REROUTE     := flow/ctv/setup.tcl flow/ctv/reroute.tcl
 FINAL       := flow/ctv/setup.tcl flow/ctv/final.tcl flow/lib/gds.py
 
 PICTURE       := runs/ctv_routed.png
+FLOORPLAN_PICTURE := runs/ctv_floorplan.png
 FINAL_DEF     := $(BUILD)/final/$(TOP).def
 FINAL_V       := $(BUILD)/final/$(TOP).v
 CHAINS        := $(BUILD)/scan_chains.txt
@@ -186,6 +187,10 @@ $(PICTURE): $(BUILD)/final/$(TOP).gds flow/lib/picture.tcl
 		PICTURE_WIDTH=$$(( 3 * $(PICTURE_WIDTH) )) \
 		openroad -no_init -no_splash -exit -threads 4 -log $(BUILD)/logs/picture.log flow/lib/picture.tcl > /dev/null
 	magick $(BUILD)/routed_large.png -resize $(PICTURE_WIDTH)x -colors 16 $@
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(BUILD)/floorplan_large.png \
+		PICTURE_WIDTH=$$(( 3 * $(PICTURE_WIDTH) )) PICTURE_WIRES=0 \
+		openroad -no_init -no_splash -exit -threads 4 -log $(BUILD)/logs/picture_floorplan.log flow/lib/picture.tcl > /dev/null
+	magick $(BUILD)/floorplan_large.png -resize $$(( $(PICTURE_WIDTH) / 2 ))x -colors 16 $(FLOORPLAN_PICTURE)
 
 # --------------------------------------------------------------------------
 # Bumps

@@ -16,9 +16,16 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
 }
 read_def $def
 
-# Cells, macros and pins, without the power grid
-save_image -width $width \
-    -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} \
-    -display_option {Misc/Instances/Names false} \
-    $picture
+# Cells, macros and pins, without the power grid. The floorplan picture
+# leaves out the signal and clock wires too, which hide the macros.
+set options [list {Nets/Power false} {Nets/Ground false} {Misc/Instances/Names false}]
+if {[info exists ::env(PICTURE_WIRES)] && !$::env(PICTURE_WIRES)} {
+    foreach kind {Signal Clock Reset {Tie off} Scan Analog} {
+        lappend options [list Nets/$kind false]
+    }
+}
+set arguments [list -width $width]
+foreach option $options {
+    lappend arguments -display_option $option
+}
+save_image {*}$arguments $picture
