@@ -106,9 +106,10 @@ set clock_root_buffer      BUFx24_ASAP7_75t_L
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew         40
 set clock_max_sink_slew    75
-# Repeaters at most 150 um apart: without them the nets that feed clock
-# gates spanned up to 164 um and their edges reached 56 ps at TT (route-13).
-set clock_buffer_distance  150
+# Repeaters at most 100 um apart: the nets that feed clock gates spanned up
+# to 164 um and their edges reached 56 ps at TT (route-13); at 150 um a
+# 137 um net to four lane gates still gave 59.8 ps (route-16).
+set clock_buffer_distance  100
 set clock_macro_buffer     BUFx8_ASAP7_75t_L
 set clock_cluster_size     30
 set clock_cluster_diameter 20
