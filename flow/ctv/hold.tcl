@@ -10,14 +10,15 @@ source flow/lib/report.tcl
 # pick from every corner loaded. The ECO sees both corners, sign-off one, so
 # their FF port budgets differ by a few ps: on route-16 the ECO read +3.5 ps
 # of hold where the fast corner alone gave -0.7 ps at an m_axi input. The
-# repair is therefore made again here with the fast corner alone, on
-# extracted wires, and only its new cells are routed.
+# endpoints under the hold margin with the fast corner alone get a delay
+# cell each in front of them. A full hold repair in this session can't see
+# setup at SS: on route-17 it added 6,132 buffers for three endpoints and
+# left -8.8 ps of setup on the passthrough.
 set corners [list fast [dict get $corners fast]]
 
 set ::clock_tree_built 1
 open_stage eco
 set reports $build/reports
-set block   [ord::get_db_block]
 
 proc worst_hold {} {
     sta::redirect_string_begin
@@ -29,14 +30,40 @@ proc worst_hold {} {
     return $slack
 }
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-set before [worst_hold]
-puts [format "hold: worst hold at FF before repair %.2f ps" $before]
+# Data pins whose hold slack is under the limit
+proc hold_misses {limit} {
+    sta::redirect_string_begin
+    report_checks -path_delay min -format end -slack_max $limit -group_path_count 100000 \
+        -endpoint_path_count 1 -digits 3
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+) \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \((MET|VIOLATED)\)$} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
 
-if {$before < $hold_margin} {
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+puts [format "hold: worst hold at FF before repair %.2f ps" [worst_hold]]
+
+set delay_cell HB1xp67_ASAP7_75t_R
+set added 0
+for {set round 1} {$round <= 3} {incr round} {
+    set pins [hold_misses $hold_margin]
+    if {![llength $pins]} break
+    if {[llength $pins] > 50} {
+        error "hold: [llength $pins] endpoints under $hold_margin ps at FF, too many for delay cells"
+    }
     remove_fillers
     global_route -start_incremental
-    repair_timing -hold -hold_margin $hold_margin
+    foreach pin $pins {
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
+            -buffer_name hold_end -net_name hold_end_net
+        puts "hold: round $round, delay cell before $pin"
+        incr added
+    }
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/hold.congestion.rpt
     filler_placement $filler_cells
@@ -45,6 +72,9 @@ if {$before < $hold_margin} {
     detailed_route -output_drc $reports/hold.drc.rpt -droute_end_iter $route_rounds -verbose 1
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 }
-puts [format "hold: worst hold at FF after repair %.2f ps" [worst_hold]]
+puts [format "hold: %d delay cells, worst hold at FF after repair %.2f ps" $added [worst_hold]]
+if {[worst_hold] < 0} {
+    error "hold: hold still missed at FF after three rounds"
+}
 
 save_stage hold
