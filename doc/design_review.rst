@@ -142,3 +142,60 @@ form as above.
 |         | tck reach their flops about 300 ps   |          |                                          | ps, with the clocks    |                |
 |         | before core_clk.                     |          |                                          | together               |                |
 +---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
+
+Layout review
+=============
+
+A review of the routed layout and its records gave six findings. Each was
+turned into a check, a run or a corrected document. The next table gives
+them in the same form as above.
+
++---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
+| Finding | Failing case                         | Severity | Fix, or reason for none                  | Covered by             | Status         |
++=========+======================================+==========+==========================================+========================+================+
+| RV-1    | The plan puts a lockup latch at      | serious  | Root branch defined from the built tree  | scripts/check_chains.p | passes on      |
+|         | every change of clock domain or root |          | (plan, section 12.1). After the tree,    | y traces the branches  | route-17       |
+|         | branch along a chain, but the chain  |          | each chain is regrouped into one run per | in the final netlist   |                |
+|         | file named only the clock port and   |          | root branch with a DLLx1 at each         | (make own-checks); tes |                |
+|         | the chain check compared port and    |          | crossing, and the chain file names every | ts/cases/chains_lockup |                |
+|         | edge. route-14 had 2 lockups, both   |          | flop's branch. route-17 has 87 lockups.  | _branch_crossing.txt   |                |
+|         | at domain crossings, and its chains  |          |                                          | and chains_branch_netl |                |
+|         | crossed core_clk's root branches     |          |                                          | ist.chains; make gate- |                |
+|         | 9,035 times.                         |          |                                          | scan                   |                |
++---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
+| RV-2    | Every trial global route put the     | serious  | The cache field and verdict queue sit    | first global route of  | passes on      |
+|         | north edge near x = 239 um at about  |          | 5.4 um below the north core edge, and    | the route stage        | route-16 and   |
+|         | 145%. On a new tree, route-15 routed |          | that strip holds no rows, so it carries  | (route.log);           | route-17 (0    |
+|         | 50 nets 150 to 270 um along that     |          | only wires. Overflow before rip-up at    | scripts/check_route.py | router         |
+|         | edge, and its ECO read 87 slew pins  |          | the first global route of the route      |                        | violations,    |
+|         | and left setup near -230 ps.         |          | stage fell from 14,975 to 596 tracks,    |                        | tightest area  |
+|         |                                      |          | and the mouth's gcells over capacity on  |                        | moved to x =   |
+|         |                                      |          | M2, M4 and M6 from 1,594, 1,572 and      |                        | 90 um)         |
+|         |                                      |          | 1,793 to 23, 42 and 22.                  |                        |                |
++---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
+| RV-3    | No stage stopped on router           | serious  | The final stage reports router markers,  | make own-checks, in    | fails route-15 |
+|         | violations, an unrouted net or       |          | unrouted nets and slack at SS and FF on  | CI;                    | (3,397         |
+|         | negative slack, and CI left both to  |          | extracted wires, one corner a session,   | tests/cases/route_* (6 | violations),   |
+|         | the whole sign-off.                  |          | and scripts/check_route.py fails the     | cases)                 | route-16 (hold |
+|         |                                      |          | build on any of them that                |                        | -0.7 ps at FF) |
+|         |                                      |          | signoff/pending does not list.           |                        | and route-17   |
+|         |                                      |          |                                          |                        | (setup -8.8 ps |
+|         |                                      |          |                                          |                        | at SS)         |
++---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
+| RV-4    | The README picture drew every signal | minor    | make picture also draws                  | make picture           | drawn from     |
+|         | route over the macros, so the        |          | runs/ctv_floorplan.png without wires, so |                        | route-17       |
+|         | floorplan could not be read from it. |          | the macros, the lane row, the cache      |                        |                |
+|         |                                      |          | field and the corridor show.             |                        |                |
++---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
+| RV-5    | MBIST through the TAP read 4,456     | minor    | The two benches counted different spans, | test=mbist             | 4,433 cycles   |
+|         | cycles on the RTL bench and 3,382 on |          | and the design was the same. Both now    | (bench_mbist_cycles);  | on both        |
+|         | the final netlist.                   |          | count from the first tck edge of the     | make gate-mbist        | (route-14      |
+|         |                                      |          | MBIST_CTRL instruction scan to the last  |                        | netlist)       |
+|         |                                      |          | edge of the status scan that reads DONE  |                        |                |
+|         |                                      |          | (plan, section 12.2).                    |                        |                |
++---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
+| RV-6    | The Makefile banner still said from  | minor    | Banner corrected. Plan section 9.1       | reading                | corrected      |
+|         | RTL through placement, and the plan  |          | derives the outline from the frozen      |                        |                |
+|         | derived 360 x 180 um and about       |          | netlist (173,120 cells, 422.44 x 213.30  |                        |                |
+|         | 80,000 cells.                        |          | um) and gives the registers by unit.     |                        |                |
++---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+

@@ -533,3 +533,93 @@ route-15 is therefore not a candidate. It shows review finding RV-2 on a new
 tree, which the floorplan change of route-16 addresses, and the reroute
 stage now gives its detailed route the main route's 20 rounds when the
 short pass leaves violations.
+
+16 route-16: the north strip
+============================
+
+route-16 is commit ``eac09f6``: route-15's flow with the cache field and
+the verdict queue 5.4 um below the north core edge. The strip holds no
+rows, so it carries only wires (``north_strip`` in ``flow/ctv/setup.tcl``,
+``flow/ctv/macros.tcl``); the die is unchanged and the corridor narrows
+from 61.4 to 56.0 um. Measured with a global route stopped before rip-up on
+the clocked database, the overflow of the first route-stage global route
+fell from 14,975 to 596 tracks (M2, M4 and M6), and the gcells over
+capacity in the mouth (x = 225 to 262 um, y = 100 to 214 um) from 1,594,
+1,572 and 1,793 to 23, 42 and 22 on M2, M4 and M6. Both routes close with
+no overflow. The tightest area of the first global route moved from the
+mouth, (239.4, 191.5) um on route-15, to (90.1, 50.2) um in the south lane
+row, at 122%.
+
+==================================  ===============  ===============
+Figure                              route-15         route-16
+==================================  ===============  ===============
+Placement WNS (estimates)           +0.5 ps          +12.4 ps
+Clock stage WNS (estimates)         +5.8 ps          +2.6 ps
+Global route WNS                    -26.0 ps         +21.7 ps
+ECO: slew pins, rounds undone       87, 3 of 3       0, none
+Router violations after reroute     3,397            0
+Setup at SS, own extraction         +14.1 ps         +24.5 ps
+Hold at FF, own extraction          +3.5 ps          -0.7 ps
+Hold buffers                        n/a              5.73%
+==================================  ===============  ===============
+
+The route check failed route-16 on one hold endpoint at FF::
+
+    FAIL route: hold at FF (fast) on extracted wires, worst slack -0.697 ps, 1 endpoint below zero;
+    not pending: hold/fast/u_axi_fill.rsp_data[138]$_DFF_P_/D (-0.697 ps)
+
+The ECO, which loads both corners, had read +3.5 ps there. The port
+budgets count from one reference register, which the constraints pick from
+all corners loaded, so a session with both corners and sign-off's session
+with one give different FF budgets at the ports. A hold stage was added
+after the ECO that times FF alone (``flow/ctv/hold.tcl``). route-16's clock
+stage reported four clock-gate pins at 59.8 ps at TT (estimates), on a
+137 um net from one ``BUFx12`` to four gates of lane 0, which repeaters
+150 um apart do not split.
+
+17 route-17: lockups at root-branch crossings
+=============================================
+
+route-17 is commit ``47dc14d``: route-16 with the chains regrouped by root
+branch after the tree, a ``DLLx1`` lockup at each crossing (plan, section
+12.1), and the first hold stage, which ran a full hold repair with the fast
+corner alone. The clock stage found 6 root branches of ``core_clk`` with
+scan flops, 7 of ``pclk`` and 1 of ``tck``. Crossings per chain fell from
+172 to 2,032 to 4 to 12, each with a lockup, 87 lockups in all (route-16:
+2). The chain check traced every crossing in the final netlist, the scan
+wiring is 4.98% of the routed wire (limit 6%), and the netlist shift run
+passed on all 16 chains (10,611 shifts), as did the netlist MBIST run
+(4,433 cycles).
+
+The hold stage read +2.12 ps at FF with the fast corner alone and added
+6,132 hold buffers for three endpoints. Blind to SS, it left setup at
+-8.8 ps on four passthrough endpoints, which the route check stopped::
+
+    FAIL route: setup at SS (slow) on extracted wires, worst slack -8.845 ps, 4 endpoints below zero;
+    not pending: setup/slow/u_passthrough.g_stage[0].u_stage.skid_data[38]$_DFFE_PP_/D (-8.845 ps), ...
+
+The hold stage now puts one delay cell (``HB1xp67``) in front of each
+endpoint under the 3 ps hold margin at FF, and nothing else. Run again on
+route-17's ECO database, it added three delay cells and gave, on own
+extraction, setup +31.0 ps at SS, hold +5.8 ps at SS and +3.16 ps at FF.
+
+18 route-18: repeaters 100 um apart
+===================================
+
+Two more clock-stage trials on route-17's placement (with the lockups)
+judged the repeater distance against the 137 um net of route-16, in
+``func`` mode on placement estimates:
+
+=========  ===========  =========  ========  ===========  ===========  =========
+Trial      Repeaters    TT slew    Over 54   Spread TT    Spread SS    Mean TT
+                        (ps)       ps (TT)   (ps)         (ps)         (ps)
+=========  ===========  =========  ========  ===========  ===========  =========
+route-17   150 um       59.8       4         +13.5        +15.0        325.9
+clock-6    120 um       54.8       2         -9.0         -9.6         367.2
+clock-7    100 um       49.8       0         +19.4        +22.0        361.4
+=========  ===========  =========  ========  ===========  ===========  =========
+
+clock-7 was taken (commit ``b166d55``). It adds 36 ps to the mean arrival,
+which the port budgets follow, and it keeps every port register within the
+40 ps aim with 18 ps in hand at SS. route-18 is commit ``fe327f7``: this
+tree, the lockups, and the hold stage with delay cells.

@@ -38,6 +38,16 @@ route-11    35d457d  global route  -94.8     n/a          +5.6       0         2
 route-12    932824c  clock         +0.6      n/a          n/a        n/a       n/a    173,120       ``route.rst``
 route-13    b9a705c  ECO           +3.0      0.0          +3.8       0         0      173,120       ``route.rst``
 route-14    c7bcd23  reroute       +2.9      0.0          +3.8       0         0      173,120       ``route.rst``
+clock-1     2dece87  clock         +2.5      n/a          n/a        n/a       n/a    173,120       ``route.rst``
+clock-2     2dece87  clock         +2.5      n/a          n/a        n/a       n/a    173,120       ``route.rst``
+clock-3     2dece87  clock         +2.0      n/a          n/a        n/a       n/a    173,120       ``route.rst``
+clock-4     2dece87  clock         +5.3      n/a          n/a        n/a       n/a    173,120       ``route.rst``
+clock-5     2dece87  clock         +5.8      n/a          n/a        n/a       n/a    173,120       ``route.rst``
+route-15    ef69f30  final         +14.1     0.0          +3.5       0         3,397  173,120       ``route.rst``
+route-16    eac09f6  final         +24.5     0.0          -0.7       0         0      173,120       ``route.rst``
+route-17    47dc14d  final         -8.8      n/a          +7.6       0         0      173,120       ``route.rst``
+clock-6     fe327f7  clock         +3.8      n/a          n/a        n/a       n/a    173,120       ``route.rst``
+clock-7     fe327f7  clock         +4.3      n/a          n/a        n/a       n/a    173,120       ``route.rst``
 ==========  =======  ============  ========  ===========  =========  ========  =====  ============  ==============
 
 Cells are the synthesized netlist's, before the scan swap and repair. The
@@ -54,7 +64,13 @@ detailed route (route-11). route-12 was stopped after its clock stage
 (WNS by placement estimates). route-13's placement, tree and route are
 route-8's byte for byte. route-14 is route-13 with the slew net routed
 again; its netlist is route-13's byte for byte. route-2's failure was
-in its second global route; its first had no overflow.
+in its second global route; its first had no overflow. clock-1 to clock-5
+are clock stages on route-14's placement, and clock-6 and clock-7 on
+route-17's, with the tree settings of ``runs/route.rst`` (sections 15 and
+18), WNS by placement estimates. From route-15
+on, WNS and hold are the final stage's, on extracted wires with SS and FF
+each timed in a session of its own, and DRC counts the router's markers in
+the final database.
 
 Whole sign-off runs (``signoff run signoff/ctv.toml``, every check, four
 modes at SS, TT and FF), recorded in ``runs/signoff.rst``:
