@@ -156,28 +156,31 @@ instances.
 --------
 
 The block has 16 scan chains, defined in ``handoff/ctv_scan_chains.txt``,
-which the stitching and ordering scripts wrote and route-14's build
-repeats. The file gives each chain's
-``scan_in`` and ``scan_out`` port, its cells in shift order with their
-clock roots, its lockup latches and its inversion count. The next table
+which the stitching and ordering scripts wrote for route-18. The file gives
+each chain's ``scan_in`` and ``scan_out`` port, its cells in shift order
+with their clock port and root branch, its lockup latches and its
+inversion count. A root branch is one of the subtrees below the first split
+under a clock's root buffer (plan, section 12.1). Each chain holds one run
+of flops per root branch and a lockup latch between runs. The next table
 gives the chains.
 
-======================  ==========  ====================================================  ==========
-Chains                  Flops       Clock domains in shift order                          Inversions
-======================  ==========  ====================================================  ==========
-0                       3,521       ``core_clk``                                          3,521
-1 to 3, 5, 6, 8 to 15   3,520 each  ``core_clk``                                          3,520
-4                       3,520       56 ``tck`` flops, lockup ``scan_lockup_4_0``,         3,520
-                                    3,464 ``core_clk`` flops
-7                       3,520       356 ``pclk`` flops, lockup ``scan_lockup_7_0``,       3,520
-                                    3,164 ``core_clk`` flops
-======================  ==========  ====================================================  ==========
+======================  ==========  ====================================================  =======  ==========
+Chains                  Flops       Clock domains                                         Lockups  Inversions
+======================  ==========  ====================================================  =======  ==========
+0                       3,521       ``core_clk``, 8 root branches                         7        3,521
+1 to 3, 5, 6, 8 to 15   3,520 each  ``core_clk``, 8 root branches                         7 each   3,520
+4                       3,520       56 ``tck`` flops, 3,464 ``core_clk`` flops            8        3,520
+7                       3,520       356 ``pclk`` flops (2 root branches), 3,164           9        3,520
+                                    ``core_clk`` flops
+======================  ==========  ====================================================  =======  ==========
 
 Every scan flop is an ``SDFH`` cell with an inverted output only, so each
 flop inverts. Chain 0 has an odd count and delivers the complement of the
 bit shifted in 3,521 cycles earlier. The other 15 chains deliver it true.
-Each lockup latch is a ``DLLx1`` clocked by the domain that the chain
-leaves. ``scan_out`` is gated with ``test_mode`` and reads 0 while
+Each lockup latch is a ``DLLx1`` on the leaf clock net of the flop before
+it, so it holds the bit for the half cycle that the next branch or domain
+may arrive late. The chain check traces every change of root branch in the
+final netlist (115 lockups on route-18). ``scan_out`` is gated with ``test_mode`` and reads 0 while
 ``test_mode`` is low. The chains hold 56,321 flops. The six reset
 synchronizer flops, the eleven TAP flops that ``trst_n`` clears directly
 and the falling-edge ``tdo`` flop are not on a chain.
@@ -196,7 +199,7 @@ The test procedure is as follows:
 - Hold ``core_rst_n``, ``presetn`` and ``trst_n`` high. Inputs and outputs
   are timed at 5 ns of the 10 ns test period (section 3.2).
 
-A shift through all 16 chains on route-14's final netlist, with the resets
+A shift through all 16 chains on route-18's final netlist, with the resets
 high, passed 10,611 shifts without a mismatch (``make own-checks``). No
 capture pattern has been simulated, and no fault coverage has been
 computed (section 10).
@@ -223,7 +226,8 @@ A run of all 21 macros, counted in ``core_clk`` cycles at 1.05 GHz from
 the first ``tck`` edge of the ``MBIST_CTRL`` instruction scan to the last
 edge of the ``MBIST_STATUS`` scan that reads ``DONE`` (plan, section 12.2),
 takes 4,433 cycles (4.66 us) on the RTL testbench (``test=mbist``) and
-4,433 cycles on route-14's final netlist (``make gate-mbist``), against a
+4,433 cycles on the final netlists of route-14 and route-18 (``make
+gate-mbist``), against a
 limit of 40,000. Both runs read ``DONE`` on the fifth status scan with
 ``tck`` at 50 MHz. The memory test itself takes about 2,830 cycles, and
 the rest is TAP traffic.
@@ -406,17 +410,15 @@ loaded, while sign-off picks one a corner.
 ==============================
 
 The block is not signed off. signoff-5 (route-13) failed its ``clocks``
-check, and both misses stand in ``signoff/pending`` with their cause not
-yet analysed:
-
-- The clock-pin slew at TT is over 60 ps on 278 of 56,341 pins, worst
-  84.8 ps at ``u_node_cache.slot_data[2][86]``.
-- The ``core_clk`` port registers at SS in ``func`` and ``mbist`` spread
-  up to 53.8 ps from their mean, against 47.6 ps, on 12 of 1,381.
-
-route-14 keeps route-13's clock tree, so both misses are expected on it
-too. No whole sign-off run has judged route-14. Its ``electrical`` and
-``slack`` checks, run alone, pass.
+check on clock-pin slew at TT (278 of 56,341 pins over 60 ps, worst
+84.8 ps) and on ``core_clk`` port-register skew at SS (12 of 1,381 over
+47.6 ps, worst 53.8 ps). Both came from macro clock pins hung on register
+leaves. route-18, the present layout, gives each macro its own leaf buffer
+and places clock repeaters at most 100 um apart, and its clock stage
+estimates a worst clock-pin slew of 49.8 ps at TT and port registers within
+22 ps of their mean. No sign-off run has judged route-18, so both misses
+stay in ``signoff/pending``. The views of section 9 were built and read
+back on route-14 and must be built again from the signed layout.
 
 The following limits stand besides:
 
@@ -432,5 +434,5 @@ The following limits stand besides:
   on route-13 at TT only.
 - No capture pattern has been simulated on the netlist, and no fault
   coverage has been computed.
-- The MBIST duration figures are being measured again (section 5.2), and
-  the hand-off view table is not filled in (section 9).
+- The chains of route-18 have 115 lockups, of which only the two domain
+  crossings (chains 4 and 7) existed on the layouts that sign-off judged.
