@@ -623,3 +623,55 @@ clock-7 was taken (commit ``b166d55``). It adds 36 ps to the mean arrival,
 which the port budgets follow, and it keeps every port register within the
 40 ps aim with 18 ps in hand at SS. route-18 is commit ``fe327f7``: this
 tree, the lockups, and the hold stage with delay cells.
+
+route-18 was built by ``make final`` in a new build folder (four threads).
+Its placement is route-16's byte for byte. The clock stage reports the same
+figures in all four modes (placement estimates):
+
+==================================  ==========================================
+Figure                              route-18
+==================================  ==========================================
+Worst clock-pin slew at TT          49.8 ps (lane 3 clock gate), none over
+                                    54 ps; 60.7 ps at SS
+Port registers from their mean      +22.0 ps at SS, +19.4 ps at TT, +18.1 ps
+                                    at FF (1,383 in func and mbist, 1,399 in
+                                    shift and capture)
+Root branches with scan flops       core_clk 8, pclk 2, tck 1
+Lockups                             115 (7 a chain; 8 and 9 on the chains
+                                    that also cross into tck and pclk)
+Clock stage WNS (estimates)         +4.3 ps
+Global route WNS                    +13.5 ps; tightest area (176.7, 42.2) um,
+                                    123%, in the south lane row
+ECO                                 WNS +24.5 ps, no slew pin, 0 router
+                                    violations
+Hold stage (FF alone)               +2.50 ps before, two delay cells,
+                                    +3.01 ps after
+==================================  ==========================================
+
+The project's own checks pass on route-18's final layout (``make
+own-checks``, with the hand-off chain file of commit ``b19c1ae``):
+
+==================================  ==========================================
+Check                               Result
+==================================  ==========================================
+Route check                         0 router violations, 0 unrouted nets of
+                                    240,080; setup +24.5 ps at SS, hold
+                                    +15.8 ps at SS and +3.0 ps at FF
+SLVT share                          10.21% (limit 32%)
+Hold buffers                        4.96% of cell area (limit 7%)
+Chains                              16 of 3,520 or 3,521 flops, 115 lockups,
+                                    every change of root branch traced in the
+                                    netlist
+Scan wiring                         5.36% of the routed wire (limit 6%)
+Netlist runs                        reset: 28 control outputs known; MBIST
+                                    4,433 cycles; shift 10,611 shifts through
+                                    16 chains; both bad netlists fail
+Equivalence with the RTL            equivalent (``make equiv``, 49 s)
+==================================  ==========================================
+
+Not run on route-18: any sign-off check. The clock figures above are the
+clock stage's placement estimates; on route-13 those estimates read
+84.6 ps where sign-off measured 84.8 ps at the leaves, but a clock-gate
+pin that the estimate put under 54 ps measured 55.5 ps on extracted wires
+(``u_scoreboard.u_tree.u_compare_gate``, route-14), so the 4 ps left at
+TT on route-18 is the margin that a sign-off run must confirm.

@@ -48,6 +48,7 @@ route-16    eac09f6  final         +24.5     0.0          -0.7       0         0
 route-17    47dc14d  final         -8.8      n/a          +7.6       0         0      173,120       ``route.rst``
 clock-6     fe327f7  clock         +3.8      n/a          n/a        n/a       n/a    173,120       ``route.rst``
 clock-7     fe327f7  clock         +4.3      n/a          n/a        n/a       n/a    173,120       ``route.rst``
+route-18    fe327f7  final         +24.5     0.0          +3.0       0         0      173,120       ``route.rst``
 ==========  =======  ============  ========  ===========  =========  ========  =====  ============  ==============
 
 Cells are the synthesized netlist's, before the scan swap and repair. The
