@@ -381,7 +381,9 @@ All views are written into ``build/ctv/handoff`` from the final layout,
 and ``scripts/check_handoff.py`` reads each back with the tool that reads it
 at the top (LEF, Liberty and SPEF by the timer, SPEF on the final netlist,
 GDS by KLayout) and fails on a missing, empty or unreadable view. On
-route-14 the whole step took 10 min 23 s with four threads. The next table
+route-14 the whole step took 10 min 23 s with four threads, and on route-18
+14 min beside other runs, with every view read back (mean clock-to-output
+of the models 645.4, 466.1 and 363.5 ps at SS, TT and FF). The next table
 gives each file and the command that wrote it.
 
 ==================================  =======================================================================================================================================
@@ -418,7 +420,8 @@ and places clock repeaters at most 100 um apart, and its clock stage
 estimates a worst clock-pin slew of 49.8 ps at TT and port registers within
 22 ps of their mean. No sign-off run has judged route-18, so both misses
 stay in ``signoff/pending``. The views of section 9 were built and read
-back on route-14 and must be built again from the signed layout.
+back on route-14 and on route-18, and must be built again from the signed
+layout.
 
 The following limits stand besides:
 
