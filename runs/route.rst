@@ -675,3 +675,16 @@ clock stage's placement estimates; on route-13 those estimates read
 pin that the estimate put under 54 ps measured 55.5 ps on extracted wires
 (``u_scoreboard.u_tree.u_compare_gate``, route-14), so the 4 ps left at
 TT on route-18 is the margin that a sign-off run must confirm.
+
+Two readings on extracted wires support the clock figures. An own timing
+run on route-18 with the hand-off SPEF (OpenROAD's extraction of the final
+DEF, which matched sign-off's to 0.01% on route-14) gave a worst clock-pin
+slew at TT in ``func`` of 52.4 ps, at the same lane 3 clock gate, and none
+over 54 ps. The sign-off run ``r16-ces`` (``signoff run --only
+clocks,electrical,slack`` on route-16, the 150 um tree, started beside this
+work and not finished when the session ended) had written its ``func``
+timing facts at SS and TT: the worst register or macro clock-pin slew at TT
+is 31.0 ps (route-13: 84.8 ps), and every ``core_clk`` register arrives at
+SS between 420.2 and 492.2 ps against a mean of 451.9 ps, so no port
+register is more than 40.3 ps from it (limit 47.6 ps). These are readings
+of an unfinished run, not a verdict.
