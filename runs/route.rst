@@ -688,3 +688,16 @@ is 31.0 ps (route-13: 84.8 ps), and every ``core_clk`` register arrives at
 SS between 420.2 and 492.2 ps against a mean of 451.9 ps, so no port
 register is more than 40.3 ps from it (limit 47.6 ps). These are readings
 of an unfinished run, not a verdict.
+
+The same own timing at SS shows where the estimates fall short. Read with
+the hand-off SPEF in place of placement estimates, the clock report gives
+route-18's ``core_clk`` port registers a mean arrival of 497.2 ps at SS and
+the farthest, ``u_scoreboard.u_chunk_merge.g_hash[1].hash[182]`` (behind a
+clock gate), at +54.2 ps from that mean (+44.5 ps at TT), where the
+estimate read +22.0 ps. Sign-off measures port skew from the mean arrival
+of all registers of the clock (on signoff-5 its stated mean, 458.1 ps, is
+that of all 55,911 ``core_clk`` registers), which the own run puts at
+511.9 ps at SS: the same register is then +39.5 ps from it, under the
+47.6 ps limit but with almost none of the 40 ps aim to spare. The clock
+report measures from the port registers' own mean and on estimates, so it
+understated this spread; both are open for the next tree.

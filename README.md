@@ -60,8 +60,13 @@ candidate for the next whole run:
   slack at SS and FF (RV-3), and a hold stage times FF alone, as sign-off
   does.
 
-The two `clocks` rows in `signoff/pending` stay, with their signoff-5
-figures and cause, until a sign-off run judges route-18.
+On extracted wires (own timing with OpenROAD's extraction of route-18's
+final DEF) the worst clock-pin slew at TT is 52.4 ps, but the farthest
+port register at SS is +39.5 ps from the mean of all `core_clk` registers,
+which sign-off measures from (limit 47.6 ps, aim 40 ps), where the clock
+stage's estimate read +22.0 ps (`runs/route.rst`, section 18). The two
+`clocks` rows in `signoff/pending` stay, with their signoff-5 figures and
+cause, until a sign-off run judges route-18.
 
 Closed: the specification, interface and review tables
 (`doc/design_review.rst`, with the layout findings RV-1 to RV-6); the two
