@@ -76,7 +76,7 @@ byte-identical netlist), which passes all twelve testbench runs with 98%
 line and 96% branch coverage and sign-off's mutation check; the four mode
 constraints; scan stitching with the chain hand-off file; clock trees;
 routing to GDS; equivalence of the laid-out netlist; the hand-off views
-(`make handoff`, run on route-14; integration notes in
+(`make handoff`, run on route-14 and route-18; integration notes in
 `doc/integration.rst`); and the project's own checks.
 
 Open: the whole sign-off run on route-18, and with it the `clocks` rows of
