@@ -418,8 +418,8 @@ check on clock-pin slew at TT (278 of 56,341 pins over 60 ps, worst
 leaves. route-18, the present layout, gives each macro its own leaf buffer
 and places clock repeaters at most 100 um apart, and its clock stage
 estimates a worst clock-pin slew of 49.8 ps at TT and port registers within
-22 ps of their mean. No sign-off run has judged route-18, so both misses
-stay in ``signoff/pending``. The views of section 9 were built and read
+22 ps of their mean. No sign-off run has judged route-18, so both limits
+stay open. The views of section 9 were built and read
 back on route-14 and on route-18, and must be built again from the signed
 layout.
 

@@ -65,8 +65,11 @@ final DEF) the worst clock-pin slew at TT is 52.4 ps, but the farthest
 port register at SS is +39.5 ps from the mean of all `core_clk` registers,
 which sign-off measures from (limit 47.6 ps, aim 40 ps), where the clock
 stage's estimate read +22.0 ps (`runs/route.rst`, section 18). The two
-`clocks` rows in `signoff/pending` stay, with their signoff-5 figures and
-cause, until a sign-off run judges route-18.
+`clocks` rows were taken out of `signoff/pending` before the whole run on
+route-18: sign-off fails a check under a row that matches nothing, so the
+rows would fail the run if route-18 met both limits, and a miss now fails
+it plainly. signoff-5's figures and the cause stay recorded in
+`runs/signoff.rst`.
 
 Closed: the specification, interface and review tables
 (`doc/design_review.rst`, with the layout findings RV-1 to RV-6); the two
@@ -79,8 +82,8 @@ routing to GDS; equivalence of the laid-out netlist; the hand-off views
 (`make handoff`, run on route-14 and route-18; integration notes in
 `doc/integration.rst`); and the project's own checks.
 
-Open: the whole sign-off run on route-18, and with it the `clocks` rows of
-`signoff/pending`. The design is about twice its first estimate (173,120
+Open: the whole sign-off run on route-18, and with it the two `clocks`
+limits (clock-pin slew at TT and port-register skew at SS). The design is about twice its first estimate (173,120
 synthesized cells against about 83,000), and `doc/plan.rst` (section 9.1)
 now derives the outline from the frozen netlist.
 
@@ -108,8 +111,8 @@ and clock stages under `b166d55`, whose inputs to those stages are the same
 | Hold, all four modes, SS and FF | 0 | signoff-5: +3.4 ps at FF, +7.7 ps at SS; route-18 own: +3.0 ps at FF, +15.8 ps at SS | sign-off `slack` (signoff-5); route check, route-18 | met on route-13; route-18 not yet signed |
 | Static IR drop per rail | at most 2.4% | VDD 1.92%, VSS 1.81% | sign-off `ir` 2 of 2 (signoff-5) | met |
 | Slew, load, port buffers | none over | route-14: none over (worst 0.307 ns), every port buffered; route-18: no pin over its limit after the ECO (reroute stage) | sign-off `electrical` on route-14 (`--only electrical,slack`); route-18 own | met on route-14, not yet in a whole run |
-| Clock-pin slew at TT | 60 ps | signoff-5: 84.8 ps on 278 of 56,341 pins; route-18 clock stage: 49.8 ps, none over 54 ps (estimates) | sign-off `clocks` (signoff-5); `flow/ctv/clock_report.tcl`, route-18 | missed on route-13 (`signoff/pending`); route-18 not yet signed |
-| Port-register skew | 5% of the period | signoff-5: 53.8 ps on 12 of 1,381 at SS; route-18 clock stage: within +22.0 ps at SS, +19.4 ps at TT, 18.1 ps at FF (estimates) | as above | missed on route-13 (`signoff/pending`); route-18 not yet signed |
+| Clock-pin slew at TT | 60 ps | signoff-5: 84.8 ps on 278 of 56,341 pins; route-18 clock stage: 49.8 ps, none over 54 ps (estimates) | sign-off `clocks` (signoff-5); `flow/ctv/clock_report.tcl`, route-18 | missed on route-13; route-18 not yet signed |
+| Port-register skew | 5% of the period | signoff-5: 53.8 ps on 12 of 1,381 at SS; route-18 clock stage: within +22.0 ps at SS, +19.4 ps at TT, 18.1 ps at FF (estimates) | as above | missed on route-13; route-18 not yet signed |
 | Constraints | no easier than the specification, nothing unconstrained | `sdc` 44 of 44, `constrained` 33 of 33, `exceptions` 3 of 3 | signoff-5 | met |
 | Router violations, unrouted nets | 0 | route-18: 0 and 0; sign-off `routing` 6 of 6 on route-13 | route check (`scripts/check_route.py`), route-18; signoff-5 | met |
 | DRC and LVS of the GDS | clean | DRC 3 of 3, LVS 7 of 7 | signoff-5 | met on route-13 |
