@@ -183,7 +183,7 @@ them in the same form as above.
 |         |                                      |          |                                          |                        | at SS)         |
 +---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
 | RV-4    | The README picture drew every signal | minor    | make picture also draws                  | make picture           | drawn from     |
-|         | route over the macros, so the        |          | runs/ctv_floorplan.png without wires, so |                        | route-17       |
+|         | route over the macros, so the        |          | runs/ctv_floorplan.png without wires, so |                        | route-18       |
 |         | floorplan could not be read from it. |          | the macros, the lane row, the cache      |                        |                |
 |         |                                      |          | field and the corridor show.             |                        |                |
 +---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+

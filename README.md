@@ -15,14 +15,14 @@ clock trees for `core_clk`, `pclk` and `tck`.
 
 ![Routed layout](runs/ctv_routed.png)
 
-The picture is the routed design of run `route-14` (see `runs/runs.rst`), drawn by
-`make picture` from commit `57680e3`:
-cache field and verdict queue along the north edge, the four hash lanes
-between their staging macros along the south edge. The floorplan picture
-below, without wires, is route-17's (same floorplan as route-18), drawn by
-the same target with the flow of commit `47dc14d`: the macros of the cache
-field with the 5.4 um routing strip above them, the lane row with its
-staging macros, and the passthrough corridor between them.
+The picture is the routed design of run `route-18` (see `runs/runs.rst`),
+drawn by `make picture` from commit `7586a94` (flow of `fe327f7`): cache
+field and verdict queue along the north edge, the four hash lanes between
+their staging macros along the south edge. The floorplan picture below,
+without wires, is drawn by the same target from the same layout: the
+macros of the cache field with the 5.4 um routing strip above them, the
+lane row with its staging macros, and the passthrough corridor between
+them.
 
 ![Floorplan](runs/ctv_floorplan.png)
 
