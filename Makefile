@@ -247,8 +247,11 @@ capture-check: $(BUILD)/routed.def
 		|| { tail -20 $(BUILD)/logs/capture_check.log; exit 1; }
 	@cat $(BUILD)/reports/capture_crossings.rpt
 
+# The whole sign-off run (about 5.5 hours at -j 6) writes its figures to
+# runs/signoff.csv; the own checks follow it.
+SIGNOFF_JOBS ?= 6
 signoff: $(BUILD)/final/$(TOP).gds
-	signoff run signoff/ctv.toml -j 2
+	signoff run signoff/ctv.toml -j $(SIGNOFF_JOBS) --record
 	$(MAKE) own-checks
 
 clean:
