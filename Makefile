@@ -15,7 +15,7 @@ include flow/handoff.mk
 
 RTL         := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
-FLOW_LIB    := flow/lib/common.tcl flow/lib/scan.tcl flow/lib/report.tcl $(CONSTRAINTS)
+FLOW_LIB    := flow/lib/common.tcl flow/lib/scan.tcl flow/lib/report.tcl tools/layout.tcl $(CONSTRAINTS)
 FLOORPLAN   := flow/ctv/setup.tcl flow/ctv/floorplan.tcl flow/ctv/macros.tcl flow/ctv/pins.tcl flow/ctv/pdn.tcl
 PLACE       := flow/ctv/setup.tcl flow/ctv/place.tcl
 CLOCK       := flow/ctv/setup.tcl flow/ctv/clock.tcl flow/ctv/clock_report.tcl flow/lib/scan_order.tcl

@@ -30,12 +30,11 @@ the placement had 109 short edges, the tightest at (191.5, 184.7) um: the
 face each other. route-2 failed its second global route there. route-3
 widened the five cache channels to 30 um and moved the cache field 10.8 um
 west. Its placement showed one short edge, but the detailed router left
-4,414 violations after six rounds. It named the cause itself::
-
-    [INFO DRT-9984] Why: the count falls too slowly to reach 0 (7117 to 6030 in
-    16 passes). Cure: fewer wires over blocks (most over
-    u_node_cache.bank\[2\].u_data_lo.u_macro) ... or thin out the supply
-    straps that cross them.
+4,414 violations after six rounds. It named the cause itself (log line in
+``tools/layout_excerpts.txt``): the count fell too slowly, from 7,117 to
+6,030 in 16 passes, with most wires over
+``u_node_cache.bank[2].u_data_lo.u_macro``, and it asked for fewer wires
+over the macros or thinner supply straps across them.
 
 The macro grid's M5 and M6 straps stood 2.16 and 2.70 um apart over the
 macros, against 5.40 um in the core grid, and took about a quarter of M5
@@ -93,11 +92,10 @@ ECO: last router pass               1 violation left
 Final netlist against the RTL       EQUIVALENT in 44 s (``tools/equiv_excerpt.txt``)
 ==================================  ==========================================
 
-Report excerpt of the ECO stage::
-
-    [INFO RCX-0910] Routed: setup slack -44.015, total -115.548, hold slack 0.612, pins at or over limits 114.
-    [INFO RCX-0911] Round 1 kept: setup slack -1.351, total -1.351, hold slack 3.904, pins at or over limits 5.
-    [INFO RCX-0911] Round 2 kept: setup slack 3.422, total 0.000, hold slack 3.904, pins at or over limits 0.
+The ECO stage's repair read, on extracted wires, setup -44.0 ps (total
+-115.5 ps) and 114 pins at or over their limits as routed; round 1 kept
+-1.4 ps with 5 pins, round 2 kept +3.4 ps with none, hold +3.9 ps (log
+lines in ``tools/layout_excerpts.txt``).
 
 The project's own checks on the final DEF:
 
@@ -175,12 +173,10 @@ ECO: repair on extracted wires      from -30.7 ps and 122 pins over limits to
 ECO: last router pass               0 violations
 ==================================  ==========================================
 
-Report excerpt of the ECO stage::
-
-    [INFO RCX-0910] Routed: setup slack -30.724, total -75.708, hold slack 2.571, pins at or over limits 122.
-    [INFO RCX-0911] Round 1 kept: setup slack 1.601, total 0.000, hold slack 2.571, pins at or over limits 8.
-    [INFO RCX-0911] Round 2 kept: setup slack 4.082, total 0.000, hold slack 2.571, pins at or over limits 4.
-    [INFO RCX-0911] Round 3 kept: setup slack 4.132, total 0.000, hold slack 2.571, pins at or over limits 0.
+The ECO stage's repair read setup -30.7 ps (total -75.7 ps) with 122 pins
+at or over their limits as routed, and kept three rounds: +1.6 ps (8 pins),
++4.1 ps (4 pins) and +4.1 ps (none), hold +2.6 ps throughout (log lines in
+``tools/layout_excerpts.txt``).
 
 The first ECO of this layout, with two rounds only, ended at +1.6 ps with
 eight pins over their slew limit, the worst (``_203054_/A``, 498 ps against
@@ -298,7 +294,7 @@ ECO: clean-up route                 44 left: 32 shorts on M6, 5 on M4 and
                                     7 spacing markers, all within
                                     x = 236 to 242 um, y = 185 to 212 um
 ECO: repair on extracted wires      not possible: extraction refused the
-                                    layout with 73 faults (RCX-0577), so
+                                    layout with 73 faults, so
                                     the reports fall back on estimates
                                     (WNS -14.0 ps)
 ==================================  ==========================================

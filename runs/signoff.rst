@@ -463,7 +463,8 @@ run in which the extracted wires had not reached the timer.) In the ECO's repair
 only pin left over its limit from round 17 on; rounds 18 to 21 each put one
 repeater near the wire and were undone, three because the worst setup
 slack of the design fell to -11.8, -47.6 and -11.9 ps, and one because
-its cells did not route (``build/ctv/logs/eco.log``, RCX-0912).
+its cells did not route (``build/ctv/logs/eco.log``; see
+``tools/layout_excerpts.txt``).
 
 5 IR drop
 =========

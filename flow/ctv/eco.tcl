@@ -27,14 +27,10 @@ detailed_route -output_drc $reports/eco_start.drc.rpt -droute_end_iter $eco_rout
 # rounds as the main route: with fewer, it stopped with violations left and
 # every round was undone (route-4). The extra rounds go to slew and load
 # limits, which two rounds left broken on eight pins by up to 56% (route-6).
-repair_routed_timing \
-    -rounds 2 \
-    -more_rounds \
-    -setup_margin 0 \
-    -hold_margin 2 \
-    -design_args [list -slew_margin $slew_margin -cap_margin $slew_margin] \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -route_args [list -droute_end_iter $route_rounds]
+# Two rounds and more while they gain, no setup margin, 2 ps of hold margin,
+# the slew margin on slew and load, and the main route's rounds
+# (tools/layout.tcl).
+ctv_repair_routed $platform/rcx_patterns.rules $slew_margin $route_rounds
 
 # --------------------------------------------------------------------------
 # Last router pass

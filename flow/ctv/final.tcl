@@ -74,7 +74,7 @@ if {![info exists ::env(FINAL_CORNER)]} {
 
     # Each report holds the worst endpoint of every path group, then every
     # endpoint below zero.
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    ctv_extract_routed $platform/rcx_patterns.rules
     set corner $::env(FINAL_CORNER)
     set judged [dict get {slow {max setup min hold} fast {min hold}} $corner]
     foreach {delay check} $judged {

@@ -45,7 +45,7 @@ proc hold_misses {limit} {
     return $pins
 }
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+ctv_extract_routed $platform/rcx_patterns.rules
 puts [format "hold: worst hold at FF before repair %.2f ps" [worst_hold]]
 
 set delay_cell HB1xp67_ASAP7_75t_R
@@ -70,7 +70,7 @@ for {set round 1} {$round <= 3} {incr round} {
     global_connect
     check_placement -verbose
     detailed_route -output_drc $reports/hold.drc.rpt -droute_end_iter $route_rounds -verbose 1
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    ctv_extract_routed $platform/rcx_patterns.rules
 }
 puts [format "hold: %d delay cells, worst hold at FF after repair %.2f ps" $added [worst_hold]]
 if {[worst_hold] < 0} {

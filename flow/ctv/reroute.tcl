@@ -27,7 +27,7 @@ set block   [ord::get_db_block]
 # stage, so that a changed report can't pass as no violation.
 proc slew_violators {} {
     global platform
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    ctv_extract_routed $platform/rcx_patterns.rules
     sta::redirect_string_begin
     report_check_types -max_slew -violators -digits 2
     set text [sta::redirect_string_end]

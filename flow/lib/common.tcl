@@ -2,6 +2,10 @@
 # common.tcl: library loading and stage database handling
 # ==========================================================================
 
+# The layout tool's own commands (routed extraction, repair on extracted
+# wires, failing-path table) stand behind procedures in tools/.
+source tools/layout.tcl
+
 # The macros have one view, which serves both corners.
 proc read_libraries {} {
     global tech_lef cell_lefs macros libs corners platform dont_use hold_cells

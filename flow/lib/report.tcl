@@ -13,7 +13,7 @@ proc report_stage {stage folder} {
     report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
         -fields {slew cap input_pins fanout} -digits 1                > $prefix.hold_paths.rpt
     report_check_types -max_slew -max_capacitance -violators          > $prefix.drv.rpt
-    report_failing_paths -format tsv -max_count 200 -file $prefix.failing.tsv
+    ctv_report_failing $prefix.failing.tsv
     report_design_area                                                > $prefix.area.rpt
     set misses [port_buffer_misses]
     set out [open $prefix.ports.rpt w]
