@@ -698,13 +698,15 @@ that of all 55,911 ``core_clk`` registers), which the own run puts at
 report measures from the port registers' own mean and on estimates, so it
 understated this spread; both are open for the next tree.
 
-Rebuilt from commit ``ca73c6f``, whose flow calls the layout tool's own
-commands through ``tools/layout.tcl`` (same commands, same arguments), in
-a new build folder from the same synthesis result, ``make final`` gave
-route-18 again: the placed, clocked, routed, ECO and final DEFs and the
-final netlist equal route-18's byte for byte, as do the final stage's
-route and slack reports, and KLayout's ``strmcmp`` finds the two GDS
-files equal (they differ only in the time stamps of their headers). The
-layout that the whole sign-off run of ``runs/signoff.rst`` judges is thus
-the one that ``make`` builds from that commit and later ones with the same
-flow.
+From commit ``ca73c6f`` on, the flow calls the layout tool's own commands
+through ``tools/layout.tcl`` (same commands, same arguments). Two rebuilds
+gave route-18 again. The first ran ``make final`` at ``ca73c6f`` in a new
+build folder from route-18's synthesis result. The second ran ``make
+final`` in a clean checkout of ``018e5f6`` with an empty build folder,
+synthesis included, in 16 minutes. In both, the synthesized netlist, the
+placed, clocked, routed, ECO and final DEFs and the final netlist equal
+route-18's byte for byte, as do the final stage's route and slack reports
+(first rebuild), and KLayout's ``strmcmp`` finds the GDS files equal
+(they differ only in the time stamps of their headers). The layout that
+the whole sign-off run of ``runs/signoff.rst`` judges is thus the one that
+``make`` builds from a clean checkout of ``018e5f6``.
