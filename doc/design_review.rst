@@ -199,3 +199,53 @@ them in the same form as above.
 |         | derived 360 x 180 um and about       |          | netlist (173,120 cells, 422.44 x 213.30  |                        |                |
 |         | 80,000 cells.                        |          | um) and gives the registers by unit.     |                        |                |
 +---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
+
+Surviving mutants
+=================
+
+Sign-off's ``mutants`` check passes (signoff-2 to signoff-5), and two of its
+drawn mutants survive every bench run. Both were taken apart on the mutated
+model of signoff-5 with the bench of commit ``018e5f6``: all twelve runs
+pass with either mutant on, as with none. Neither mutant changes a
+verdict, a fill, a counter or an output beat. Each changes only a cycle
+timing that the interface specification leaves open, so no test was added,
+since such a test would pin the RTL's own timing rather than the
+specification. The next table gives each survivor, what it changes and why
+no test catches it.
+
++--------+---------------------------------+-----------------------------------------------+-----------------------------------------+
+| Number | Mutant                          | What changes                                  | Why no test                             |
++========+=================================+===============================================+=========================================+
+| 4      | ``u_scoreboard.ready_last[2]``  | A job offered to lane 2 is withdrawn one      | A lane's ready drops for one cycle at   |
+|        | stuck at 0 (rtl/scoreboard.v)   | cycle sooner when lane 2's ready drops, and   | most, so the offer can't be starved.    |
+|        |                                 | is taken a cycle later or by another lane.    | Streams at every length that the plan   |
+|        |                                 | In ``test=review`` the deep pass took 295,402 | requires at full rate (448 B at 100%    |
+|        |                                 | cycles against 295,003, on 256-byte extents,  | load, 512 B to 2 KiB, mixes, depths 11  |
+|        |                                 | a length the plan allows to stall.            | to 16, up to 2,048 extents) ran         |
+|        |                                 |                                               | identically with and without it.        |
++--------+---------------------------------+-----------------------------------------------+-----------------------------------------+
+| 107    | ``|busy_hold`` stuck at 0 in    | STATUS.DRAINED rises two core_clk cycles      | Interface section 8 defines DRAINED as  |
+|        | ``u_ingress.busy``              | sooner after a beat that is not hashed, so    | 1 when no extent is being hashed, so an |
+|        | (rtl/ingress.v)                 | an MBIST START during a sparse unhashed       | early rise after unhashed beats meets   |
+|        |                                 | stream (VERIFY at 0, one-beat extents every 2 | it. After hashed work the hold is       |
+|        |                                 | or 4 cycles) is accepted where the design     | redundant: a bounded proof of the       |
+|        |                                 | refuses it.                                   | ingress unit (k-induction) showed that  |
+|        |                                 |                                               | hashed work ends with a check beat,     |
+|        |                                 |                                               | which keeps the lane busy through the   |
+|        |                                 |                                               | hold window.                            |
++--------+---------------------------------+-----------------------------------------------+-----------------------------------------+
+
+The proof of the ingress unit and the probing streams were one-off runs
+outside the repository and are not kept, so they can't be repeated from
+it. Whether unhashed beats may hold DRAINED low, or refuse an MBIST START,
+is open in interface sections 8 and 10; if the specification comes to
+require the refusal, the sparse-stream START case becomes a check in
+``test=tap_reset`` and catches mutant 107. The bench already holds the
+twelve runs that sign-off allows.
+
+One probe found a weakness that no test covers. A stream of 1,500 extents
+whose lengths each meet the plan's full-rate condition, mixed (448 B and
+longer, depth 12), saw ``s_axis_tready`` fall for 9 cycles on the
+unmutated RTL. Plan section 4.1 states full rate for each length, not for
+a mix, so this may be the averaging of tree parents that the plan
+describes; it has not been analysed further.
