@@ -52,7 +52,9 @@ foreach pin $clock_pins {
 
 # Registers that a data port reaches, or that reach one, through logic
 # alone. Their clock arrival, midway between early and late, is compared
-# with their mean.
+# with the mean of every core_clk register, which sign-off measures from.
+# Measured from the port registers' own mean, route-18's farthest read
+# 15 ps less than from the whole clock's.
 set held   {core_clk pclk tck test_mode scan_en}
 set inputs [lmap port [all_inputs] { if {[get_name $port] in $held} continue; set port }]
 set port_flops {}
@@ -63,25 +65,27 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
     if {[get_property $pin is_port]} continue
     dict set port_flops [get_name [get_cells -of_objects $pin]] 1
 }
-set core_pins {}
+set arrivals {}
+set all_sum   0.0
+set all_count 0
 foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell is_macro]} continue
-    if {[dict exists $port_flops [get_name $cell]]} {
-        lappend core_pins $pin
-    }
-}
-set arrivals {}
-foreach pin $core_pins {
     set early [get_property $pin arrival_min_rise]
     set late  [get_property $pin arrival_max_rise]
-    dict set arrivals [get_full_name $pin] [expr {($early + $late) / 2.0}]
+    set time  [expr {($early + $late) / 2.0}]
+    set all_sum [expr {$all_sum + $time}]
+    incr all_count
+    if {[dict exists $port_flops [get_name $cell]]} {
+        dict set arrivals [get_full_name $pin] $time
+    }
 }
 set count [dict size $arrivals]
-set mean 0.0
-if {$count > 0} {
-    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / $count}]
+if {$count == 0 || $all_count == 0} {
+    error "clock_report: no core_clk registers found"
 }
+set mean      [expr {$all_sum / $all_count}]
+set port_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / $count}]
 set spread 0.0
 set spread_pin ""
 dict for {pin time} $arrivals {
@@ -98,8 +102,8 @@ dict for {pin time} $arrivals {
 set report [open $build/reports/clock_tree_${mode}_$corner.rpt w]
 puts $report [format "clock_tree %s %s: clock pins %d, worst slew %.1f ps at %s, %d over %.0f ps" \
     $mode $corner [llength $clock_pins] $worst_slew $worst_pin [llength $over] $slew_limit]
-puts $report [format "clock_tree %s %s: core_clk port registers %d, mean arrival %.1f ps, farthest %+.1f ps at %s" \
-    $mode $corner $count $mean $spread $spread_pin]
+puts $report [format "clock_tree %s %s: core_clk port registers %d (mean %.1f ps), registers %d (mean %.1f ps), farthest port register %+.1f ps at %s" \
+    $mode $corner $count $port_mean $all_count $mean $spread $spread_pin]
 foreach item [lsort -real -decreasing -index 1 $over] {
     puts $report [format "over %s %.1f" {*}$item]
 }
