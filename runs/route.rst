@@ -710,3 +710,18 @@ route-18's byte for byte, as do the final stage's route and slack reports
 (they differ only in the time stamps of their headers). The layout that
 the whole sign-off run of ``runs/signoff.rst`` judges is thus the one that
 ``make`` builds from a clean checkout of ``018e5f6``.
+
+From commit ``82c6dde`` the clock stage's report measures each port
+register from the mean arrival of all 55,932 ``core_clk`` registers, as
+sign-off does, and prints both means. route-18 rebuilt at that commit is
+again byte for byte the same layout. On placement estimates its farthest
+port register (``u_scoreboard.u_chunk_merge.g_hash[1].hash[182]``) is now
++18.1 ps at SS, +17.9 ps at TT and +17.8 ps at FF, in every mode, against
++39.5 ps at SS on extracted wires. The estimate of the clock wires, not the
+choice of mean, makes most of the difference, so the clock report is no
+gate for port skew; a reading on extracted wires in the final stage is the
+step still open.
+
+The clock report's line per mode and corner reads::
+
+    clock_tree func SS: core_clk port registers 1383 (mean 489.5 ps), registers 55932 (mean 493.4 ps), farthest port register +18.1 ps at u_scoreboard.u_chunk_merge.g_hash[1].hash[182]$_DFF_P_/CLK
