@@ -248,10 +248,12 @@ capture-check: $(BUILD)/routed.def
 	@cat $(BUILD)/reports/capture_crossings.rpt
 
 # The whole sign-off run (about 5.5 hours at -j 6) writes its figures to
-# runs/signoff.csv; the own checks follow it.
-SIGNOFF_JOBS ?= 6
+# runs/signoff.csv; the own checks follow it. A release sets
+# SIGNOFF_FLAGS=--release, which runs every check under the release bars.
+SIGNOFF_JOBS  ?= 6
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final/$(TOP).gds
-	signoff run signoff/ctv.toml -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/ctv.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 
 clean:
