@@ -49,6 +49,7 @@ route-17    47dc14d  final         -8.8      n/a          +7.6       0         0
 clock-6     fe327f7  clock         +3.8      n/a          n/a        n/a       n/a    173,120       ``route.rst``
 clock-7     fe327f7  clock         +4.3      n/a          n/a        n/a       n/a    173,120       ``route.rst``
 route-18    fe327f7  final         +24.5     0.0          +3.0       0         0      173,120       ``route.rst``
+route-18r   018e5f6  final         +24.5     0.0          +3.0       0         0      173,120       ``route.rst``
 ==========  =======  ============  ========  ===========  =========  ========  =====  ============  ==============
 
 Cells are the synthesized netlist's, before the scan swap and repair. The
@@ -63,7 +64,8 @@ that ``runs/route.rst`` (sections 9 to 11) gives, and their DRC column is
 the count after the ECO's clean-up route (route-9, route-10) or after the
 detailed route (route-11). route-12 was stopped after its clock stage
 (WNS by placement estimates). route-13's placement, tree and route are
-route-8's byte for byte. route-14 is route-13 with the slew net routed
+route-8's byte for byte. route-18r is route-18 rebuilt from a clean checkout
+with an empty build folder; its layout is route-18's byte for byte. route-14 is route-13 with the slew net routed
 again; its netlist is route-13's byte for byte. route-2's failure was
 in its second global route; its first had no overflow. clock-1 to clock-5
 are clock stages on route-14's placement, and clock-6 and clock-7 on
@@ -92,4 +94,6 @@ signoff-4   route-13  e902fc3  FAIL        clocks, sdc, constrained, exceptions:
 signoff-5   route-13  08a4678  FAIL        clocks (clock-pin slew at TT, port
                                            skew at SS); electrical open (pending
                                            slew pin); 26 checks pass
+signoff-6   route-18  7586a94  PASS        none; 28 checks pass, six have nothing
+                                           to judge
 ==========  ========  =======  ==========  ========================================

@@ -555,3 +555,93 @@ section 14), which sign-off's ``electrical`` and ``slack`` checks passed on
 their own. The two ``clocks`` misses belong to the clock tree, which
 route-14 keeps; their cause has not been analysed yet. No whole run has
 judged route-14.
+
+==========================
+Whole sign-off: signoff-6
+==========================
+
+1 The run
+=========
+
+``signoff run signoff/ctv.toml -j 6 --record`` ran every check on the final
+layout of route-18, from a clean worktree of commit ``7586a94`` (the flow of
+``fe327f7``; the pending list emptied, because sign-off fails a check under
+a row that matches nothing). The layout was built by ``make final`` from a
+clean checkout, and a later rebuild from a clean checkout of ``018e5f6``
+with an empty build folder gave it again byte for byte (``runs/route.rst``,
+section 18). The run started at 16:28 and ended at 21:59, after 5 hours 31 minutes, with
+SIGNOFF PASS: 28 checks passed and six had nothing to judge.
+
+The timing audits ran two at a time: ``func`` and ``shift`` from about
+18:35 to 20:05, ``capture`` and ``mbist`` from about 20:10 to about 21:45.
+``record`` wrote 17 figures to ``runs/signoff.csv`` (committed as
+generated). ``levels``, ``faults``, ``antenna``, ``frozen`` and ``rebuilt``
+had nothing to judge.
+
+2 Results by check
+==================
+
+The next table gives each check's result, in the order the run finished
+them.
+
+=============  ======  =========================================================
+Check          Result  Figure or reason
+=============  ======  =========================================================
+lock           PASS    2 of 2
+frozen         N/A     the configuration freezes nothing
+rebuilt        N/A     no [[rebuilt]] view is listed
+size           PASS    2 of 2
+antenna        N/A     the kit has no antenna rules
+bench          PASS    17 of 17
+structure      PASS    7 of 7
+design         PASS    14 of 14
+placement      PASS    4 of 4
+coverage       PASS    3 of 3
+equiv          PASS    6 of 6, with scan_en and test_mode at 0
+rtl            PASS    6 of 6
+gatesim        PASS    24 of 24
+mutants        PASS    2 of 2; survivors 4 and 107, as before
+                       (``doc/design_review.rst``)
+crossings      PASS    13 of 13
+drc            PASS    3 of 3
+lvs            PASS    7 of 7
+grid           PASS    7 of 7
+parasitics     PASS    3 of 3
+electrical     PASS    25 of 25
+slack          PASS    84 of 84; worst setup +37.6 ps at SS
+                       (``m_axi_rid[1]`` to ``u_axi_fill.rsp_valid``), worst
+                       hold +1.0 ps at FF (a scan path between two gated
+                       scoreboard branches), +17.6 ps at SS
+corners        PASS    17 of 17
+power          PASS    5 of 5; 222.3 mW on ``test=workload`` at TT
+exceptions     PASS    3 of 3
+constrained    PASS    33 of 33
+clocks         PASS    44 of 44; worst clock-pin slew at TT 28.3 ps, none
+                       over 60 ps; farthest core_clk port register
+                       (``u_scoreboard.u_chunk_merge.g_hash[1].hash[182]``)
+                       +39.3 ps at SS, +34.7 ps at TT, +32.0 ps at FF from
+                       the mean, 0 of 1,381 over 47.6 ps
+sdc            PASS    44 of 44
+macros         PASS    15 of 15
+ir             PASS    2 of 2; VDD 1.83%, VSS 1.82% (at most 2.4%)
+routing        PASS    6 of 6
+levels         N/A     no macro is a hardened block with a gds and no netlist
+goals          PASS    5 of 5
+faults         N/A     no [[fault]] is listed for this run
+record         N/A     17 figures were written to runs/signoff.csv, not compared
+=============  ======  =========================================================
+
+
+3 What it settles
+=================
+
+Both ``clocks`` misses of signoff-5 are gone on route-18. The worst
+clock-pin slew at TT fell from 84.8 ps to 28.3 ps, and the farthest
+``core_clk`` port register from +53.8 ps to +39.3 ps at SS, the register
+and the figure that the own timing on extracted wires had given (+39.5 ps,
+``runs/route.rst``, section 18). The hold margin at FF is thin: +1.0 ps
+against the own extraction's +3.0 ps, on a scan path (``QN`` to ``SI``)
+between the gated clocks of two scoreboard hash registers, where the
+clock reconvergence pessimism is 14.7 ps. The power of the workload rose
+from 220.9 mW (signoff-5) to 222.3 mW, and the SRAM power figures of the
+hand-off (``handoff/ctv_sram_power.csv``) are regenerated from this run.
