@@ -22,10 +22,11 @@ Ports, records and registers are specified in ``doc/interface.rst`` and
 the design itself in ``doc/plan.rst``. These notes give what the top level
 needs to place, connect, time, test and power the block.
 
-The block is not signed off. The last whole sign-off run, signoff-5,
-judged route-13 and failed on the ``clocks`` check (section 10). The layout
-handed over is route-14, which is route-13 with one net routed again and
-the same netlist. Figures below name the run that made them.
+The block is signed off on route-18: the whole sign-off run signoff-6
+ended SIGNOFF PASS. The layout handed over is route-18, and the views of
+section 9 were built from it. Figures below name the run that made them;
+some still come from route-14, the earlier layout with the same netlist
+before scan regrouping and the new clock tree.
 
 2 Pins
 ======
@@ -411,17 +412,16 @@ loaded, while sign-off picks one a corner.
 10 Known limits and open items
 ==============================
 
-The block is not signed off. signoff-5 (route-13) failed its ``clocks``
-check on clock-pin slew at TT (278 of 56,341 pins over 60 ps, worst
-84.8 ps) and on ``core_clk`` port-register skew at SS (12 of 1,381 over
-47.6 ps, worst 53.8 ps). Both came from macro clock pins hung on register
-leaves. route-18, the present layout, gives each macro its own leaf buffer
-and places clock repeaters at most 100 um apart, and its clock stage
-estimates a worst clock-pin slew of 49.8 ps at TT and port registers within
-22 ps of their mean. No sign-off run has judged route-18, so both limits
-stay open. The views of section 9 were built and read
-back on route-14 and on route-18, and must be built again from the signed
-layout.
+signoff-5 (route-13) failed its ``clocks`` check on clock-pin slew at TT
+and on ``core_clk`` port-register skew at SS, both caused by macro clock
+pins hung on register leaves. route-18 gives each macro its own leaf buffer
+and places clock repeaters at most 100 um apart, and signoff-6 passed it:
+worst clock-pin slew 28.3 ps at TT, farthest port register +39.3 ps from
+the mean at SS (limit 47.6 ps). The hold margin inside the block at FF is
++1.0 ps (signoff-6), on a scan path between two gated scoreboard branches,
+so flat timing at the top should expect little hold margin on such paths.
+The views of section 9 were built and read back on route-18. Release 1.0,
+with its release run, has not been made.
 
 The following limits stand besides:
 
