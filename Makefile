@@ -34,7 +34,7 @@ PICTURE_WIDTH := 1200
 
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan place clock route eco hold reroute final picture early bumps checks check-cases own-checks capture-check handoff signoff equiv model clean FORCE
+.PHONY: all synth floorplan place clock route eco hold reroute final picture early bumps checks check-cases own-checks capture-check handoff signoff release equiv model clean FORCE
 
 all: final
 
@@ -248,12 +248,18 @@ capture-check: $(BUILD)/routed.def
 	@cat $(BUILD)/reports/capture_crossings.rpt
 
 # The whole sign-off run (about 5.5 hours at -j 6) writes its figures to
-# runs/signoff.csv; the own checks follow it. A release sets
-# SIGNOFF_FLAGS=--release, which runs every check under the release bars.
+# runs/signoff.csv; the own checks follow it.
+# The release run (make release, as long again) runs every check under the
+# release bars, where nothing may be open, and compares its figures with the
+# committed runs/signoff.csv; signoff refuses --record there, so the record
+# comes from an earlier make signoff on the same layout.
 SIGNOFF_JOBS  ?= 6
-SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final/$(TOP).gds
-	signoff run signoff/ctv.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS)
+	signoff run signoff/ctv.toml -j $(SIGNOFF_JOBS) --record
+	$(MAKE) own-checks
+
+release: $(BUILD)/final/$(TOP).gds
+	signoff run signoff/ctv.toml -j $(SIGNOFF_JOBS) --release
 	$(MAKE) own-checks
 
 clean:
