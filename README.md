@@ -34,9 +34,11 @@ ended SIGNOFF PASS, with 28 checks passed and six with nothing to
 judge. route-18 is the layout that `make` builds from a clean checkout of
 commit `018e5f6` and from every later commit up to this one, whose flow
 inputs are the same (`runs/route.rst`, section 18), and `make own-checks`
-passes on it. Release 1.0 has not been made yet: it needs `make signoff
-SIGNOFF_FLAGS=--release` and `make handoff` from a clean checkout of the
-release commit, which is a run of its own.
+passes on it. Release 1.0 is being made from this commit: `make release`
+(the whole sign-off under the release bars, compared with the record that
+`signoff-6` wrote in `runs/signoff.csv`, then the own checks) and `make
+handoff`, from a clean checkout. Until a later commit records that run's
+verdict, the release is not made.
 
 The run before it, `signoff-5` on route-13, failed only on `clocks`: 278
 clock pins over 60 ps at TT and 12 port registers more than 47.6 ps from
@@ -147,7 +149,8 @@ OpenROAD-flow-scripts (`$FLOW_HOME`). `make` builds from RTL to GDS:
     make early          # sign-off's early checks on the placed design
     make equiv EQUIV_NETLIST=build/ctv/final/ctv.v   # equivalence with the RTL
     make capture-check  # crossing hold margins if the capture clocks were pulsed together
-    make signoff        # the whole sign-off run (--record) and the own checks; SIGNOFF_FLAGS=--release for a release
+    make signoff        # the whole sign-off run (--record) and the own checks
+    make release        # the whole run under the release bars, against runs/signoff.csv, and the own checks
     make model          # Murphi protocol models (needs the rumur package)
     python3 scripts/mutants.py   # an extra mutation run of 22 hand-written mutants
 
