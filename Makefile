@@ -34,7 +34,7 @@ PICTURE_WIDTH := 1200
 
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan place clock route eco hold reroute final picture early bumps checks check-cases own-checks capture-check handoff signoff release equiv model clean FORCE
+.PHONY: all synth floorplan place clock route eco hold reroute final picture early bumps checks check-cases own-checks capture-check port-timing handoff signoff release equiv model clean FORCE
 
 all: final
 
@@ -246,6 +246,15 @@ capture-check: $(BUILD)/routed.def
 	$(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/capture_check.log flow/ctv/capture_check.tcl > /dev/null \
 		|| { tail -20 $(BUILD)/logs/capture_check.log; exit 1; }
 	@cat $(BUILD)/reports/capture_crossings.rpt
+
+# Worst setup at SS and hold at FF on the ports of each clock, in func,
+# from the hand-off SPEF (integration notes, section 8): after make handoff
+port-timing: $(BUILD)/final/$(TOP).gds
+	@for corner in SS FF; do \
+		PORT_CORNER=$$corner $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/port_timing_$$corner.log flow/ctv/port_timing.tcl > /dev/null \
+			|| { tail -20 $(BUILD)/logs/port_timing_$$corner.log; exit 1; }; \
+		cat $(BUILD)/reports/port_timing_$$corner.rpt; \
+	done
 
 # The whole sign-off run (about 5.5 hours at -j 6) writes its figures to
 # runs/signoff.csv; the own checks follow it.
