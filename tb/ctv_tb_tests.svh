@@ -1275,6 +1275,7 @@ static task test_backpressure();
   longint unsigned first;
   real rate;
   int gaps;
+  int full_rate_beats[2] = '{74, 200};
 
   watchdog_limit = 90000;
   check_reference_vectors();
@@ -1322,6 +1323,24 @@ static task test_backpressure();
   bench_note($sformatf("1,040-byte extents: %0.2f bytes per cycle, %0d stall cycles (known slower case)",
                        rate, west_not_ready_cycles));
   finish_pass();
+  check_counters();
+
+  // Full-rate lengths of two and four chunks
+  foreach (full_rate_beats[k]) begin
+    pass_start();
+    rate_window_start();
+    for (int e = 0; e < 100; e++)
+      scrub(64'h800 + 64'(k * 128 + e), full_rate_beats[k], 0);
+    wait_until_source_idle(40000);
+    rate = rate_window_value();
+    west_count_stalls = 1'b0;
+    bench_note($sformatf("%0d-byte extents: %0.2f bytes per cycle, %0d stall cycles",
+                         full_rate_beats[k] * 16, rate, west_not_ready_cycles));
+    if (west_not_ready_cycles != 0)
+      bench_error($sformatf("s_axis_tready fell for %0d cycles on %0d-byte extents, a full-rate length",
+                            west_not_ready_cycles, full_rate_beats[k] * 16));
+    finish_pass();
+  end
   check_counters();
 
   // Chunk merges and tree parents waiting for a lane together. Extents of
