@@ -243,9 +243,66 @@ require the refusal, the sparse-stream START case becomes a check in
 ``test=tap_reset`` and catches mutant 107. The bench already holds the
 twelve runs that sign-off allows.
 
-One probe found a weakness that no test covers. A stream of 1,500 extents
-whose lengths each meet the plan's full-rate condition, mixed (448 B and
-longer, depth 12), saw ``s_axis_tready`` fall for 9 cycles on the
-unmutated RTL. Plan section 4.1 states full rate for each length, not for
-a mix, so this may be the averaging of tree parents that the plan
-describes; it has not been analysed further.
+A probe on a mix of full-rate lengths saw ``s_axis_tready`` fall for
+9 cycles. It was analysed later and is finding TP-1 below.
+
+Throughput finding
+==================
+
+A probe of the release candidate (commit ``93e4cd3``) streamed 1,500
+extents of one length at a time at depth 12, with the east port always
+ready, for every full-rate length from 28 to 128 beats and some longer
+ones, and for random mixes of them. It ran the bench with an added probe
+test in an open simulator build outside the repository, and is not kept.
+Every run ended with correct verdicts and counters, but many lengths that
+plan section 4.1 counts as full rate stall the west port. The next table
+gives some of the runs (seed 1 unless stated).
+
+==========================  ============  ===================
+Extents                     Stall cycles  Bytes per cycle
+==========================  ============  ===================
+448 B (plan load 100%)      0             16.00
+1,072 B (67 beats)          14,433        13.99
+1,184 B (74 beats)          9,227         14.77
+1,280 B (80 beats)          5,300         15.32
+1,344 B (84 beats)          0             16.00
+3,200 B (200 beats)         7,494         15.61
+448 B to 2 KiB, 10 seeds    64 to 581     15.93 to 15.99
+==========================  ============  ===================
+
+The lengths of 67, 68, 70 to 72, 74 to 83, 85, 87, 89, 109 and 110 beats
+stall, and of four chunks 194, 196, 200, 208, 210 and 216 beats. Every
+length up to 64 beats, the three-chunk lengths tried and most others
+hold 16.00.
+
+The traces show three causes acting together. The ingress gives chunks
+to the lanes in turn, whatever their size, so extents of two or four
+chunks with a short last chunk load the lanes unevenly (at 1,184 B the
+lanes were busy 95.5%, 91.9%, 93.0% and 84.5% of the time). A tree parent
+reaches a lane only through the scoreboard's single job register and only
+in a slot with no chunk work, so it can wait hundreds of cycles. While it
+waits, the chunk-merge unit hands over no leaves and returns no credits,
+so the 24 ingress credits run out with staging buffers still free and
+``s_axis_tready`` falls. The lanes can then be kept only about 95% busy,
+and lengths whose load is above that lose rate. The plan's averaging of
+tree parents over the spare capacity is not the cause: a stream of 448 B
+extents, the heaviest in parents, holds the full rate.
+
++---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
+| Finding | Failing case                         | Severity | Fix, or reason for none                  | Covered by             | Status         |
++=========+======================================+==========+==========================================+========================+================+
+| TP-1    | Streams of 1,184 B and 3,200 B       | serious  | None in release 1.0. The fix is an RTL   | ``test=backpressure``  | fails (882 and |
+|         | extents, full rate by plan section   |          | change (lane choice by load, a lane slot | (100 extents of each   | 973 stall      |
+|         | 4.1, stall the west port. The        |          | kept for parents, or credits returned    | length, an error on    | cycles, 14.30  |
+|         | requirement that four lanes sustain  |          | while a parent waits), after which the   | any west stall)        | and 15.26 B    |
+|         | 16 bytes a cycle, parents included,  |          | layout is closed and signed off again.   |                        | per cycle);    |
+|         | is missed at those lengths.          |          | The workload run uses whole 512-byte     |                        | listed in      |
+|         |                                      |          | sectors, which hold the full rate, so no |                        | signoff/pending|
+|         |                                      |          | run saw it before.                       |                        |                |
++---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
+
+Because ``test=backpressure`` fails, sign-off's ``coverage`` and
+``mutants`` checks, which need every bench run to pass on the RTL, and
+the two gate-level ``backpressure`` runs of ``gatesim`` are open too.
+Their last results on this RTL are those of release 1.0.
+

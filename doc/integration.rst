@@ -442,6 +442,13 @@ The following limits stand besides:
 - The TAP has no boundary-scan register and no ``EXTEST`` or
   ``SAMPLE/PRELOAD``, both instances return the same IDCODE, and its
   manufacturer field is 0x000 (section 6).
+- The sustained rate falls below 16 bytes a cycle on some extent lengths
+  that the plan counts as full rate (1,072 to 1,328 B, a few lengths up to
+  1,760 B, and 3,104 to 3,456 B). The block then holds ``s_axis_tready``
+  low for up to a few hundred cycles at a time, down to 13.99 bytes a cycle
+  on a stream of 1,072 B extents (design review, finding TP-1). Data and
+  verdicts are unaffected, and the scrub reader must accept back-pressure
+  at every length.
 - The internal hold margin of +1.0 ps at FF is below the 4 to 6 ps that
   flat timing can take (section 8).
 - Port timing (section 8) was measured in ``func`` only, and IR drop at
