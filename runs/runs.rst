@@ -96,4 +96,7 @@ signoff-5   route-13  08a4678  FAIL        clocks (clock-pin slew at TT, port
                                            slew pin); 26 checks pass
 signoff-6   route-18  7586a94  PASS        none; 28 checks pass, six have nothing
                                            to judge
+signoff-7   route-18  93e4cd3  PASS        release run (``--release``), nothing
+                                           open; 29 checks pass, figures equal
+                                           the record of signoff-6
 ==========  ========  =======  ==========  ========================================

@@ -645,3 +645,84 @@ between the gated clocks of two scoreboard hash registers, where the
 clock reconvergence pessimism is 14.7 ps. The power of the workload rose
 from 220.9 mW (signoff-5) to 222.3 mW, and the SRAM power figures of the
 hand-off (``handoff/ctv_sram_power.csv``) are regenerated from this run.
+
+==========================================
+Release run of release 1.0: signoff-7
+==========================================
+
+1 The run
+=========
+
+``make release`` ran ``signoff run signoff/ctv.toml -j 6 --release`` and
+then ``make own-checks`` on the final layout of route-18, from a clean
+worktree of the release commit ``93e4cd3``, with the build folder of a
+clean build of the same flow inputs (``runs/route.rst``, section 18).
+The release bars allow nothing to be open, and the run compares its
+figures with the record of signoff-6 in ``runs/signoff.csv``, since
+sign-off refuses ``--record`` under ``--release``. The run started at
+22:54 and ended at 04:59, after 6 hours 4 minutes, with PASS. ``make handoff`` ran beside it
+from a clean worktree of ``e0ba04a`` (the same layout and hand-off
+scripts) and built and read back every view.
+
+2 Results by check
+==================
+
+The next table gives each check's result, in the order the run finished
+them. Every figure and item equals that of signoff-6 unless the table says
+otherwise.
+
+=============  ======  =========================================================
+Check          Result  Figure or reason
+=============  ======  =========================================================
+lock           PASS    2 of 2
+frozen         N/A     the configuration freezes nothing
+rebuilt        N/A     no [[rebuilt]] view is listed
+size           PASS    2 of 2
+antenna        N/A     the kit has no antenna rules
+placement      PASS    4 of 4
+bench          PASS    17 of 17
+design         PASS    14 of 14
+structure      PASS    7 of 7
+coverage       PASS    3 of 3
+grid           PASS    7 of 7
+rtl            PASS    6 of 6
+equiv          PASS    6 of 6
+gatesim        PASS    24 of 24
+mutants        PASS    2 of 2; survivors 4 and 107, as before
+drc            PASS    3 of 3
+crossings      PASS    13 of 13
+lvs            PASS    7 of 7
+power          PASS    5 of 5; 222.3 mW on ``test=workload`` at TT
+macros         PASS    15 of 15
+parasitics     PASS    3 of 3
+electrical     PASS    25 of 25
+slack          PASS    84 of 84; setup +37.6 ps at SS, hold +1.0 ps at FF
+corners        PASS    17 of 17
+ir             PASS    2 of 2; VDD 1.83%, VSS 1.82%
+exceptions     PASS    3 of 3
+constrained    PASS    33 of 33
+clocks         PASS    44 of 44; slew 28.3 ps at TT, port register +39.3 ps
+sdc            PASS    44 of 44
+routing        PASS    6 of 6
+levels         N/A     no macro is a hardened block with a gds and no netlist
+goals          PASS    5 of 5
+faults         N/A     no [[fault]] is listed for this run
+record         PASS    19 of 19; each of the 17 recorded figures equal
+=============  ======  =========================================================
+
+The only figure that differs from signoff-6 is the RTL simulation time
+(14.0 s against 12.6 s). The timing audits of ``capture`` and ``mbist``
+took about 95 minutes each, as in signoff-6.
+
+3 What it settles
+=================
+
+Release 1.0 is commit ``93e4cd3``: it passes sign-off under the release
+bars, with nothing open, on the layout that its own flow builds, and its
+own checks pass on that layout (``make own-checks`` after the run: route
+check with setup +24.5 ps at SS and hold +3.0 ps at FF on the own
+extraction, 115 lockups traced, scan wiring 5.36%, gate-level reset, MBIST
+in 4,433 cycles and 10,611 shifts). The bench of this run does not stream
+the extent lengths of finding TP-1 (``doc/design_review.rst``), which was
+analysed while the run went on. The bench that does now fails on the same
+RTL, so the release carries that throughput defect.

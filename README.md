@@ -28,17 +28,28 @@ them.
 
 ## Status
 
-The design is **signed off**: the whole sign-off run `signoff-6`
-(`runs/signoff.rst`) judged route-18 in all four modes at SS, TT and FF and
-ended SIGNOFF PASS, with 28 checks passed and six with nothing to
-judge. route-18 is the layout that `make` builds from a clean checkout of
-commit `018e5f6` and from every later commit up to this one, whose flow
-inputs are the same (`runs/route.rst`, section 18), and `make own-checks`
-passes on it. Release 1.0 is being made from this commit: `make release`
-(the whole sign-off under the release bars, compared with the record that
-`signoff-6` wrote in `runs/signoff.csv`, then the own checks) and `make
-handoff`, from a clean checkout. Until a later commit records that run's
-verdict, the release is not made.
+**Release 1.0** is commit `93e4cd3` (tag `v1.0`). From a clean checkout of
+it, `make release` ran the whole sign-off under the release bars on
+route-18 (run `signoff-7`, `runs/signoff.rst`), compared with the record
+that `signoff-6` wrote in `runs/signoff.csv`, and ended SIGNOFF PASS:
+29 checks passed, five had nothing to judge, and every recorded figure
+equals signoff-6's.
+`make own-checks` passed on the same layout, and `make handoff` built every
+view and read each back (`doc/integration.rst`, section 9). The layout of
+both runs is route-18, which `make` builds from a clean checkout of
+`018e5f6` and every later commit up to `93e4cd3` (`runs/route.rst`, section
+18).
+
+**At this commit the design is not signed off.** A probe of the release
+candidate, analysed during the release run, found that some extent lengths
+that the plan counts as full rate stall the west port (down to 13.99 B per
+cycle on 1,072 B extents; finding TP-1 in `doc/design_review.rst`). The
+bench now streams 1,184 B and 3,200 B extents in `test=backpressure` and
+fails on the RTL of the release (882 and 973 stall cycles). `signoff/pending`
+lists that run and the `coverage`, `mutants` and gate-level runs that need
+every bench run to pass. The fix needs an RTL change and a new closure of
+the layout; release 1.0 carries the defect, and the integration notes tell
+the top to expect the back-pressure.
 
 The run before it, `signoff-5` on route-13, failed only on `clocks`: 278
 clock pins over 60 ps at TT and 12 port registers more than 47.6 ps from
@@ -66,56 +77,62 @@ reference model; the whole RTL, frozen at commit `f23d2d1` (one later
 change, `9aad2f1`, gives a byte-identical netlist), which passes all
 twelve testbench runs; the four mode constraints; scan stitching with the
 chain hand-off file; clock trees; routing to GDS; equivalence of the
-laid-out netlist; sign-off of route-18 (signoff-6); the hand-off views
-(`make handoff`, run on route-18; integration notes in
-`doc/integration.rst`); and the project's own checks.
+laid-out netlist; sign-off of route-18 (signoff-6) and release 1.0 (signoff-7, under the
+release bars); the hand-off views (`make handoff` on the release commit;
+integration notes in `doc/integration.rst`); and the project's own checks.
 
-Open: release 1.0 (the release run and its tag). Known weaknesses, each
-recorded where it is named: the thin hold margin at FF (+1.0 ps in
-signoff-6, on a scan path between two gated scoreboard branches); the
+Open: finding TP-1 (full-rate lengths that stall the west port), which
+needs an RTL change and a new closure; until then the bench's
+`backpressure` run fails and `coverage`, `mutants` and two gate-level runs
+stand open with it in `signoff/pending`. Known weaknesses, each recorded
+where it is named: the thin hold margin at FF (+1.0 ps in signoff-6 and
+signoff-7, on a scan path between two gated scoreboard branches); the
 clock stage's port-register spread on placement estimates reads about
 21 ps less than on extracted wires (`runs/route.rst`, section 18); two
-surviving mutants and a 9-cycle `s_axis_tready` drop seen in a probe on a
-mix of full-rate lengths (`doc/design_review.rst`). The design is about
-twice its first estimate (173,120 synthesized cells against about 83,000),
-and `doc/plan.rst` (section 9.1) derives the outline from the frozen
-netlist.
+surviving mutants (`doc/design_review.rst`); the own port timing and
+sign-off differ by 54 ps on the worst output setup, not analysed
+(`doc/integration.rst`, section 8). The design is about twice its first
+estimate (173,120 synthesized cells against about 83,000), and
+`doc/plan.rst` (section 9.1) derives the outline from the frozen netlist.
 
 ## Targets
 
 The next table gives each target of the requirements against the measured
-result. Sign-off figures come from `signoff-6`, the whole sign-off run on
-route-18 (started at commit `7586a94`; the layout is the one `make` builds
-from a clean checkout of `018e5f6` and later commits), unless a row says
-otherwise. Own figures come from route-18 too, with `make own-checks` on a
-clean checkout of `912197a` and `make equiv` on its final layout.
+result. Sign-off figures come from `signoff-7`, the release run on route-18
+from a clean checkout of `93e4cd3`, whose figures and items equal those of
+`signoff-6` (the recorded run, from commit `7586a94`), unless a row says
+otherwise. Own figures come from route-18 too, with `make own-checks` on
+the release checkout, and `make equiv` on the same layout built from a
+clean checkout of `912197a`. The bench rows
+give the release's RTL bench; at this commit `test=backpressure` fails on
+the lengths of finding TP-1.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sustained stream | 16.0 B/cycle | 16.00 | bench `test=workload` (signoff-6) | met |
-| Passthrough latency | at most 5 cycles | 4 | bench `test=latency` (signoff-6) | met |
-| Update acknowledge | at most 5 cycles | 5 | bench `test=latency` (signoff-6) | met |
-| MBIST of 21 macros through the TAP | at most 40,000 cycles | 4,433 on the RTL bench; 4,433 on route-18's netlist, same span | bench `test=mbist` (signoff-6); `make own-checks`, route-18 | met |
-| Coverage | 90% lines and branches | 3 of 3 | sign-off `coverage` (signoff-6); 98.0% lines and 95.8% branches in signoff-2 | met |
-| Mutants | 26 of 30, 14 of 20 control | 2 of 2; survivors 4 and 107 (`doc/design_review.rst`) | sign-off `mutants` (signoff-6) | met |
-| Setup, all four modes, SS | 0 | +37.6 ps (`m_axi_rid[1]` to `u_axi_fill.rsp_valid`); route-18 own: +24.5 ps | sign-off `slack` 84 of 84 (signoff-6) | met |
-| Hold, all four modes, SS and FF | 0 | +1.0 ps at FF, +17.6 ps at SS; route-18 own: +3.0 ps at FF, +15.8 ps at SS | sign-off `slack` (signoff-6) | met |
-| Static IR drop per rail | at most 2.4% | VDD 1.83%, VSS 1.82% | sign-off `ir` (signoff-6) | met |
-| Slew, load, port buffers | none over | `electrical` 25 of 25 | sign-off `electrical` (signoff-6) | met |
-| Clock-pin slew at TT | 60 ps | 28.3 ps, none of 56,454 pins over | sign-off `clocks` (signoff-6) | met |
-| Port-register skew | 5% of the period (47.6 ps) | +39.3 ps at SS, +34.7 ps at TT, +32.0 ps at FF (`u_scoreboard.u_chunk_merge.g_hash[1].hash[182]`), 0 of 1,381 over | sign-off `clocks` (signoff-6) | met |
-| Constraints | no easier than the specification, nothing unconstrained | `sdc` 44 of 44, `constrained` 33 of 33, `exceptions` 3 of 3 | signoff-6 | met |
-| Router violations, unrouted nets | 0 | route-18: 0 and 0; sign-off `routing` 6 of 6 | route check (`scripts/check_route.py`), route-18; signoff-6 | met |
-| DRC and LVS of the GDS | clean | DRC 3 of 3, LVS 7 of 7 | signoff-6 | met |
-| Equivalence with the RTL | proved | route-18: equivalent; sign-off 6 of 6 | `make equiv`, route-18; signoff-6 | met |
-| Gate-level bench | every run passes | 24 of 24 | sign-off `gatesim` (signoff-6) | met |
+| Sustained stream | 16.0 B/cycle | 16.00 on the workload; 14.30 and 15.26 on 1,184 B and 3,200 B extents (TP-1) | bench `test=workload` (signoff-7); `test=backpressure` at this commit | missed at some full-rate lengths (TP-1) |
+| Passthrough latency | at most 5 cycles | 4 | bench `test=latency` (signoff-7) | met |
+| Update acknowledge | at most 5 cycles | 5 | bench `test=latency` (signoff-7) | met |
+| MBIST of 21 macros through the TAP | at most 40,000 cycles | 4,433 on the RTL bench; 4,433 on route-18's netlist, same span | bench `test=mbist` (signoff-7); `make own-checks`, route-18 | met |
+| Coverage | 90% lines and branches | 3 of 3 | sign-off `coverage` (signoff-7); 98.0% lines and 95.8% branches in signoff-2 | met at release 1.0; open at this commit (TP-1) |
+| Mutants | 26 of 30, 14 of 20 control | 2 of 2; survivors 4 and 107 (`doc/design_review.rst`) | sign-off `mutants` (signoff-7) | met at release 1.0; open at this commit (TP-1) |
+| Setup, all four modes, SS | 0 | +37.6 ps (`m_axi_rid[1]` to `u_axi_fill.rsp_valid`); route-18 own: +24.5 ps | sign-off `slack` 84 of 84 (signoff-7) | met |
+| Hold, all four modes, SS and FF | 0 | +1.0 ps at FF, +17.6 ps at SS; route-18 own: +3.0 ps at FF, +15.8 ps at SS | sign-off `slack` (signoff-7) | met |
+| Static IR drop per rail | at most 2.4% | VDD 1.83%, VSS 1.82% | sign-off `ir` (signoff-7) | met |
+| Slew, load, port buffers | none over | `electrical` 25 of 25 | sign-off `electrical` (signoff-7) | met |
+| Clock-pin slew at TT | 60 ps | 28.3 ps, none of 56,454 pins over | sign-off `clocks` (signoff-7) | met |
+| Port-register skew | 5% of the period (47.6 ps) | +39.3 ps at SS, +34.7 ps at TT, +32.0 ps at FF (`u_scoreboard.u_chunk_merge.g_hash[1].hash[182]`), 0 of 1,381 over | sign-off `clocks` (signoff-7) | met |
+| Constraints | no easier than the specification, nothing unconstrained | `sdc` 44 of 44, `constrained` 33 of 33, `exceptions` 3 of 3 | signoff-7 | met |
+| Router violations, unrouted nets | 0 | route-18: 0 and 0; sign-off `routing` 6 of 6 | route check (`scripts/check_route.py`), route-18; signoff-7 | met |
+| DRC and LVS of the GDS | clean | DRC 3 of 3, LVS 7 of 7 | signoff-7 | met |
+| Equivalence with the RTL | proved | route-18: equivalent; sign-off 6 of 6 | `make equiv`, route-18; signoff-7 | met |
+| Gate-level bench | every run passes | 24 of 24 | sign-off `gatesim` (signoff-7) | met at release 1.0; the two `backpressure` runs open at this commit (TP-1) |
 | SLVT share of instances | at most 32% | 10.21% | `scripts/check_netlist.py`, route-18 | met |
 | Hold buffers | under 7% of cell area | 4.96% | `scripts/check_netlist.py`, route-18 | met |
 | Scan chains | 16, within one flop, a lockup at every change of domain or root branch | 16 of 3,520 or 3,521 flops, 115 lockups, each crossing traced in the netlist | `scripts/check_chains.py`, route-18 | met |
 | Scan shift on the netlist | every bit | 16 chains, 10,611 shifts | `make own-checks`, route-18 | met |
 | Scan wiring | at most 6% of wirelength | 5.36% | `scripts/check_scan_wiring.py`, route-18 | met |
 | Starting utilization | 62% | 62.01% | floorplan stage of route-18's build (its log) | met |
-| Die area | at most 90,110 um2 (locked goal) | 422.44 x 213.30 um, 90,107 um2 | sign-off `goals` (signoff-6) | met |
+| Die area | at most 90,110 um2 (locked goal) | 422.44 x 213.30 um, 90,107 um2 | sign-off `goals` (signoff-7) | met |
 | Instances | the plan's outline (section 9.1, from the frozen netlist) | 173,120 synthesized cells | synthesis | met; about twice the first estimate (`runs/synth.rst`) |
 
 ## Layout of the repository
@@ -149,6 +166,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`). `make` builds from RTL to GDS:
     make early          # sign-off's early checks on the placed design
     make equiv EQUIV_NETLIST=build/ctv/final/ctv.v   # equivalence with the RTL
     make capture-check  # crossing hold margins if the capture clocks were pulsed together
+    make port-timing    # worst setup at SS and hold at FF on each clock's ports, after make handoff
     make signoff        # the whole sign-off run (--record) and the own checks
     make release        # the whole run under the release bars, against runs/signoff.csv, and the own checks
     make model          # Murphi protocol models (needs the rumur package)
