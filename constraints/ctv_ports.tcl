@@ -55,8 +55,11 @@ if {$ctv_mode in {func mbist}} {
     set_input_delay  {*}$tap -max 10000 [get_ports {tms tdi}]
     set_input_delay  {*}$tap -min 0     [get_ports {tms tdi}]
 
-    # tdo and tdo_en change on the falling edge of tck and are sampled half a
-    # period later, so their budget counts from the falling edge.
+    # tdo and tdo_en change on the falling edge of tck. Their output delay is
+    # taken from that edge, so the check holds them within the half period
+    # up to the rising edge at which the next device samples them and leaves
+    # none of it to the board. The integration notes give the block's own
+    # delay from the falling edge, against which the top budgets the rest.
     set_output_delay {*}$tap -clock_fall -max 10000 [get_ports {tdo tdo_en}]
     set_output_delay {*}$tap -clock_fall -min 0     [get_ports {tdo tdo_en}]
 
@@ -111,8 +114,8 @@ if {$ctv_mode in {shift capture}} {
     set_input_delay  {*}$tap -max 5000 [get_ports {tms tdi}]
     set_input_delay  {*}$tap -min 0    [get_ports {tms tdi}]
 
-    # tdo and tdo_en change on the falling edge of tck, as in the functional
-    # mode, so their budget counts from the falling edge.
+    # tdo and tdo_en are taken from the falling edge of tck, as in the
+    # functional mode, so the check holds them within the half period.
     set_output_delay {*}$tap -clock_fall -max 5000 [get_ports {tdo tdo_en}]
     set_output_delay {*}$tap -clock_fall -min 0    [get_ports {tdo tdo_en}]
 }

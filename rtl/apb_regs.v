@@ -27,6 +27,11 @@ module apb_regs (
   output reg          pass_start,
   output reg          pass_end,
   output wire [15:0]  pass_id,
+  output wire [2:0]   pass_epoch,
+  output reg          hold_first,
+  output reg          cache_flush,
+
+  input  wire [7:0]   epoch_live,
 
   input  wire         st_drained,
   input  wire         st_mbist_busy,
@@ -181,7 +186,7 @@ module apb_regs (
               apb_ready   <= 1'b1;
               apb_pslverr <= 1'b1;
               apb_prdata  <= 32'd0;
-            end else if (apb_pwrite & wants_command & command_busy) begin
+            end else if (apb_pwrite & (wants_command | guarded) & command_busy) begin
               state       <= WAIT_COMMAND;
             end else if (~apb_pwrite & hit_counter) begin
               count_select <= word[2:0];
@@ -294,12 +299,6 @@ module apb_regs (
     end
   end
 
-  // Key, depth and node base reach the core without synchronizers. Writes
-  // are refused while VERIFY is 1, so the values are static while it is set.
-  assign cfg_depth     = depth;
-  assign cfg_node_base = node_base;
-  assign cfg_key       = key;
-
   // --------------------------------------------------------------------------
   // Crossings into the core
   // --------------------------------------------------------------------------
@@ -350,14 +349,12 @@ module apb_regs (
   reg        start_request;
   reg        end_request;
   reg        clear_request;
-  reg        start_pending;
   reg        verify_previous;
   reg [31:0] pass_number;
 
   wire command_take = armed & command_req_core & ~command_ack;
   wire verify_fall  = verify_previous & ~verify_core;
   wire end_now      = pass_open & (verify_fall | end_request | start_request);
-  wire start_now    = (start_request & ~pass_open) | start_pending;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -365,27 +362,152 @@ module apb_regs (
       start_request   <= 1'b0;
       end_request     <= 1'b0;
       clear_request   <= 1'b0;
-      start_pending   <= 1'b0;
       verify_previous <= 1'b0;
-      pass_open       <= 1'b0;
-      pass_start      <= 1'b0;
-      pass_end        <= 1'b0;
-      pass_number     <= 32'd0;
     end else begin
       command_ack     <= command_req_core;
       start_request   <= command_take & command[0];
       end_request     <= command_take & command[1];
       clear_request   <= command_take & command[2];
       verify_previous <= verify_core;
+    end
+  end
 
-      // a start within an open pass ends it first
-      start_pending   <= start_request & pass_open;
-      pass_open       <= start_now | (pass_open & ~end_now);
-      pass_start      <= start_now;
-      pass_end        <= end_now;
+  // --------------------------------------------------------------------------
+  // Core copy of the configuration
+  // --------------------------------------------------------------------------
+  // A PASS_START takes the APB registers into the next copy while the
+  // handshake holds them. The core works from the active copy, which neither
+  // presetn nor a register write touches. A start with a new configuration
+  // replaces it only once the work of earlier passes has drained, and a new
+  // tree also empties the node cache, whose tags hold node numbers.
+  reg [4:0]   next_depth;
+  reg [39:5]  next_node_base;
+  reg [255:0] next_key;
+  reg [4:0]   active_depth;
+  reg [39:5]  active_node_base;
+  reg [255:0] active_key;
+  reg         active_fresh;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      next_depth     <= 5'd0;
+      next_node_base <= 35'd0;
+      next_key       <= 256'd0;
+    end else if (command_take & command[0]) begin
+      next_depth     <= depth;
+      next_node_base <= node_base;
+      next_key       <= key;
+    end
+  end
+
+  assign cfg_depth     = active_depth;
+  assign cfg_node_base = active_node_base;
+  assign cfg_key       = active_key;
+
+  // --------------------------------------------------------------------------
+  // Pass start and end
+  // --------------------------------------------------------------------------
+  // A start waits while entries of an earlier pass still carry the epoch
+  // number that the new pass will use, because nodes pair only within one
+  // epoch. The first beat of a new extent is held off while a start waits.
+  localparam [1:0] START_IDLE  = 2'd0;
+  localparam [1:0] START_WAIT  = 2'd1;
+  localparam [1:0] START_FLUSH = 2'd2;
+
+  reg [1:0] start_phase;
+  reg [2:0] epoch_count;
+  reg [2:0] settle_count;
+  reg       flush_seen;
+  reg       slow_start;
+
+  assign pass_epoch = epoch_count;
+
+  wire new_tree    = (next_depth != active_depth) | (next_node_base != active_node_base);
+  wire reload      = new_tree | (next_key != active_key);
+  wire epoch_free  = ~epoch_live[epoch_count];
+  wire settled     = (settle_count == 3'd4);
+  wire cancel      = (start_phase != START_IDLE) & (verify_fall | (end_request & ~start_request));
+  wire start_fast  = (start_phase == START_IDLE) & start_request & ~pass_open & ~reload & epoch_free;
+  wire wait_done   = (start_phase == START_WAIT) & epoch_free & (~reload | (settled & st_drained));
+  wire flush_next  = wait_done & reload & new_tree & ~active_fresh;
+  wire flush_done  = (start_phase == START_FLUSH) & flush_seen & ~st_init_busy;
+  wire start_now   = ~cancel & (start_fast | (wait_done & ~flush_next) | flush_done);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      start_phase  <= START_IDLE;
+      epoch_count  <= 3'd0;
+      settle_count <= 3'd0;
+      flush_seen   <= 1'b0;
+      slow_start   <= 1'b0;
+      active_fresh <= 1'b1;
+      hold_first   <= 1'b0;
+      cache_flush  <= 1'b0;
+      pass_open    <= 1'b0;
+      pass_start   <= 1'b0;
+      pass_end     <= 1'b0;
+      pass_number  <= 32'd0;
+    end else begin
+      if (end_now) begin
+        epoch_count <= epoch_count + 3'd1;
+      end
+
+      if (start_now) begin
+        active_fresh <= 1'b0;
+      end
+
+      case (start_phase)
+        START_IDLE: begin
+          if (start_request & ~start_fast) begin
+            start_phase  <= START_WAIT;
+            settle_count <= 3'd0;
+            slow_start   <= reload | ~epoch_free;
+          end
+        end
+
+        START_WAIT: begin
+          if (~settled) begin
+            settle_count <= settle_count + 3'd1;
+          end
+          if (cancel | start_now) begin
+            start_phase <= START_IDLE;
+          end else if (flush_next) begin
+            start_phase <= START_FLUSH;
+            flush_seen  <= 1'b0;
+          end
+        end
+
+        default: begin
+          if (st_init_busy) begin
+            flush_seen <= 1'b1;
+          end
+          if (cancel | start_now) begin
+            start_phase <= START_IDLE;
+          end
+        end
+      endcase
+
+      cache_flush <= flush_next & ~cancel;
+      // The hold ends a cycle after the pass opens, when the ingress has
+      // seen it, so no extent slips through unhashed.
+      hold_first  <= ~cancel & ((start_phase == START_IDLE) ? (start_request & (reload | ~epoch_free))
+                                                            : slow_start);
+      pass_open   <= start_now | (pass_open & ~end_now);
+      pass_start  <= start_now;
+      pass_end    <= end_now;
       if (start_now) begin
         pass_number <= pass_number + 32'd1;
       end
+    end
+
+    if (!rst_n) begin
+      active_depth     <= 5'd0;
+      active_node_base <= 35'd0;
+      active_key       <= 256'd0;
+    end else if (start_now & reload) begin
+      active_depth     <= next_depth;
+      active_node_base <= next_node_base;
+      active_key       <= next_key;
     end
   end
 

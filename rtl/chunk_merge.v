@@ -7,13 +7,16 @@ module chunk_merge (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         test_en,
-  input  wire         epoch,
 
   // chunk starts from the ingress
   input  wire         cs_valid,
   input  wire [23:0]  cs_extent,
   input  wire [5:0]   cs_index,
+  input  wire [4:0]   cs_entry,
+  input  wire [4:0]   cs_head,
+  input  wire [2:0]   cs_epoch,
   output reg          sb_credit,
+  output reg  [4:0]   sb_credit_entry,
 
   // open-update table
   input  wire [9:0]   open_valid,
@@ -44,13 +47,13 @@ module chunk_merge (
   output reg  [23:0]  leaf_extent,
   output wire [255:0] leaf_hash,
   output wire         leaf_stale,
-  output wire         leaf_epoch,
+  output wire [2:0]   leaf_epoch,
 
   // extents in flight
   output wire         first_valid,
   output wire [23:0]  first_extent,
   output wire [23:0]  busy_valid,
-  output wire [23:0]  busy_epoch,
+  output wire [71:0]  busy_epoch,
   output wire [575:0] busy_extent,
 
   output reg          idle
@@ -81,7 +84,8 @@ module chunk_merge (
   reg [ENTRIES-1:0] entry_chunk;
   reg [ENTRIES-1:0] entry_last;
   reg [ENTRIES-1:0] entry_stale;
-  reg [ENTRIES-1:0] entry_epoch;
+  reg [2:0]         entry_epoch  [0:ENTRIES-1];
+  reg [4:0]         entry_head   [0:ENTRIES-1];
   reg [23:0]        entry_extent [0:ENTRIES-1];
   reg [5:0]         entry_first  [0:ENTRIES-1];
   reg [5:0]         entry_left   [0:ENTRIES-1];
@@ -98,7 +102,9 @@ module chunk_merge (
   reg        start_valid;
   reg [23:0] start_extent;
   reg [5:0]  start_index;
-  reg        start_epoch;
+  reg [4:0]  start_entry;
+  reg [4:0]  start_head;
+  reg [2:0]  start_epoch;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -110,22 +116,16 @@ module chunk_merge (
     if (cs_valid) begin
       start_extent <= cs_extent;
       start_index  <= cs_index;
-      start_epoch  <= epoch;
+      start_entry  <= cs_entry;
+      start_head   <= cs_head;
+      start_epoch  <= cs_epoch;
     end
   end
 
-  // free entry and open check
-  reg [ENTRIES-1:0] free_onehot;
-  reg               start_open;
+  // open check
+  reg start_open;
 
   always @(*) begin
-    free_onehot = {ENTRIES{1'b0}};
-    for (j = ENTRIES - 1; j >= 0; j = j - 1) begin
-      if (!entry_used[j]) begin
-        free_onehot = {{(ENTRIES-1){1'b0}}, 1'b1} << j;
-      end
-    end
-
     start_open = 1'b0;
     for (j = 0; j < 10; j = j + 1) begin
       if (open_valid[j] && (open_extent[24*j +: 24] == start_extent)) begin
@@ -134,7 +134,7 @@ module chunk_merge (
     end
   end
 
-  wire [ENTRIES-1:0] allocate = start_valid ? free_onehot : {ENTRIES{1'b0}};
+  wire [ENTRIES-1:0] allocate = start_valid ? ({{(ENTRIES-1){1'b0}}, 1'b1} << start_entry) : {ENTRIES{1'b0}};
 
   // --------------------------------------------------------------------------
   // Result match
@@ -146,8 +146,7 @@ module chunk_merge (
   always @(*) begin
     for (j = 0; j < ENTRIES; j = j + 1) begin
       result_hits[j] = (result_chunk & entry_used[j] & ~entry_ready[j] & entry_chunk[j]
-                        & (entry_extent[j] == res_tag[23:0])
-                        & (entry_first[j] == res_tag[29:24]))
+                        & (res_tag[35:31] == j[4:0]))
                      | (result_parent & (res_tag[4:0] == j[4:0]));
     end
   end
@@ -177,6 +176,7 @@ module chunk_merge (
   reg [ENTRIES-1:0] current;
   reg [4:0]         current_index;
   reg [23:0]        key_extent;
+  reg [4:0]         key_head;
   reg [5:0]         key_first;
   reg [5:0]         key_left;
   reg [6:0]         key_end;
@@ -211,6 +211,9 @@ module chunk_merge (
   reg [4:0]   pending_index;
   reg [4:0]   left_hit_index;
   reg [23:0]  select_extent;
+  reg [4:0]   select_head;
+  reg [2:0]   select_epoch;
+  reg [4:0]   merge_right_index;
   reg [5:0]   select_first;
   reg [5:0]   select_left;
   reg [6:0]   select_end;
@@ -223,6 +226,9 @@ module chunk_merge (
     pending_index   = 5'd0;
     left_hit_index  = 5'd0;
     select_extent   = 24'd0;
+    select_head     = 5'd0;
+    select_epoch    = 3'd0;
+    merge_right_index = 5'd0;
     select_first    = 6'd0;
     select_left     = 6'd0;
     select_end      = 7'd0;
@@ -234,6 +240,9 @@ module chunk_merge (
       pending_index   = pending_index   | ({5{pending_first[j]}} & j[4:0]);
       left_hit_index  = left_hit_index  | ({5{left_first_hit[j]}} & j[4:0]);
       select_extent   = select_extent   | ({24{current[j]}} & entry_extent[j]);
+      select_head     = select_head     | ({5{current[j]}} & entry_head[j]);
+      select_epoch    = select_epoch    | ({3{current[j]}} & entry_epoch[j]);
+      merge_right_index = merge_right_index | ({5{merge_right[j]}} & j[4:0]);
       select_first    = select_first    | ({6{current[j]}} & entry_first[j]);
       select_left     = select_left     | ({6{current[j]}} & entry_left[j]);
       select_end      = select_end      | ({7{current[j]}} & entry_end[j]);
@@ -251,10 +260,12 @@ module chunk_merge (
   always @(*) begin
     for (j = 0; j < ENTRIES; j = j + 1) begin
       left_search[j]  = entry_used[j] & entry_ready[j] & (key_first != 6'd0)
+                      & (entry_head[j] == key_head)
                       & (entry_extent[j] == key_extent)
                       & (entry_end[j] == {1'b0, key_first})
                       & (entry_first[j] == key_left);
       right_search[j] = entry_used[j] & entry_ready[j] & ~key_last
+                      & (entry_head[j] == key_head)
                       & (entry_extent[j] == key_extent)
                       & ({1'b0, entry_first[j]} == key_end)
                       & (entry_left[j] == key_first);
@@ -280,9 +291,8 @@ module chunk_merge (
   assign job_flags  = FLAGS_PARENT | (merge_root ? FLAG_ROOT : 8'h00);
   assign job_tag    = {2'b11, 33'd0, merge_index};
   assign leaf_stale = |(stale_now & current);
-  assign leaf_epoch = |(entry_epoch & current);
+  assign leaf_epoch = select_epoch;
   assign busy_valid = entry_used;
-  assign busy_epoch = entry_epoch;
 
   // Extent starts are passed on from the start register, so that the tree
   // table sees a new extent in the same cycle as its busy entry.
@@ -293,6 +303,7 @@ module chunk_merge (
   generate
     for (g = 0; g < ENTRIES; g = g + 1) begin : g_busy
       assign busy_extent[24*g +: 24] = entry_extent[g];
+      assign busy_epoch[3*g +: 3]    = entry_epoch[g];
     end
   endgenerate
 
@@ -361,6 +372,7 @@ module chunk_merge (
 
     if (state == KEY) begin
       key_extent <= select_extent;
+      key_head   <= select_head;
       key_first  <= select_first;
       key_left   <= select_left;
       key_end    <= select_end;
@@ -455,8 +467,10 @@ module chunk_merge (
       mark_match  <= {ENTRIES{1'b0}};
       pending     <= {ENTRIES{1'b0}};
       sb_credit   <= 1'b0;
+      sb_credit_entry <= 5'd0;
     end else begin
       sb_credit <= merge_take | leaf_take;
+      sb_credit_entry <= merge_take ? merge_right_index : current_index;
       pending   <= (pending & ~picked & ~merge_keep & ~merge_free) | fill_onehot;
 
       for (j = 0; j < ENTRIES; j = j + 1) begin
@@ -492,6 +506,7 @@ module chunk_merge (
     for (j = 0; j < ENTRIES; j = j + 1) begin
       if (allocate[j]) begin
         entry_epoch[j]  <= start_epoch;
+        entry_head[j]   <= start_head;
         entry_extent[j] <= start_extent;
         entry_first[j]  <= start_index;
         entry_left[j]   <= start_index & (start_index - 6'd1);

@@ -111,6 +111,22 @@ reset_sync u_tap_reset_sync (
 
 wire test_en = test_mode | scan_en;
 
+// Port handshakes in reset
+// The ready and valid outputs are flops with a synchronous reset, which
+// clear only at the first core_clk edge of a reset. The synchronizer output
+// falls with core_rst_n itself, so it closes these ports at that edge too.
+wire west_ready;
+wire update_ready;
+wire verdict_valid;
+wire read_valid;
+wire read_ready;
+
+assign s_axis_tready = west_ready & core_rst_sync_n;
+assign upd_ready     = update_ready & core_rst_sync_n;
+assign vrd_valid     = verdict_valid & core_rst_sync_n;
+assign m_axi_arvalid = read_valid & core_rst_sync_n;
+assign m_axi_rready  = read_ready & core_rst_sync_n;
+
 // Chains are stitched after placement; each scan_out then becomes the
 // chain's end gated by test_mode.
 assign scan_out = 16'b0;
@@ -127,6 +143,10 @@ wire         pass_open;
 wire         pass_start;
 wire         pass_end;
 wire [15:0]  pass_id;
+wire [2:0]   pass_epoch;
+wire         hold_first;
+wire         cache_flush;
+wire [7:0]   epoch_live;
 
 wire         drained;
 wire         mbist_active;
@@ -164,6 +184,10 @@ apb_regs u_apb_regs (
     .pass_start       (pass_start),
     .pass_end         (pass_end),
     .pass_id          (pass_id),
+    .pass_epoch       (pass_epoch),
+    .hold_first       (hold_first),
+    .cache_flush      (cache_flush),
+    .epoch_live       (epoch_live),
     .st_drained       (drained),
     .st_mbist_busy    (mbist_active),
     .st_init_busy     (init_busy),
@@ -185,7 +209,7 @@ always @(posedge core_clk) begin
     if (!core_rst_sync_n) begin
         block_ports <= 1'b1;
     end else begin
-        block_ports <= mbist_active | init_busy | cache_init;
+        block_ports <= mbist_active | init_busy | cache_init | cache_flush;
     end
 end
 
@@ -223,7 +247,11 @@ wire [LANES*2-1:0]   buf_free_buffer;
 wire                 cs_valid;
 wire [23:0]          cs_extent;
 wire [5:0]           cs_index;
+wire [4:0]           cs_entry;
+wire [4:0]           cs_head;
+wire [2:0]           cs_epoch;
 wire                 sb_credit;
+wire [4:0]           sb_credit_entry;
 wire                 tree_credit;
 wire                 ingress_busy;
 
@@ -236,13 +264,15 @@ ingress #(
     .s_axis_tuser     (s_axis_tuser),
     .s_axis_tlast     (s_axis_tlast),
     .s_axis_tvalid    (s_axis_tvalid),
-    .s_axis_tready    (s_axis_tready),
+    .s_axis_tready    (west_ready),
     .pt_in_valid      (pt_in_valid),
     .pt_in_ready      (pt_in_ready),
     .pt_in_data       (pt_in_data),
     .cfg_verify       (cfg_verify),
     .cfg_depth        (cfg_depth),
     .pass_open        (pass_open),
+    .pass_epoch       (pass_epoch),
+    .hold_first       (hold_first),
     .block_ports      (block_ports),
     .stg_wr_en        (stg_wr_en),
     .stg_wr_addr      (stg_wr_addr),
@@ -258,7 +288,11 @@ ingress #(
     .cs_valid         (cs_valid),
     .cs_extent        (cs_extent),
     .cs_index         (cs_index),
+    .cs_entry         (cs_entry),
+    .cs_head          (cs_head),
+    .cs_epoch         (cs_epoch),
     .sb_credit        (sb_credit),
+    .sb_credit_entry  (sb_credit_entry),
     .tree_credit      (tree_credit),
     .ev_extent_hashed (ev_extent_hashed),
     .ev_err_order     (ev_err_order),
@@ -400,7 +434,11 @@ scoreboard #(
     .cs_valid         (cs_valid),
     .cs_extent        (cs_extent),
     .cs_index         (cs_index),
+    .cs_entry         (cs_entry),
+    .cs_head          (cs_head),
+    .cs_epoch         (cs_epoch),
     .sb_credit        (sb_credit),
+    .sb_credit_entry  (sb_credit_entry),
     .tree_credit      (tree_credit),
     .res_valid        (res_valid),
     .res_ready        (res_ready),
@@ -437,6 +475,7 @@ scoreboard #(
     .done_valid       (done_valid),
     .done_entry       (done_entry),
     .done_failed      (done_failed),
+    .epoch_live       (epoch_live),
     .idle             (scoreboard_idle)
 );
 
@@ -444,11 +483,11 @@ node_cache u_node_cache (
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
     .block_ports (block_ports),
-    .cache_init  (cache_init),
+    .cache_init  (cache_init | cache_flush),
     .init_busy   (init_busy),
     .cfg_depth   (cfg_depth),
     .upd_valid   (upd_valid),
-    .upd_ready   (upd_ready),
+    .upd_ready   (update_ready),
     .upd_data    (upd_data),
     .upd_ack     (upd_ack),
     .upd_ack_tag (upd_ack_tag),
@@ -497,7 +536,7 @@ axi_fill u_axi_fill (
     .rsp_id        (rsp_id),
     .rsp_error     (rsp_error),
     .rsp_data      (rsp_data),
-    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arvalid (read_valid),
     .m_axi_arready (m_axi_arready),
     .m_axi_araddr  (m_axi_araddr),
     .m_axi_arid    (m_axi_arid),
@@ -507,7 +546,7 @@ axi_fill u_axi_fill (
     .m_axi_arcache (m_axi_arcache),
     .m_axi_arprot  (m_axi_arprot),
     .m_axi_rvalid  (m_axi_rvalid),
-    .m_axi_rready  (m_axi_rready),
+    .m_axi_rready  (read_ready),
     .m_axi_rdata   (m_axi_rdata),
     .m_axi_rid     (m_axi_rid),
     .m_axi_rresp   (m_axi_rresp),
@@ -533,7 +572,7 @@ localizer u_localizer (
     .done_valid       (done_valid),
     .done_entry       (done_entry),
     .done_failed      (done_failed),
-    .vrd_valid        (vrd_valid),
+    .vrd_valid        (verdict_valid),
     .vrd_ready        (vrd_ready),
     .vrd_data         (vrd_data),
     .vrd_last         (vrd_last),

@@ -22,6 +22,8 @@ module ingress #(
   input  wire               cfg_verify,
   input  wire [4:0]         cfg_depth,
   input  wire               pass_open,
+  input  wire [2:0]         pass_epoch,
+  input  wire               hold_first,
   input  wire               block_ports,
 
   output reg  [LANES-1:0]   stg_wr_en,
@@ -41,7 +43,11 @@ module ingress #(
   output reg                cs_valid,
   output reg  [23:0]        cs_extent,
   output reg  [5:0]         cs_index,
+  output reg  [4:0]         cs_entry,
+  output reg  [4:0]         cs_head,
+  output reg  [2:0]         cs_epoch,
   input  wire               sb_credit,
+  input  wire [4:0]         sb_credit_entry,
   input  wire               tree_credit,
 
   output reg                ev_extent_hashed,
@@ -63,11 +69,13 @@ module ingress #(
   // Local copies of configuration
   // --------------------------------------------------------------------------
   reg        verify_open;
+  reg [2:0]  open_epoch;
   reg        pass_open_q;
   reg [23:0] range_mask;
   integer    position;
 
   always @(posedge clk) begin
+    open_epoch <= pass_epoch;
     if (!rst_n) begin
       verify_open <= 1'b0;
       pass_open_q <= 1'b0;
@@ -87,6 +95,7 @@ module ingress #(
   reg [LANES-1:0]   freed;
   reg [LANES*2-1:0] freed_buffer;
   reg               credit_returned;
+  reg [4:0]         credit_entry;
   reg               tree_returned;
   reg [2:0]         freed_count;
   integer           count_lane;
@@ -102,6 +111,7 @@ module ingress #(
       tree_returned   <= tree_credit;
     end
     freed_buffer <= buf_free_buffer;
+    credit_entry <= sb_credit_entry;
   end
 
   always @(*) begin
@@ -116,6 +126,7 @@ module ingress #(
   // --------------------------------------------------------------------------
   reg        gate;
   reg        needs;
+  reg [2:0]  needs_epoch;
   reg        next_first;
   reg [11:0] index;
   reg        at_cut;
@@ -135,9 +146,18 @@ module ingress #(
   assign pt_in_data    = {s_axis_tlast, s_axis_tuser, s_axis_tdata};
 
   wire accept   = pt_in_valid;
+
   wire eff_last = s_axis_tlast | at_cut;
   wire claim    = accept & needs;
   wire reserve  = claim & next_first;
+
+  // The epoch goes with the decision to hash an extent, because a pass can
+  // end between the first beat and the chunk start.
+  always @(posedge clk) begin
+    if ((accept & eff_last) | (~accept & next_first)) begin
+      needs_epoch <= open_epoch;
+    end
+  end
 
   wire [4:0] buffers_base = buffers_open + {4'd0, release_q} + {2'd0, freed_count};
   wire [4:0] credits_base = credits_open + {4'd0, release_q} + {4'd0, credit_returned};
@@ -176,10 +196,10 @@ module ingress #(
         index      <= eff_last ? 12'd0 : index + 12'd1;
         at_cut     <= ~eff_last & (index == 12'd4094);
         needs      <= eff_last ? verify_open : boundary_next;
-        gate       <= eff_last ? gate_last : gate_more;
+        gate       <= eff_last ? (gate_last & ~hold_first) : gate_more;
       end else begin
         needs      <= needs_hold;
-        gate       <= gate_hold;
+        gate       <= gate_hold & ~(next_first & hold_first);
       end
     end
   end
@@ -192,6 +212,7 @@ module ingress #(
   reg         a_last;
   reg         a_long;
   reg         a_claim;
+  reg [2:0]   a_epoch;
   reg [11:0]  a_index;
   reg [23:0]  a_id;
   reg         a_wide;
@@ -210,6 +231,7 @@ module ingress #(
     a_last  <= eff_last;
     a_long  <= at_cut & ~s_axis_tlast;
     a_claim <= needs;
+    a_epoch <= needs_epoch;
     a_index <= index;
     a_id    <= s_axis_tuser[23:0];
     a_wide  <= |s_axis_tuser[31:24];
@@ -261,6 +283,7 @@ module ingress #(
   reg [5:0]   b_chunk;
   reg [127:0] b_data;
   reg [23:0]  extent_id;
+  reg [2:0]   extent_epoch;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -278,7 +301,8 @@ module ingress #(
     end
 
     if (a_starts) begin
-      extent_id <= a_id;
+      extent_id    <= a_id;
+      extent_epoch <= a_epoch;
     end
   end
 
@@ -383,6 +407,52 @@ module ingress #(
     end
   end
 
+  // chunk-merge entries
+  // The ingress names the chunk-merge entry of each chunk, so that a lane
+  // result finds its entry by index. Entries of one extent carry the entry
+  // of its first chunk, which stays in use until the extent hash leaves.
+  reg  [CREDITS-1:0] entry_free;
+  reg  [CREDITS-1:0] entry_free_next;
+  reg  [4:0]         select_entry;
+  reg  [4:0]         entry_pick;
+  reg  [4:0]         chunk_entry;
+  reg  [4:0]         head_entry;
+  integer            entry_index;
+
+  always @(*) begin
+    for (entry_index = 0; entry_index < CREDITS; entry_index = entry_index + 1) begin
+      entry_free_next[entry_index] =
+          (entry_free[entry_index] & ~(alloc & (select_entry == entry_index[4:0])))
+        | (credit_returned & (credit_entry == entry_index[4:0]));
+    end
+
+    entry_pick = 5'd0;
+    for (entry_index = CREDITS - 1; entry_index >= 0; entry_index = entry_index - 1) begin
+      if (entry_free_next[entry_index]) begin
+        entry_pick = entry_index[4:0];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      entry_free   <= {CREDITS{1'b1}};
+      select_entry <= 5'd0;
+    end else begin
+      entry_free   <= entry_free_next;
+      select_entry <= entry_pick;
+    end
+
+    if (alloc) begin
+      chunk_entry <= select_entry;
+      if (b_chunk == 6'd0) begin
+        head_entry <= select_entry;
+      end
+    end
+  end
+
+  wire [4:0] write_entry = alloc ? select_entry : chunk_entry;
+
   // --------------------------------------------------------------------------
   // Stage C: staging writes and chunk starts
   // --------------------------------------------------------------------------
@@ -393,6 +463,7 @@ module ingress #(
   reg [5:0]           desc_counter;
   reg                 desc_last;
   reg [23:0]          desc_extent;
+  reg [4:0]           desc_entry;
   integer             write_index;
 
   always @(posedge clk) begin
@@ -421,6 +492,9 @@ module ingress #(
     if (alloc) begin
       cs_extent <= extent_id;
       cs_index  <= b_chunk;
+      cs_entry  <= select_entry;
+      cs_head   <= (b_chunk == 6'd0) ? select_entry : head_entry;
+      cs_epoch  <= extent_epoch;
     end
 
     if (chunk_end) begin
@@ -430,6 +504,7 @@ module ingress #(
       desc_counter <= b_chunk;
       desc_last    <= b_last;
       desc_extent  <= extent_id;
+      desc_entry   <= write_entry;
     end
   end
 
@@ -439,9 +514,10 @@ module ingress #(
   // The descriptor follows the last staging write by one cycle, so the lane
   // never reads a word whose write is still in its input register.
   reg [30:0] chk_fields;
+  reg [4:0]  chk_entry;
   integer    desc_index;
 
-  assign chk_tag     = {9'd0, chk_fields};
+  assign chk_tag     = {4'd0, chk_entry, chk_fields};
   assign chk_counter = chk_fields[29:24];
 
   always @(posedge clk) begin
@@ -458,6 +534,7 @@ module ingress #(
       chk_beats   <= desc_beats;
       chk_root    <= desc_last & (desc_counter == 6'd0);
       chk_fields  <= {desc_last, desc_counter, desc_extent};
+      chk_entry   <= desc_entry;
     end
   end
 

@@ -11,7 +11,7 @@ module sb_tree (
   input  wire         pass_open,
   input  wire         pass_start,
   input  wire         pass_end,
-  input  wire         epoch,
+  input  wire [2:0]   epoch,
 
   // extent starts
   input  wire         start_valid,
@@ -25,7 +25,7 @@ module sb_tree (
 
   // extents still in the chunk table
   input  wire [23:0]  busy_valid,
-  input  wire [23:0]  busy_epoch,
+  input  wire [71:0]  busy_epoch,
   input  wire [575:0] busy_extent,
 
   // extent hashes
@@ -34,7 +34,7 @@ module sb_tree (
   input  wire [23:0]  leaf_extent,
   input  wire [255:0] leaf_hash,
   input  wire         leaf_stale,
-  input  wire         leaf_epoch,
+  input  wire [2:0]   leaf_epoch,
 
   // parent results
   input  wire         res_valid,
@@ -77,6 +77,7 @@ module sb_tree (
   input  wire         done_failed,
 
   output reg          entry_freed,
+  output reg  [7:0]   epoch_live,
   output reg          idle
 );
 
@@ -147,7 +148,7 @@ module sb_tree (
   reg [ENTRIES-1:0] child_failed;
   reg [ENTRIES-1:0] reported;
   reg [ENTRIES-1:0] orphan;
-  reg [ENTRIES-1:0] pass_epoch;
+  reg [2:0]         pass_epoch [0:ENTRIES-1];
   reg [ENTRIES-1:0] evict;
   reg [ENTRIES*(ENTRIES-1)/2-1:0] newer;
   reg [ENTRIES-1:0] mark_match;
@@ -228,7 +229,7 @@ module sb_tree (
   reg               key_done_free;
   reg               key_leave;
   reg               key_orphan;
-  reg               key_epoch;
+  reg [2:0]         key_epoch;
   reg               key_void;
   reg               pass_end_last;
   reg [ENTRIES-1:0] sibling;
@@ -260,7 +261,7 @@ module sb_tree (
   reg         select_stale;
   reg         select_leave;
   reg         select_orphan;
-  reg         select_epoch;
+  reg [2:0]   select_epoch;
   reg         select_due;
 
   always @(*) begin
@@ -270,7 +271,7 @@ module sb_tree (
     select_stale  = 1'b0;
     select_leave  = 1'b0;
     select_orphan = 1'b0;
-    select_epoch  = 1'b0;
+    select_epoch  = 3'd0;
     select_due    = 1'b0;
     for (j = 0; j < ENTRIES; j = j + 1) begin
       select_level  = select_level  | ({5{candidate[j]}} & level[j]);
@@ -279,7 +280,7 @@ module sb_tree (
       select_stale  = select_stale  | (candidate[j] & stale_now[j]);
       select_leave  = select_leave  | (candidate[j] & evict[j]);
       select_orphan = select_orphan | (candidate[j] & orphan[j]);
-      select_epoch  = select_epoch  | (candidate[j] & pass_epoch[j]);
+      select_epoch  = select_epoch  | ({3{candidate[j]}} & pass_epoch[j]);
       select_due    = select_due    | (candidate[j] & due[j]);
     end
   end
@@ -321,7 +322,7 @@ module sb_tree (
       path_hits[j]    = used[j] & ((difference & (24'hFFFFFF << level[j]) & level_mask) == 24'd0);
     end
     for (j = 0; j < 24; j = j + 1) begin
-      chunk_hits[j] = busy_valid[j] & (busy_epoch[j] == key_epoch)
+      chunk_hits[j] = busy_valid[j] & (busy_epoch[3*j +: 3] == key_epoch)
                     & ((busy_extent[24*j +: 24] & level_mask) == sibling_first);
     end
     open_hits  = 1'b0;
@@ -815,7 +816,14 @@ module sb_tree (
                                               : (left_stale | right_stale | parent_marked);
   wire               new_own   = allocate_now | ~(left_stale | right_stale);
   wire               release_orphan = |((release_left | release_right) & orphan);
-  wire               release_epoch  = |(release_left & pass_epoch);
+  reg  [2:0]         release_epoch;
+
+  always @(*) begin
+    release_epoch = 3'd0;
+    for (j = 0; j < ENTRIES; j = j + 1) begin
+      release_epoch = release_epoch | ({3{release_left[j]}} & pass_epoch[j]);
+    end
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -893,8 +901,21 @@ module sb_tree (
   end
 
   // --------------------------------------------------------------------------
-  // Idle
+  // Idle and epochs in use
   // --------------------------------------------------------------------------
+  integer epoch_value;
+
+  always @(posedge clk) begin
+    for (epoch_value = 0; epoch_value < 8; epoch_value = epoch_value + 1) begin
+      epoch_live[epoch_value] <= 1'b0;
+      for (j = 0; j < ENTRIES; j = j + 1) begin
+        if (used[j] && (pass_epoch[j] == epoch_value[2:0])) begin
+          epoch_live[epoch_value] <= 1'b1;
+        end
+      end
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       entry_freed <= 1'b0;

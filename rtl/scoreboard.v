@@ -19,7 +19,11 @@ module scoreboard #(
   input  wire                 cs_valid,
   input  wire [23:0]          cs_extent,
   input  wire [5:0]           cs_index,
+  input  wire [4:0]           cs_entry,
+  input  wire [4:0]           cs_head,
+  input  wire [2:0]           cs_epoch,
   output wire                 sb_credit,
+  output wire [4:0]           sb_credit_entry,
   output wire                 tree_credit,
 
   // lane results
@@ -67,6 +71,7 @@ module scoreboard #(
   input  wire [4:0]           done_entry,
   input  wire                 done_failed,
 
+  output reg  [7:0]           epoch_live,
   output reg                  idle
 );
 
@@ -75,17 +80,17 @@ module scoreboard #(
   // --------------------------------------------------------------------------
   // Pass epoch and update fan-out register
   // --------------------------------------------------------------------------
-  reg        epoch;
+  reg [2:0]  epoch;
   reg        mark_q_valid;
   reg [23:0] mark_q_extent;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      epoch        <= 1'b0;
+      epoch        <= 3'd0;
       mark_q_valid <= 1'b0;
     end else begin
       if (pass_end) begin
-        epoch <= ~epoch;
+        epoch <= epoch + 3'd1;
       end
       mark_q_valid <= mark_valid;
     end
@@ -208,11 +213,11 @@ module scoreboard #(
   wire [23:0]  leaf_extent;
   wire [255:0] leaf_hash;
   wire         leaf_stale;
-  wire         leaf_epoch;
+  wire [2:0]   leaf_epoch;
   wire         first_valid;
   wire [23:0]  first_extent;
   wire [23:0]  busy_valid;
-  wire [23:0]  busy_epoch;
+  wire [71:0]  busy_epoch;
   wire [575:0] busy_extent;
   wire         merge_idle;
 
@@ -220,11 +225,14 @@ module scoreboard #(
     .clk          (clk),
     .rst_n        (rst_n),
     .test_en      (test_en),
-    .epoch        (epoch),
     .cs_valid     (cs_valid),
     .cs_extent    (cs_extent),
     .cs_index     (cs_index),
+    .cs_entry     (cs_entry),
+    .cs_head      (cs_head),
+    .cs_epoch     (cs_epoch),
     .sb_credit    (sb_credit),
+    .sb_credit_entry (sb_credit_entry),
     .open_valid   (open_valid),
     .open_extent  (open_extent),
     .mark_valid   (mark_q_valid),
@@ -262,6 +270,7 @@ module scoreboard #(
   wire [7:0]   tree_job_flags;
   wire [39:0]  tree_job_tag;
   wire         tree_idle;
+  wire [7:0]   tree_epochs;
 
   sb_tree u_tree (
     .clk              (clk),
@@ -320,6 +329,7 @@ module scoreboard #(
     .done_entry       (done_entry),
     .done_failed      (done_failed),
     .entry_freed      (tree_credit),
+    .epoch_live       (tree_epochs),
     .idle             (tree_idle)
   );
 
@@ -460,8 +470,22 @@ module scoreboard #(
   assign job_block = ~{job_right_n, job_left_n};
 
   // --------------------------------------------------------------------------
-  // Idle
+  // Idle and epochs in use
   // --------------------------------------------------------------------------
+  integer epoch_value;
+  integer merge_entry;
+
+  always @(posedge clk) begin
+    for (epoch_value = 0; epoch_value < 8; epoch_value = epoch_value + 1) begin
+      epoch_live[epoch_value] <= tree_epochs[epoch_value];
+      for (merge_entry = 0; merge_entry < 24; merge_entry = merge_entry + 1) begin
+        if (busy_valid[merge_entry] && (busy_epoch[3*merge_entry +: 3] == epoch_value[2:0])) begin
+          epoch_live[epoch_value] <= 1'b1;
+        end
+      end
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       idle <= 1'b1;

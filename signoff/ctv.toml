@@ -158,10 +158,5 @@ reason = "IEEE 1149.1 TRST: the controller, instruction and MBIST control regist
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_mbist.status_held", "u_apb_regs.count_select", "u_apb_regs.command", "u_apb_regs.count_hold"]
-reason = "data held stable across a request and acknowledge handshake, taken when the synchronized request or acknowledge arrives"
-
-[[crossing]]
-scheme = "static"
-from   = ["u_apb_regs.depth", "u_apb_regs.node_base", "u_apb_regs.key"]
-reason = "tree geometry, node base and key are written only while VERIFY is 0 (writes are refused while it is 1), so they are static whenever the core uses them"
+from   = ["u_mbist.status_held", "u_apb_regs.count_select", "u_apb_regs.command", "u_apb_regs.count_hold", "u_apb_regs.depth", "u_apb_regs.node_base", "u_apb_regs.key"]
+reason = "data held stable across a request and acknowledge handshake, taken when the synchronized request or acknowledge arrives; a write to the tree geometry, node base or key waits while a command is in flight, and the core copies them only when it takes a PASS_START command"

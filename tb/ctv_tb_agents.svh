@@ -457,11 +457,12 @@ always @(posedge core_clk) begin
     bench_error("m_axi_arvalid high while the core is in reset");
   if (checks_enabled && core_state == CORE_BLOCKED && core_rst_low && m_axi_rready)
     bench_error("m_axi_rready high during core reset");
-  // rready may stay low through reset, MBIST and the initialization sweep,
-  // when no fill can be outstanding; reported once a run
+  // rready may stay low through reset, MBIST and the cache sweeps, when no
+  // fill is outstanding; reported once a run
   if (checks_enabled && core_state == CORE_RUNNING && core_cycle - core_running_cycle > 2
-      && !core_rst_low && !mbist_window && !m_axi_rready && !rready_reported) begin
-    bench_error($sformatf("m_axi_rready low outside reset, MBIST and the sweep, %0d cycles after core reset release",
+      && !core_rst_low && !mbist_window && !m_axi_rready && fills_outstanding.size() != 0
+      && !rready_reported) begin
+    bench_error($sformatf("m_axi_rready low with a fill outstanding, %0d cycles after core reset release",
                           core_cycle - core_release_cycle));
     rready_reported = 1'b1;
   end

@@ -302,10 +302,23 @@ static task verify_set(input bit on);
   wait_crossing();
 endtask
 
+// A start with a new configuration opens its pass once earlier work has
+// drained and, for a new tree, the node cache is empty
 static task pass_start();
+  logic [31:0] status;
+  int count;
   apb_write(REG_CTRL, CTRL_VERIFY | CTRL_PASS_START);
   model_pass_begin();
   wait_crossing();
+  count = 0;
+  forever begin
+    apb_read(REG_STATUS, status);
+    if ((status & STATUS_PASS_OPEN) != 0)
+      break;
+    count++;
+    if (count > 400)
+      finish_fail($sformatf("STATUS.PASS_OPEN still 0 after %0d reads (STATUS %08h)", count, status));
+  end
 endtask
 
 static task pass_end();
