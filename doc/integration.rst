@@ -141,8 +141,8 @@ sweep, at least 256 ``core_clk`` cycles.
 A reset of one domain alone asks the following of the top:
 
 - ``core_rst_n`` alone drops everything in flight in the core. The AXI read
-  fabric must share ``core_rst_n`` or complete every outstanding read before
-  the reset ends, because a late response cannot be told from a new fill
+  fabric must share ``core_rst_n``, because AXI4 resets both sides of an
+  interface together and a late response cannot be told from a new fill
   with the same ID.
 - ``presetn`` alone clears ``CTRL.VERIFY``, which ends the open pass.
   Extents already being hashed finish and are compared.

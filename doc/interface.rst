@@ -135,9 +135,10 @@ a staging buffer in some hash lane. A new chunk needs a free buffer and a
 free entry in the scoreboard's chunk-merge table before its first beat is
 accepted, and the first beat of a hashed extent also needs an entry of the
 scoreboard's 32-entry tree table, which it reserves for the extent's leaf.
-``s_axis_tready`` can therefore be low while a buffer is free. ``s_axis_tready`` is low during core reset,
-during the cache initialization sweep after reset or MBIST, and while MBIST
-runs.
+``s_axis_tready`` can therefore be low while a buffer is free. It is low
+during core reset, during every cache sweep (after reset, after MBIST and
+for a new tree), and while MBIST runs. While a ``PASS_START`` waits
+(section 8) it is low at the first beat of an extent.
 
 4 Hash definition
 =================
@@ -212,8 +213,9 @@ Code   Kind             When
 
 A parent that differs while a child failed (``MISMATCH``, ``TREE_FAULT`` or
 ``FILL_ERROR`` below it) gives no verdict, so each failing extent gives
-exactly one verdict. A node whose fill failed counts as failed for its
-parent.
+exactly one ``MISMATCH`` or ``TREE_FAULT`` verdict. A ``FILL_ERROR`` is
+reported whatever its children gave. A node whose fill failed counts as
+failed for its parent.
 
 5.3 Verdict record
 ------------------
@@ -240,8 +242,8 @@ Beat       Bits      Field
 
 ``PASS_ID`` is the pass number when the record is formed. A node of a pass
 that a ``PASS_START`` ended can be compared after the new pass has begun, so
-software that ties each verdict to its pass waits for ``STATUS.DRAINED``
-before it writes ``PASS_START``.
+software that ties each verdict to its pass writes ``PASS_END`` and waits
+for ``STATUS.DRAINED`` before it writes ``PASS_START``.
 
 The verdict queue holds 64 records. When it is full, a new verdict is
 dropped and counted in ``VRD_DROPPED``. Verdicts leave in the order in which
@@ -274,14 +276,18 @@ Every accepted record, ignored opcodes included, is acknowledged by a
 one-cycle pulse on ``upd_ack`` with its tag on ``upd_ack_tag``, in
 acceptance order. ``upd_ack_refused`` is high with the acknowledge of a
 refused ``MARK`` (section 6.3) and low with every other acknowledge.
-Without contention the acknowledge comes at most 5 cycles after acceptance. It means that the open-update table and every scoreboard
-entry hold the change.
+Without contention, that is, with the input queue empty and, for a
+``CLEAR``, a walk slot free, the acknowledge comes at most 5 cycles after
+acceptance. Each record ahead of it in the queue adds 2 cycles. The
+acknowledge means that the open-update table and every scoreboard entry
+hold the change.
 
 6.3 Rules
 ---------
 
 Records are taken in order through a two-record input queue, and
-``upd_ready`` is high while the queue has room. ``upd_ready`` does not
+``upd_ready`` is high while the queue has room. A record leaves the queue
+when the table takes it, three cycles before its acknowledge. ``upd_ready`` does not
 depend on the open-update table, so a ``CLEAR`` is always taken while the
 table is full.
 
@@ -298,14 +304,17 @@ table is full.
   slots, that invalidates every cached node on the path from ``e``'s leaf to
   the root. ``e`` stays open until that walk ends. A ``CLEAR`` waits in the
   input register (``upd_ready`` low) only while both walk slots are busy.
-  ``CLEAR`` of an extent that is not open walks the path as well.
+  ``CLEAR`` of an extent that is not open walks the path as well. The
+  walk writes the ``D`` + 1 sets of the path, one in each cycle in which no
+  fill install uses the tag port, and can end after the ``CLEAR``'s
+  acknowledge.
 - A ``MARK(e)`` accepted during the walk of ``e`` takes a row again, so
   ``e`` stays open after the walk ends.
 - An extent is open while it holds a row or a walk slot. While ``e`` is
   open, no cached node that covers ``e`` hits, no fill for such a node is
   installed, and no parent that covers ``e`` is computed.
-- A fill that is outstanding (from its address until it is installed or
-  dropped) when a ``MARK`` or ``CLEAR`` covering its node is accepted is
+- A fill that is outstanding (from its lookup's tag read until it is
+  installed or dropped) when a ``MARK`` or ``CLEAR`` covering its node is accepted is
   never installed.
 - An extent hashed while it is open, or marked after its hashing began in
   the current pass, is STALE. Its hashing begins when the west port
@@ -359,7 +368,10 @@ The cache is direct-mapped: node ``n`` lies in bank ``n[1:0]``, set
 ===========
 
 The APB3 slave has 32-bit registers at word addresses. A read or write of
-an unlisted address completes with ``PSLVERR``. Writes to ``GEOMETRY``,
+an unlisted address completes with ``PSLVERR``. An address with bits 1:0
+not 0 completes with ``PSLVERR``. Bits that no field names read 0 and
+ignore writes. A write to a read-only register changes nothing and
+completes without ``PSLVERR``. Writes to ``GEOMETRY``,
 ``NODE_BASE_*`` and ``KEY*`` while ``CTRL.VERIFY`` is 1 are ignored and
 complete with ``PSLVERR``. Counter reads take several ``pclk`` cycles
 (``PREADY`` low) because the value is fetched from the core domain with a
@@ -376,7 +388,8 @@ Address   Name              Acc   Fields
 0x008     ``STATUS``        R     0 ``PASS_OPEN``; 1 ``DRAINED``;
                                   2 ``MBIST_BUSY``; 3 ``CORE_RESET``;
                                   4 ``INIT_BUSY``
-0x00C     ``GEOMETRY``      RW    4:0 ``DEPTH`` (0 to 24; larger is taken as 24)
+0x00C     ``GEOMETRY``      RW    4:0 ``DEPTH`` (0 to 24; a larger value is
+                                  stored and read as 24)
 0x010     ``NODE_BASE_LO``  RW    31:5 address bits 31:5 (bits 4:0 read 0)
 0x014     ``NODE_BASE_HI``  RW    7:0 address bits 39:32
 0x020     ``KEY0``          RW    key bytes 3:0
@@ -395,15 +408,34 @@ Address   Name              Acc   Fields
 ========  ================  ====  ===========================================
 
 Counters are 32 bits, saturate, and clear on core reset and on
-``CTRL.COUNT_CLEAR``. Each verdict counter counts verdicts generated,
-dropped ones included.
+``CTRL.COUNT_CLEAR``. ``COUNT_CLEAR`` leaves ``PASS_ID``. Each verdict
+counter counts verdicts generated, dropped ones included.
 
 ``CTRL.VERIFY``, ``PASS_START``, ``PASS_END`` and ``COUNT_CLEAR`` reach the
 core domain through synchronizers, within 4 ``core_clk`` cycles plus 2
-``pclk`` cycles. ``PASS_START`` while a pass is open ends that pass first.
+``pclk`` cycles. ``PASS_START`` opens a pass whatever ``VERIFY`` holds, and
+in one write with ``PASS_END`` acts as ``PASS_START`` alone. ``PASS_START``
+while a pass is open ends that pass and opens the new one a core cycle
+later, so an extent whose first beat comes in between is not hashed.
 Clearing ``VERIFY`` ends an open pass. ``STATUS.DRAINED`` is 1 when no
 extent is being hashed, every lane, the scoreboard and the fill engine are
-idle, and the verdict queue is empty.
+idle, and the verdict queue is empty. A node that waits for a sibling in an
+open pass keeps ``DRAINED`` at 0 until the pass ends. ``STATUS`` shows a
+change in the core within one ``core_clk`` and three ``pclk`` cycles.
+
+The core works with its own copy of ``GEOMETRY``, ``NODE_BASE`` and
+``KEY``, which each ``PASS_START`` takes and which ``presetn`` leaves. A
+write to these registers while a ``CTRL`` command is still passing to the
+core waits for it (``PREADY`` low). A ``PASS_START`` that brings new values
+opens its pass only once ``STATUS.DRAINED`` is 1, so the work of earlier
+passes finishes with the values it began with. A new ``GEOMETRY`` or
+``NODE_BASE`` then also empties the node cache, which takes 256 cycles
+with ``STATUS.INIT_BUSY`` at 1 and the ports closed as in the sweep after
+reset. A ``PASS_START`` also waits while nodes of the pass that ended eight
+pass ends earlier are still held, because the core tells passes apart by
+an epoch number of three bits. Until the pass opens, the west port takes no
+first beat of an extent, and a ``PASS_END`` or a clearing of ``VERIFY``
+cancels the start.
 
 9 Test access port
 ==================
@@ -496,7 +528,7 @@ in Test-Logic-Reset does not stop a run. While a run is in progress,
 ``s_axis_tready`` and ``upd_ready`` are low, no fill is issued and no
 verdict leaves, as during the initialization sweep. After every run, ended
 or aborted, all 1,024 cache tag words are written invalid before the first
-lookup.
+lookup. A run leaves the open-update table as it is.
 
 The next table gives the fields of ``MBIST_STATUS``.
 
@@ -596,12 +628,14 @@ A reset of one domain alone has these effects on the others.
   extent, update and verdict in flight. ``s_axis_tready``, ``upd_ready``,
   ``vrd_valid`` and ``m_axi_arvalid`` are 0 from the first edge of the reset
   until the initialization sweep ends, and ``m_axi_rready`` is 0 during the
-  reset. The read fabric must share ``core_rst_n`` or finish every
-  outstanding read before the reset ends, because a response to a read
-  issued before the reset cannot be told from a new fill with the same ID. The APB side keeps its registers, and
+  reset. The read fabric must share ``core_rst_n``, because AXI4 resets
+  both sides of an interface together and a response to a read issued
+  before the reset cannot be told from a new fill with the same ID. The
+  APB side keeps its registers, and
   ``STATUS.CORE_RESET`` is 1 while the core is in reset.
 - ``presetn`` alone clears ``VERIFY``, which ends the open pass in the core
-  domain. Extents already being hashed finish and are compared. A counter
+  domain. Extents already being hashed finish and are compared, with the
+  core's copy of the configuration, which ``presetn`` leaves (section 8). A counter
   read in flight is abandoned.
 - ``trst_n`` alone clears the MBIST control register. A run in progress
   goes on to its end, and its status can be read once the TAP has left

@@ -138,6 +138,10 @@ most 4/14 compressions a beat::
 
     14 * (ceil(L/64) + ceil(L/1024)) <= 4 * (L/16)
 
+Full rate also needs each fill to return within about twice the extent's
+length in beats, in cycles, because four fills can be outstanding and an
+extent needs about two.
+
 The next table gives the load on the four lanes for some lengths.
 
 ============  ============  ============  ==================
@@ -158,8 +162,8 @@ Of the 4,096 legal lengths (16 B to 64 KiB in 16-byte steps), 40 fail the
 condition. They are all lengths up to 432 B, the nine lengths 464, 480, 496,
 528, 544, 592, 608, 656 and 720 B, and the four lengths 1,040, 1,056, 1,104
 and 1,168 B. Any other length holds the full rate, including each whole
-number of 512-byte sectors. An extent of a failing length is hashed correctly,
-and the west port applies back-pressure while the lanes catch up.
+number of 512-byte sectors. Lengths that fail the condition are hashed
+correctly at a rate that is not specified.
 
 The tree parent is an average. The parents of a subtree are released together
 once its last leaf is compared, and they use the 7% of lane capacity that a
@@ -609,9 +613,11 @@ handshake that the reset clears.
   a falling edge while the reset is low. They leave reset two rising edges
   after the release, and the earliest use of any of them, Capture-DR or
   Capture-IR, comes at the third edge from Test-Logic-Reset. Two ``tck`` cycles give both, whatever the phase of
-  the assertion. With ``tck`` stopped those flops keep unknown values, but
-  none reaches a port or the core while the controller is held in
-  Test-Logic-Reset, so any length is then enough.
+  the assertion. With ``tck`` stopped those flops keep unknown values, and
+  none reaches a port while the controller is held in Test-Logic-Reset.
+  The MBIST status request flop does cross into the core, whose acknowledge
+  and held status word follow it, but the core then only captures a status
+  word, which is harmless. Any length is then enough.
 
 After ``core_rst_n`` is released, the ports stay not ready for the cache
 initialization sweep of section 3.
