@@ -193,12 +193,19 @@ endfunction
 
 // Content word: bits 63:60 select the pattern. Pattern 0 is the bench's own
 // mix of a 60-bit seed, pattern 1 gives byte k = (bits 7:0 + k * bits 15:8)
-// mod 256 and pattern 2 gives byte k = k mod 251.
+// mod 256 and pattern 2 gives byte k = k mod 251. Pattern 3 is pattern 0 of
+// seed bits 31:0 with one bit inverted, bit 38:32 of beat 47:39.
 function automatic logic [127:0] extent_beat(input logic [63:0] content, input int index);
   /*verilator no_inline_task*/
   logic [127:0] beat;
   int byte_index;
   case (content[63:60])
+    4'd3: begin
+      for (int w = 0; w < 4; w++)
+        beat[32*w +: 32] = mix32(content[31:0] ^ mix32(32'(4 * index + w)));
+      if (int'(content[47:39]) == index)
+        beat[content[38:32]] = ~beat[content[38:32]];
+    end
     4'd1: begin
       for (int k = 0; k < 16; k++) begin
         byte_index = 16 * index + k;
@@ -263,12 +270,56 @@ always @(posedge core_clk)
 `include "ctv_tb_model.svh"
 `include "ctv_tb_agents.svh"
 
+// --------------------------------------------------------------------------
+// Ports at the edges of a core reset
+// --------------------------------------------------------------------------
+
+bit     reset_edge_checks;
+longint reset_edges_checked;
+int     reset_edge_index;
+
+// Read before the edge updates them, as the design's partners see them, so a
+// value still high here completes a handshake at this edge
+always @(posedge core_clk) begin
+  string open_ports;
+  if (core_rst_n)
+    reset_edge_index = 0;
+  else if (reset_edge_checks) begin
+    reset_edge_index++;
+    reset_edges_checked++;
+    if (s_axis_tready || upd_ready || vrd_valid || m_axi_arvalid || m_axi_rready) begin
+      open_ports = $sformatf("s_axis_tready %b upd_ready %b vrd_valid %b", s_axis_tready, upd_ready, vrd_valid);
+      open_ports = {open_ports, $sformatf(" m_axi_arvalid %b m_axi_rready %b", m_axi_arvalid, m_axi_rready)};
+      bench_error($sformatf("edge %0d of core reset: %s", reset_edge_index, open_ports));
+    end
+  end
+end
+
+// --------------------------------------------------------------------------
+// Extent timing at the west port
+// --------------------------------------------------------------------------
+
+bit     extent_timing;
+bit     extent_timing_inside;
+longint extent_first_beat [longint unsigned];
+longint extent_last_beat [longint unsigned];
+
+always @(posedge core_clk)
+  if (extent_timing && s_axis_tvalid && s_axis_tready) begin
+    if (!extent_timing_inside)
+      extent_first_beat[64'(s_axis_tuser)] = core_cycle;
+    if (s_axis_tlast)
+      extent_last_beat[64'(s_axis_tuser)] = core_cycle;
+    extent_timing_inside = !s_axis_tlast;
+  end
+
 // Procedures with timing live in a class because the simulator would
 // otherwise copy every task into each of its callers.
 class ctv_bench;
 `include "ctv_tb_steps.svh"
 `include "ctv_tb_tests.svh"
 `include "ctv_tb_review.svh"
+`include "ctv_tb_hazards.svh"
 endclass
 
 // --------------------------------------------------------------------------
@@ -299,12 +350,16 @@ initial begin
     "mbist_fault":    ctv_bench::test_mbist_fault();
     "mbist_coupling": ctv_bench::test_mbist_fault();
     "verdicts":       ctv_bench::test_verdicts();
-    "updates":        ctv_bench::test_updates();
-    "ordering":       ctv_bench::test_ordering();
-    "backpressure":   ctv_bench::test_backpressure();
-    "resets":         ctv_bench::test_resets();
+    "updates":        begin ctv_bench::test_updates(); ctv_bench::test_config(); end
+    "ordering":       begin ctv_bench::test_ordering(); ctv_bench::test_overlap(); end
+    "backpressure":   begin ctv_bench::test_backpressure(); ctv_bench::test_fill_rate(); end
+    "resets":         begin ctv_bench::test_port_reset(); ctv_bench::test_resets(); end
     "tap_reset":      ctv_bench::test_tap_reset();
     "review":         ctv_bench::test_review();
+    "overlap":        ctv_bench::test_overlap();
+    "config":         ctv_bench::test_config();
+    "port_reset":     ctv_bench::test_port_reset();
+    "fill_rate":      ctv_bench::test_fill_rate();
     default:          finish_fail($sformatf("unknown test %s", test_name));
   endcase
 

@@ -539,7 +539,7 @@ static task test_workload();
   longint unsigned first;
   real rate;
 
-  watchdog_limit = 60000;
+  watchdog_limit = core_cycle + 60000;
   check_reference_vectors();
   start_block();
   configure(20, DEFAULT_BASE, default_key);
@@ -594,7 +594,7 @@ endtask
 static task test_latency();
   longint unsigned extents [$];
 
-  watchdog_limit = 40000;
+  watchdog_limit = core_cycle + 40000;
   check_reference_vectors();
   start_block();
   configure(24, DEFAULT_BASE, default_key);
@@ -650,7 +650,7 @@ static task test_mbist();
   longint earlier [$];
   int cycles;
 
-  watchdog_limit = 60000;
+  watchdog_limit = core_cycle + 60000;
   check_reference_vectors();
   start_block();
 
@@ -747,7 +747,7 @@ static task test_mbist_fault();
   int macro;
   int address;
 
-  watchdog_limit = 30000;
+  watchdog_limit = core_cycle + 30000;
   check_reference_vectors();
   if (!$value$plusargs("fault_macro=%d", macro))
     macro = fault_macro_from_text();
@@ -778,7 +778,7 @@ static task test_verdicts();
   int pass_id;
   logic [11:0] unlisted [$];
 
-  watchdog_limit = 90000;
+  watchdog_limit = core_cycle + 90000;
   check_reference_vectors();
   start_block();
   configure(12, DEFAULT_BASE, default_key);
@@ -904,7 +904,7 @@ static task test_updates();
   longint unsigned node;
   longint earlier;
 
-  watchdog_limit = 90000;
+  watchdog_limit = core_cycle + 90000;
   check_reference_vectors();
   start_block();
   configure(16, DEFAULT_BASE, default_key);
@@ -1125,7 +1125,7 @@ static task test_ordering();
   real rate;
   int pass_id;
 
-  watchdog_limit = 90000;
+  watchdog_limit = core_cycle + 90000;
   check_reference_vectors();
   start_block();
   configure(24, DEFAULT_BASE, default_key);
@@ -1290,7 +1290,7 @@ static task test_backpressure();
   int gaps;
   int full_rate_beats[2] = '{74, 200};
 
-  watchdog_limit = 90000;
+  watchdog_limit = core_cycle + 90000;
   check_reference_vectors();
   start_block();
   configure(16, DEFAULT_BASE, default_key);
@@ -1386,7 +1386,7 @@ static task test_resets();
   int expected_pass;
   real offset;
 
-  watchdog_limit = 200000;
+  watchdog_limit = core_cycle + 200000;
   check_reference_vectors();
   start_block();
   configure(4, DEFAULT_BASE, default_key);
@@ -1558,7 +1558,7 @@ static task test_tap_reset();
   longint earlier [$];
   longint unsigned first;
 
-  watchdog_limit = 90000;
+  watchdog_limit = core_cycle + 90000;
   check_reference_vectors();
   start_block();
   configure(24, DEFAULT_BASE, default_key);

@@ -25,6 +25,7 @@ static task check_reference_vectors();
   logic [255:0] parents [9];
   logic [255:0] value;
   logic [255:0] key;
+  int           errors_before;
 
   // Unkeyed hash of the empty input, the first published BLAKE3 value
   empty_hash = blake3_compress({32'h5BE0CD19, 32'h1F83D9AB, 32'h9B05688C, 32'h510E527F,
@@ -44,6 +45,7 @@ static task check_reference_vectors();
   $readmemh("tb/vectors/chunk_cv.hex", chunks);
   $readmemh("tb/vectors/parent.hex", parents);
   key = key_vector[0];
+  errors_before = error_count;
 
   // Extent hashes from 16 bytes to 8 KiB
   foreach (lengths[k]) begin
@@ -71,7 +73,7 @@ static task check_reference_vectors();
   if (parents[0] != hashes[0] || parents[1] != hashes[1])
     bench_error("reference parents do not start from the reference extent hashes");
 
-  if (error_count > 0)
+  if (error_count > errors_before)
     finish_fail("the bench BLAKE3 functions disagree with the reference vectors");
   default_key = key;
 endtask
