@@ -63,7 +63,7 @@ module hash_lane (
     localparam [7:0]  FLAG_ROOT        = 8'h08;
     localparam [7:0]  FLAG_KEYED_HASH  = 8'h10;
 
-    localparam [1:0]  RESULT_DEPTH     = 2'd2;
+    localparam [1:0]  RESULT_DEPTH     = 2'd3;
 
     // --------------------------------------------------------------------------
     // Staging write input register
@@ -158,9 +158,11 @@ module hash_lane (
     wire [6:0]   order_beats      = desc_beats[7*order_next +: 7];
     wire [6:0]   order_last_beat  = order_beats - 7'd1;
 
-    wire         assign_valid = order_ready & ~(&read_active);
-    wire         assign_slot  = ~read_active[1] &
-                                (read_active[0] |
+    wire [1:0]   assign_open;
+
+    wire         assign_valid = order_ready & (|assign_open);
+    wire         assign_slot  = assign_open[1] &
+                                (~assign_open[0] |
                                  (count1 < count0) |
                                  ((count1 == count0) & ~slot_busy[1] & slot_busy[0]));
 
@@ -384,28 +386,65 @@ module hash_lane (
     // --------------------------------------------------------------------------
     // Parent job intake
     // --------------------------------------------------------------------------
-    // A job goes to a slot that has no chunk to read and an empty queue,
-    // and only while no descriptor is waiting. The offered slot's free tail
-    // entry takes job_block in every offered cycle, so job_valid only sets
-    // the entry valid and does not fan out to the data.
+    // A slot takes parent jobs into its free queue entries once its chunk is
+    // read out to the end. The scoreboard keeps job_tag[39] high while a job
+    // waits in its register. A waiting chunk merge holds the next chunk off
+    // every such slot until some lane takes the merge, because the merge
+    // table returns no credits while its job waits. A tree job gets the same
+    // only after TREE_PATIENCE cycles, since putting it ahead of chunks
+    // delays the leaves of short extents, but it must not keep a merge
+    // queued behind it for long.
+    //
+    // The offered slot's free tail entry takes job_block in every offered
+    // cycle, so job_valid only sets the entry valid and does not fan out to
+    // the data. A slot with a staging read in flight is never offered,
+    // because the read's capture shares the entry write port.
     //
     // The scoreboard registers job_valid from job_ready, so job_ready must
     // stay asserted while a slot waits. Only the slot that takes a job in
     // this cycle is dropped, because its queue count rises a cycle later.
-    wire         job_take = job_valid & job_ready;
-    wire [1:0]   job_eligible;
-    assign job_eligible[0] = ~read_active[0] & (count0 == 2'd0) & ~order_ready & ~(job_take & ~job_slot);
-    assign job_eligible[1] = ~read_active[1] & (count1 == 2'd0) & ~order_ready & ~(job_take &  job_slot);
+    localparam [4:0] TREE_PATIENCE = 5'd16;
 
-    wire         job_pick = job_eligible[1] & (~job_eligible[0] | (slot_busy[0] & ~slot_busy[1]));
+    reg          job_waiting;
+    reg          job_merge;
+    reg  [4:0]   job_age;
+
+    wire         job_urgent = job_waiting & (job_merge | (job_age == TREE_PATIENCE));
+    wire         job_take   = job_valid & job_ready;
+    wire [1:0]   slot_room;
+    wire [1:0]   job_eligible;
+
+    assign slot_room[0] = ~read_active[0] & (count0 != 2'd3) & ~(read_busy & ~read_slot);
+    assign slot_room[1] = ~read_active[1] & (count1 != 2'd3) & ~(read_busy &  read_slot);
+
+    assign job_eligible[0] = slot_room[0] & (~order_ready | job_urgent) & ~(job_take & ~job_slot);
+    assign job_eligible[1] = slot_room[1] & (~order_ready | job_urgent) & ~(job_take &  job_slot);
+
+    assign assign_open[0]  = slot_room[0] & ~job_urgent & ~(job_ready & ~job_slot);
+    assign assign_open[1]  = slot_room[1] & ~job_urgent & ~(job_ready &  job_slot);
+
+    wire         job_pick = job_eligible[1] &
+                            (~job_eligible[0] |
+                             (count1 < count0) |
+                             ((count1 == count0) & slot_busy[0] & ~slot_busy[1]));
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            job_ready <= 1'b0;
-            job_slot  <= 1'b0;
+            job_ready   <= 1'b0;
+            job_slot    <= 1'b0;
+            job_waiting <= 1'b0;
+            job_merge   <= 1'b0;
+            job_age     <= 5'd0;
         end else begin
-            job_ready <= |job_eligible;
-            job_slot  <= job_pick;
+            job_ready   <= |job_eligible;
+            job_slot    <= job_pick;
+            job_waiting <= job_tag[39];
+            job_merge   <= job_tag[38];
+            if (~job_waiting) begin
+                job_age <= 5'd0;
+            end else if (job_age != TREE_PATIENCE) begin
+                job_age <= job_age + 5'd1;
+            end
         end
     end
 
@@ -616,7 +655,13 @@ module hash_lane (
     // Result queue
     // --------------------------------------------------------------------------
     // A block that ends in a result starts only when an entry is reserved for
-    // it, so a push never meets a full queue and the loop never stops.
+    // it, so a push never meets a full queue and the loop never stops. The
+    // output register and the spare hold two results, yet RESULT_DEPTH lets
+    // a third block start against them. Its push comes 28 cycles later, and
+    // the scoreboard's intake, which never stalls, takes a waiting result
+    // within 2 * LANES + 1 cycles (nine with four lanes), so an entry is free
+    // by then. At a depth of two, such a block waited about four cycles
+    // whenever both slots ran parents or chunk ends.
     reg          result_push;
     reg  [39:0]  result_push_tag;
     reg          spare_valid;

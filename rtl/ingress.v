@@ -61,9 +61,6 @@ module ingress #(
   localparam                 CREDITS    = 24;
   localparam                 TREE_SLOTS = 32;
   localparam                 LANE_BITS  = (LANES > 4) ? 3 : (LANES > 2) ? 2 : 1;
-  localparam [31:0]          LANE_LIMIT = LANES - 1;
-  localparam [LANE_BITS-1:0] LAST_LANE  = LANE_LIMIT[LANE_BITS-1:0];
-  localparam [LANE_BITS-1:0] ONE_LANE   = 1;
 
   // --------------------------------------------------------------------------
   // Local copies of configuration
@@ -309,7 +306,6 @@ module ingress #(
   reg  [BUFFERS-1:0]   free_mask;
   reg  [LANE_BITS-1:0] select_lane;
   reg  [1:0]           select_buffer;
-  reg  [LANE_BITS-1:0] round_robin;
   reg  [LANE_BITS-1:0] chunk_lane;
   reg  [1:0]           chunk_buffer;
 
@@ -317,10 +313,10 @@ module ingress #(
   wire [LANE_BITS-1:0] write_lane   = alloc ? select_lane : chunk_lane;
   wire [1:0]           write_buffer = alloc ? select_buffer : chunk_buffer;
   wire                 chunk_end    = b_valid & (b_last | (b_beat == 6'd63));
+  wire                 long_write   = b_valid & (b_beat[5:4] != 2'd0);
 
-  // next free mask and round-robin pointer
+  // next free mask
   reg [BUFFERS-1:0]   mask_next;
-  reg [LANE_BITS-1:0] round_robin_next;
   integer             mask_lane;
   integer             mask_slot;
 
@@ -333,28 +329,118 @@ module ingress #(
           | (freed[mask_lane] & (freed_buffer[2*mask_lane +: 2] == mask_slot[1:0]));
       end
     end
+  end
 
-    if (alloc) begin
-      round_robin_next = (select_lane == LAST_LANE) ? {LANE_BITS{1'b0}} : select_lane + ONE_LANE;
+  // long chunks held by each lane
+  // A chunk counts as long from its first beat until its end shows 16 beats
+  // or fewer.
+  reg [BUFFERS-1:0]   buffer_long;
+  reg [3*LANES-1:0]   long_count;
+  integer             long_lane;
+  integer             long_slot;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_long <= {BUFFERS{1'b0}};
     end else begin
-      round_robin_next = round_robin;
+      for (long_lane = 0; long_lane < LANES; long_lane = long_lane + 1) begin
+        for (long_slot = 0; long_slot < 4; long_slot = long_slot + 1) begin
+          if (alloc & (select_lane == long_lane[LANE_BITS-1:0]) & (select_buffer == long_slot[1:0])) begin
+            buffer_long[4*long_lane+long_slot] <= 1'b1;
+          end else if (chunk_end & ~long_write & (write_lane == long_lane[LANE_BITS-1:0])
+                       & (write_buffer == long_slot[1:0])) begin
+            buffer_long[4*long_lane+long_slot] <= 1'b0;
+          end
+        end
+      end
     end
   end
 
-  // lane choice: first lane with a free buffer at or after the pointer
+  always @(*) begin
+    for (long_lane = 0; long_lane < LANES; long_lane = long_lane + 1) begin
+      long_count[3*long_lane +: 3] = 3'd0;
+      for (long_slot = 0; long_slot < 4; long_slot = long_slot + 1) begin
+        long_count[3*long_lane +: 3] = long_count[3*long_lane +: 3]
+                                     + {2'd0, buffer_long[4*long_lane+long_slot] & ~free_mask[4*long_lane+long_slot]};
+      end
+    end
+  end
+
+  // lanes in the order of their last long chunk, oldest first
+  reg [LANE_BITS*LANES-1:0] long_order;
+  reg [LANE_BITS*LANES-1:0] long_age;
+  integer                   order_index;
+  integer                   order_lane;
+
+  always @(*) begin
+    for (order_lane = 0; order_lane < LANES; order_lane = order_lane + 1) begin
+      long_age[LANE_BITS*order_lane +: LANE_BITS] = {LANE_BITS{1'b0}};
+      for (order_index = 0; order_index < LANES; order_index = order_index + 1) begin
+        if (long_order[LANE_BITS*order_index +: LANE_BITS] == order_lane[LANE_BITS-1:0]) begin
+          long_age[LANE_BITS*order_lane +: LANE_BITS] = order_index[LANE_BITS-1:0];
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      for (order_index = 0; order_index < LANES; order_index = order_index + 1) begin
+        long_order[LANE_BITS*order_index +: LANE_BITS] <= order_index[LANE_BITS-1:0];
+      end
+    end else if (chunk_end & long_write) begin
+      for (order_index = 0; order_index < LANES - 1; order_index = order_index + 1) begin
+        if (order_index[LANE_BITS-1:0] >= long_age[LANE_BITS*write_lane +: LANE_BITS]) begin
+          long_order[LANE_BITS*order_index +: LANE_BITS] <= long_order[LANE_BITS*(order_index+1) +: LANE_BITS];
+        end
+      end
+      long_order[LANE_BITS*(LANES-1) +: LANE_BITS] <= write_lane;
+    end
+  end
+
+  // lanes written with part of a long chunk in the last 32 cycles
+  reg [5*LANES-1:0]   quiet_count;
+  reg [LANES-1:0]     lane_recent;
+  integer             quiet_lane;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      quiet_count <= {5*LANES{1'b0}};
+      lane_recent <= {LANES{1'b0}};
+    end else begin
+      for (quiet_lane = 0; quiet_lane < LANES; quiet_lane = quiet_lane + 1) begin
+        if (long_write & (write_lane == quiet_lane[LANE_BITS-1:0])) begin
+          quiet_count[5*quiet_lane +: 5] <= 5'd31;
+        end else if (quiet_count[5*quiet_lane +: 5] != 5'd0) begin
+          quiet_count[5*quiet_lane +: 5] <= quiet_count[5*quiet_lane +: 5] - 5'd1;
+        end
+        lane_recent[quiet_lane] <= (long_write & (write_lane == quiet_lane[LANE_BITS-1:0]))
+                                 | (quiet_count[5*quiet_lane +: 5] != 5'd0);
+      end
+    end
+  end
+
+  // lane choice
+  // A chunk goes to a lane with a free buffer, preferring one that took no
+  // long burst in the last 32 cycles, then the fewest long chunks, then the
+  // oldest last long chunk. Chunks are dealt by load rather than in turn,
+  // because extents of a long and a short chunk would otherwise send every
+  // long chunk to the same two lanes. A burst takes the lane's staging port
+  // for up to 64 cycles, so a second one soon after would hold off the
+  // reads that keep its slots fed. The age order deals long chunks in turn
+  // when the counts are equal, which keeps the slots of equal extents in
+  // step.
   reg [LANES-1:0]     lane_free;
-  reg [LANES-1:0]     lane_ahead;
   reg [2*LANES-1:0]   first_buffer;
+  reg [LANES-1:0]     lane_best;
   reg [LANE_BITS-1:0] pick_lane;
-  reg [LANE_BITS-1:0] pick_ahead;
-  reg                 found_ahead;
   reg [1:0]           pick_buffer;
   integer             candidate;
+  integer             rival;
 
   always @(*) begin
     for (candidate = 0; candidate < LANES; candidate = candidate + 1) begin
-      lane_free[candidate]  = |mask_next[4*candidate +: 4];
-      lane_ahead[candidate] = lane_free[candidate] & (candidate >= round_robin_next);
+      lane_free[candidate] = |mask_next[4*candidate +: 4];
       casez (mask_next[4*candidate +: 4])
         4'b???1: first_buffer[2*candidate +: 2] = 2'd0;
         4'b??10: first_buffer[2*candidate +: 2] = 2'd1;
@@ -363,20 +449,26 @@ module ingress #(
       endcase
     end
 
-    pick_lane   = {LANE_BITS{1'b0}};
-    pick_ahead  = {LANE_BITS{1'b0}};
-    found_ahead = 1'b0;
-    for (candidate = LANES - 1; candidate >= 0; candidate = candidate - 1) begin
-      if (lane_free[candidate]) begin
-        pick_lane = candidate[LANE_BITS-1:0];
-      end
-      if (lane_ahead[candidate]) begin
-        pick_ahead  = candidate[LANE_BITS-1:0];
-        found_ahead = 1'b1;
+    for (candidate = 0; candidate < LANES; candidate = candidate + 1) begin
+      lane_best[candidate] = lane_free[candidate];
+      for (rival = 0; rival < LANES; rival = rival + 1) begin
+        if (rival != candidate && lane_free[rival]
+            && ((lane_recent[candidate] & ~lane_recent[rival])
+                || ((lane_recent[candidate] == lane_recent[rival])
+                    && ((long_count[3*rival +: 3] < long_count[3*candidate +: 3])
+                        || ((long_count[3*rival +: 3] == long_count[3*candidate +: 3])
+                            && (long_age[LANE_BITS*rival +: LANE_BITS]
+                                < long_age[LANE_BITS*candidate +: LANE_BITS])))))) begin
+          lane_best[candidate] = 1'b0;
+        end
       end
     end
-    if (found_ahead) begin
-      pick_lane = pick_ahead;
+
+    pick_lane = {LANE_BITS{1'b0}};
+    for (candidate = 0; candidate < LANES; candidate = candidate + 1) begin
+      if (lane_best[candidate]) begin
+        pick_lane = candidate[LANE_BITS-1:0];
+      end
     end
 
     pick_buffer = 2'd0;
@@ -390,14 +482,12 @@ module ingress #(
   always @(posedge clk) begin
     if (!rst_n) begin
       free_mask     <= {BUFFERS{1'b1}};
-      round_robin   <= {LANE_BITS{1'b0}};
       select_lane   <= {LANE_BITS{1'b0}};
       select_buffer <= 2'd0;
       chunk_lane    <= {LANE_BITS{1'b0}};
       chunk_buffer  <= 2'd0;
     end else begin
       free_mask     <= mask_next;
-      round_robin   <= round_robin_next;
       select_lane   <= pick_lane;
       select_buffer <= pick_buffer;
       if (alloc) begin

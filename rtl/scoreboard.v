@@ -345,6 +345,10 @@ module scoreboard #(
   // in which that lane's ready has dropped. The offer stays on its lane while
   // the lane was ready in this or the previous cycle, because a lane whose
   // ready toggles would otherwise never be hit.
+  //
+  // job_tag[39] is cleared when a lane takes the job, so that every lane can
+  // see from the shared tag whether a job waits, and of which kind, and keep
+  // a slot open for it.
   reg job_pending;
   reg job_from_tree;
   reg prefer_tree;
@@ -376,16 +380,32 @@ module scoreboard #(
 
   assign merge_job_ready = merge_release;
 
+  // ready lane picked in turn, from the lane after the last taker
   reg [LANES-1:0] lane_pick;
   reg             lane_found;
+  reg [2:0]       job_pointer;
 
   always @(*) begin
     lane_pick  = {LANES{1'b0}};
     lane_found = 1'b0;
-    for (lane = 0; lane < LANES; lane = lane + 1) begin
-      if (!lane_found && job_ready[lane]) begin
-        lane_pick[lane] = 1'b1;
-        lane_found      = 1'b1;
+    for (lane = 0; lane < 2 * LANES; lane = lane + 1) begin
+      if (!lane_found && (lane >= job_pointer) && job_ready[lane % LANES]) begin
+        lane_pick[lane % LANES] = 1'b1;
+        lane_found              = 1'b1;
+      end
+    end
+  end
+
+  integer taker;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      job_pointer <= 3'd0;
+    end else begin
+      for (taker = 0; taker < LANES; taker = taker + 1) begin
+        if (job_valid[taker] & job_ready[taker]) begin
+          job_pointer <= (taker == LANES - 1) ? 3'd0 : taker[2:0] + 3'd1;
+        end
       end
     end
   end
@@ -402,7 +422,14 @@ module scoreboard #(
       tree_left_arrives  <= 1'b0;
       tree_right_arrives <= 1'b0;
       merge_release      <= 1'b0;
+      job_tag[39]        <= 1'b0;
     end else begin
+      if (load_left) begin
+        job_tag[39] <= start_tree ? tree_job_tag[39] : merge_job_tag[39];
+      end else if (job_taken) begin
+        job_tag[39] <= 1'b0;
+      end
+
       merge_release      <= start_merge;
       tree_left_arrives  <= load_left & start_tree;
       tree_right_arrives <= load_right & job_from_tree;
@@ -432,7 +459,7 @@ module scoreboard #(
     if (load_left) begin
       job_from_tree <= start_tree;
       job_flags     <= start_tree ? tree_job_flags : merge_job_flags;
-      job_tag       <= start_tree ? tree_job_tag : merge_job_tag;
+      job_tag[38:0] <= start_tree ? tree_job_tag[38:0] : merge_job_tag[38:0];
     end
   end
 

@@ -293,7 +293,7 @@ static task review_stale_staging();
   configure(8, DEFAULT_BASE, default_key);
   verify_set(1'b1);
   extent = 8;
-  store_extent(extent, content_of(extent, 0), 4);
+  store_extent(extent, content_of(extent, 0), 64);
 
   review_update(OP_MARK, extent, tag);
   review_wait_ack(tag, 400, refused, mark_cycle);
@@ -301,12 +301,12 @@ static task review_stale_staging();
     review_error($sformatf("MARK(%0d) refused", extent));
   pass_start();
 
-  // Lanes are chosen round robin, so with three one-beat extents between
-  // them the 1 KiB chunks and then the marked extent all go to one lane,
-  // whose two slots are still reading the long chunks when it arrives.
+  // The marked extent is one whole chunk of 16 blocks, whose last block
+  // leaves staging about 360 cycles after its slot takes it, long after the
+  // walk of a CLEAR sent as its last beat enters.
   for (int e = 0; e < 8; e++)
     scrub(64'(e), (e % 4 == 0) ? 64 : 1, 0);
-  scrub(extent, 4, 0);
+  scrub(extent, 64, 0);
   for (int e = 9; e < 16; e++)
     scrub(64'(e), 1, 0);
 
@@ -326,10 +326,9 @@ static task review_stale_staging();
   bench_note($sformatf("extent %0d: MARK acknowledged at cycle %0d, first beat at %0d, CLEAR acknowledged at %0d, STALE record at %0d",
                        extent, mark_cycle, first_cycle, clear_cycle, record_cycle));
 
-  // A one-block chunk gives its leaf within about 140 cycles of leaving
-  // staging, and a walk of nine nodes ends within a few tens of cycles of
-  // its acknowledge, so a record 250 cycles after the acknowledge shows
-  // that the chunk waited in staging past the walk.
+  // A walk of nine nodes ends within a few tens of cycles of its
+  // acknowledge, so a record 250 cycles after the acknowledge shows that
+  // the chunk was still in staging past the walk.
   if (first_cycle <= mark_cycle)
     review_error("the extent's first beat came before the MARK acknowledge, so the case did not arise");
   if (record_cycle - clear_cycle < 250)
