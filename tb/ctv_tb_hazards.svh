@@ -445,12 +445,49 @@ static task config_rewrite();
   hazard_end();
 endtask
 
+// A PASS_START with a new depth waits while the ended pass drains, and a
+// PASS_END written meanwhile cancels it, so no pass opens
+static task config_cancel();
+  int pass_id;
+  logic [31:0] status;
+
+  hazard_begin("start_cancelled", 60000);
+  configure(6, DEFAULT_BASE, default_key);
+  verify_set(1'b1);
+  pass_start();
+  pass_id = model_pass_id;
+  for (int e = 0; e < 12; e++)
+    scrub(64'(e), pass_length(e), 0);
+  wait_for_extent_start(7, 6000);
+
+  // Pass end, new depth, start and end at once
+  apb_write(REG_CTRL, 32'h0);
+  model_pass_open = 1'b0;
+  apb_write(REG_GEOMETRY, 32'd9);
+  apb_write(REG_CTRL, CTRL_VERIFY | CTRL_PASS_START);
+  apb_write(REG_CTRL, CTRL_VERIFY | CTRL_PASS_END);
+
+  // Drained, swept and still closed
+  wait_until_delivered(8000);
+  wait_drained(400);
+  wait_cycles(600);
+  apb_read(REG_STATUS, status);
+  if ((status & STATUS_PASS_OPEN) != 0)
+    hazard_error("a PASS_START cancelled by PASS_END while it waited opened its pass");
+  apb_expect(REG_PASS_ID, 32'hFFFFFFFF, 32'(pass_id), "PASS_ID after a cancelled start");
+  collect_records();
+  expect_record_count(0);
+  check_case_passes(pass_id, pass_id);
+  hazard_end();
+endtask
+
 static task test_config();
   check_reference_vectors();
   config_node_base();
   config_geometry();
   config_presetn();
   config_rewrite();
+  config_cancel();
   hazard_summary();
 endtask
 

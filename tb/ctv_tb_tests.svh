@@ -842,6 +842,15 @@ static task test_verdicts();
     scrub(64'(e), 4 + (e % 3) * 16, 0);
   finish_pass();
 
+  // Extents of 9 to 64 chunks, whose merges end beyond chunk 8
+  pass_start();
+  scrub(200, 9 * 64 - 5, 0);
+  scrub(201, 12 * 64, 0);
+  scrub_corrupt(202, 16 * 64 - 17, 0);
+  scrub(203, 33 * 64 - 1, 0);
+  scrub(204, 64 * 64, 0);
+  finish_pass();
+
   // Error responses for a leaf and for a parent, next to a corrupt sibling,
   // and a corrupt stored parent above them, which stays silent
   error_node[leaf_node(140)]    = 1;
