@@ -725,3 +725,47 @@ step still open.
 The clock report's line per mode and corner reads::
 
     clock_tree func SS: core_clk port registers 1383 (mean 489.5 ps), registers 55932 (mean 493.4 ps), farthest port register +18.1 ps at u_scoreboard.u_chunk_merge.g_hash[1].hash[182]$_DFF_P_/CLK
+
+19 route-19: the mended RTL
+===========================
+
+route-19 is the first layout of the RTL that mends the faults at the ports
+(PF-1 to PF-5) and finding TP-1 (``doc/design_review.rst``). It was built
+by ``make`` at commit ``14dc89e`` with the flow of route-18 unchanged, four
+threads, in a new build folder. The lane tags no longer carry the extent
+number, which synthesis drops, so the netlist is smaller than route-18's
+and the outline, derived from it at 62%, shrinks with it:
+
+==================================  ====================  ====================
+Figure                              route-18              route-19
+==================================  ====================  ====================
+Synthesized cells                   173,120               170,559
+Core (um)                           418.12 x 208.98       417.58 x 208.44
+Placement WNS (estimates)           +12.4 ps              +5.4 ps
+Clock stage WNS (estimates)         +4.3 ps               +3.3 ps
+Global route WNS                    +13.5 ps              +12.9 ps
+Overflow after rip-up               0                     0
+Final setup at SS                   +24.5 ps              +12.6 ps
+Final hold at SS and FF             +15.8 ps, +3.0 ps     +17.2 ps, +4.6 ps
+Hold delay cells                    2                     0
+Worst clock-pin slew, TT and SS     49.8 ps, 60.7 ps      55.6 ps, 68.4 ps
+Farthest port register, SS          +18.1 ps              +10.8 ps
+==================================  ====================  ====================
+
+The worst setup path at SS ends at ``lane[2].u_lane.state_first[212]``, in
+a lane's compression loop, as before. The clock figures are the clock
+stage's placement estimates; three clock-gate pins of lane 3's slot
+entries read 54.5 to 55.6 ps at TT against the 54 ps aim, under
+sign-off's 60 ps, which only a sign-off run can confirm on extracted wires.
+
+``make own-checks`` passes on route-19: 0 router violations and 0 unrouted
+nets of 238,548; setup +12.6 ps at SS, hold +17.2 ps at SS and +4.6 ps at
+FF; SLVT 7.68%; hold buffers 5.16% of cell area; 16 chains of 3,504 or
+3,505 flops with 61 lockups, each traced in the netlist; scan wiring
+4.46%; the reset, MBIST (4,433 cycles) and shift (10,563 shifts) runs on
+the final netlist, and the two bad netlists fail. The chain hand-off file
+is regenerated from it.
+
+Sign-off checks run on route-19 are listed in ``runs/signoff.rst``; the
+whole sign-off has not been run on it.
+

@@ -50,6 +50,7 @@ clock-6     fe327f7  clock         +3.8      n/a          n/a        n/a       n
 clock-7     fe327f7  clock         +4.3      n/a          n/a        n/a       n/a    173,120       ``route.rst``
 route-18    fe327f7  final         +24.5     0.0          +3.0       0         0      173,120       ``route.rst``
 route-18r   018e5f6  final         +24.5     0.0          +3.0       0         0      173,120       ``route.rst``
+route-19    14dc89e  final         +12.6     0.0          +4.6       0         0      170,559       ``route.rst``
 ==========  =======  ============  ========  ===========  =========  ========  =====  ============  ==============
 
 Cells are the synthesized netlist's, before the scan swap and repair. The
@@ -65,7 +66,8 @@ the count after the ECO's clean-up route (route-9, route-10) or after the
 detailed route (route-11). route-12 was stopped after its clock stage
 (WNS by placement estimates). route-13's placement, tree and route are
 route-8's byte for byte. route-18r is route-18 rebuilt from a clean checkout
-with an empty build folder; its layout is route-18's byte for byte. route-14 is route-13 with the slew net routed
+with an empty build folder; its layout is route-18's byte for byte. route-19 is the
+first layout of the mended RTL (``route.rst``, section 19). route-14 is route-13 with the slew net routed
 again; its netlist is route-13's byte for byte. route-2's failure was
 in its second global route; its first had no overflow. clock-1 to clock-5
 are clock stages on route-14's placement, and clock-6 and clock-7 on
