@@ -243,8 +243,122 @@ require the refusal, the sparse-stream START case becomes a check in
 ``test=tap_reset`` and catches mutant 107. The bench already holds the
 twelve runs that sign-off allows.
 
+On the mended RTL, a run of the same check (sign-off ``--only`` run
+``so-func1``, commit ``14dc89e``) passes its bars, with six survivors:
+4 and 109 (the old 107, renumbered by the changed text around it), and 0,
+30, 92 and 111. Mutant 92 (``start_phase != START_IDLE`` inverted in the
+cancel condition of ``rtl/apb_regs.v``) let a ``PASS_START`` that waits for
+a new configuration ignore a ``PASS_END``; the configuration case
+``start_cancelled`` of ``test=updates`` now fails with it, as a copy of the
+RTL with the mutant showed. The next table gives the other new survivors.
+
++--------+---------------------------------+-----------------------------------------------+-----------------------------------------+
+| Number | Mutant                          | What changes                                  | Why no test                             |
++========+=================================+===============================================+=========================================+
+| 0      | bit 3 of right_hit_end inverted | A node whose right partner is ready and is    | Open. With lanes chosen by load, the    |
+|        | (rtl/chunk_merge.v)             | not the extent's last node sees a wrong       | chunks of one extent finish in order,   |
+|        |                                 | partner end, so that merge is missed and the  | so no bench run takes the path; extents |
+|        |                                 | extent never completes. The path is taken     | of 9 to 64 chunks, added to             |
+|        |                                 | only when a left node becomes ready after its | test=verdicts for it, pass with the     |
+|        |                                 | right partner.                                | mutant on. A test needs a chunk held in |
+|        |                                 |                                               | staging while its right neighbour       |
+|        |                                 |                                               | finishes.                               |
++--------+---------------------------------+-----------------------------------------------+-----------------------------------------+
+| 30     | the full-table test of the      | A full tree table no longer retires its       | Open. The held-updates case of          |
+|        | forced retirement stuck at 0    | oldest STALE entry, so the west port waits    | test=ordering and the review case       |
+|        | (rtl/sb_tree.v)                 | for a CLEAR.                                  | full_table were meant to fill the       |
+|        |                                 |                                               | table, but pass with the mutant on, on  |
+|        |                                 |                                               | the RTL of release 1.0 as well, so      |
+|        |                                 |                                               | neither fills it. The cases need more   |
+|        |                                 |                                               | held extents.                           |
++--------+---------------------------------+-----------------------------------------------+-----------------------------------------+
+| 111    | a slot's reset stuck at 0 in    | Lane 2 never sees that a parent job waits, so | It changes only which lane takes a      |
+|        | the logic of lane 2's           | it does not keep its slots for it; the other  | waiting job. Every rate case of         |
+|        | job_waiting (rtl/hash_lane.v)   | three lanes still do.                         | test=backpressure still holds 16.00     |
+|        |                                 |                                               | B/cycle with it.                        |
++--------+---------------------------------+-----------------------------------------------+-----------------------------------------+
+
 A probe on a mix of full-rate lengths saw ``s_axis_tready`` fall for
 9 cycles. It was analysed later and is finding TP-1 below.
+
+Findings at the ports
+=====================
+
+Seven faults were found by driving the block at its ports with legal input
+and comparing the result with the interface specification. Each is mended
+at its cause in the RTL or the constraints, and each failing case is a bench
+case that fails on the RTL of release 1.0 and passes on the mended RTL
+(Verilator, all twelve runs). The next table gives them in the same form as
+above. "passes (RTL)" means the RTL bench; the gate-level runs and the
+rest of sign-off have not yet been run on the mended design.
+
++---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
+| Finding | Failing case                         | Severity | Fix, or reason for none                  | Covered by             | Status         |
++=========+======================================+==========+==========================================+========================+================+
+| PF-1    | Depth 5, extents 12 (29 beats) and   | serious  | Passes carry a 3-bit epoch, counted at   | test=ordering, cases   | passes (RTL)   |
+|         | 13 back to back, PASS_START as 13    |          | each pass end and taken with the         | pair_across_start,     |                |
+|         | ends, then a short pass over 14 and  |          | ingress's decision to hash an extent. A  | _end and _verify       |                |
+|         | 15. The one-bit pass epoch flipped   |          | PASS_START waits while any table entry   |                        |                |
+|         | twice while leaf 12 was in a lane,   |          | holds the epoch that the new pass would  |                        |                |
+|         | so leaves 12 and 13 never paired and |          | use (interface, section 8).              |                        |                |
+|         | node 22, whose stored copy differed, |          |                                          |                        |                |
+|         | was never compared.                  |          |                                          |                        |                |
++---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
+| PF-2    | One extent in two overlapping        | serious  | The ingress names the chunk-merge entry  | test=ordering, cases   | passes (RTL)   |
+|         | passes, the second copy corrupt. The |          | of each chunk. A result finds its entry  | same_extent_second_bad |                |
+|         | first lane result for its chunk      |          | by index, and merge partners must share  | and _first_bad         |                |
+|         | matched the chunk-merge entries of   |          | the entry of the extent's first chunk,   |                        |                |
+|         | both copies, and the corrupt result  |          | which stays in use until the extent hash |                        |                |
+|         | then matched none, so no verdict     |          | leaves.                                  |                        |                |
+|         | came.                                |          |                                          |                        |                |
++---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
+| PF-3    | A new NODE_BASE or GEOMETRY between  | serious  | A PASS_START with a new tree sweeps the  | test=updates, cases    | passes (RTL)   |
+|         | passes: the cache, tagged by node    |          | node cache before its pass opens.        | cache_node_base and    |                |
+|         | number alone, answered from the old  |          |                                          | cache_geometry         |                |
+|         | tree, so a new base gave no read and |          |                                          |                        |                |
+|         | no verdict, and a deeper tree gave   |          |                                          |                        |                |
+|         | TREE_FAULT for node 8.               |          |                                          |                        |                |
++---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
+| PF-4    | presetn, or CTRL = 0 and a new       | serious  | The core works from its own copy, which  | test=updates, cases    | passes (RTL)   |
+|         | configuration, during a pass. The    |          | a PASS_START takes while the command     | presetn_mid_pass and   |                |
+|         | core read the APB registers live, so |          | handshake holds the APB registers, which | reconfigure_mid_pass;  |                |
+|         | the ended pass's extents were        |          | presetn leaves, and which a start        | sign-off crossings     |                |
+|         | numbered, fetched and hashed in the  |          | replaces only once earlier work has      |                        |                |
+|         | new or cleared configuration and     |          | drained. The crossing is declared        |                        |                |
+|         | gave false MISMATCH verdicts. The    |          | qualified.                               |                        |                |
+|         | 296 bits crossed unsynchronized,     |          |                                          |                        |                |
+|         | declared static.                     |          |                                          |                        |                |
++---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
+| PF-5    | A core reset falling 880 ps before   | serious  | The five ready and valid outputs that    | test=resets (every     | passes (RTL)   |
+|         | an edge with traffic running.        |          | interface section 11 names are gated     | edge of power-up and   |                |
+|         | s_axis_tready, upd_ready and         |          | with the core reset synchronizer's       | six resets)            |                |
+|         | m_axi_rready were still 1 at that    |          | output, which falls with core_rst_n.     |                        |                |
+|         | edge, so a beat completed its        |          |                                          |                        |                |
+|         | handshake and was then dropped.      |          |                                          |                        |                |
++---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
+| PF-6    | 400 extents of 1,072 B at depth 20   | serious  | Same causes as TP-1, and mended with it. | test=backpressure (250 | see TP-1       |
+|         | with every fill answered 1 to 16     |          |                                          | extents at each of six |                |
+|         | cycles after its address ran at      |          |                                          | fill latencies)        |                |
+|         | 13.81 to 14.31 B/cycle, below the    |          |                                          |                        |                |
+|         | full rate of plan section 4.1.       |          |                                          |                        |                |
++---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
+| PF-7    | tdo and tdo_en are checked from the  | minor    | The locked 10 ns leaves nothing against  | integration notes,     | documented     |
+|         | falling edge of tck with the 10 ns   |          | the rising edge, so the check stays. Its | section 3.2            |                |
+|         | outside share, so the block may take |          | comment and the integration notes        |                        |                |
+|         | the whole half period and the board  |          | (section 3.2) now say what it holds and  |                        |                |
+|         | gets none of it, which nothing said. |          | give the block's own delay from the      |                        |                |
+|         |                                      |          | falling edge for the top's budget.       |                        |                |
++---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
+
+Two limits of the mends are known. A ``presetn`` that lands within a few
+``core_clk`` cycles of a ``PASS_START`` handshake can let the core take the
+command while the APB registers clear, so the core's copy may hold mixed
+values until the next ``PASS_START``. ``VERIFY``, cleared by the same reset,
+keeps any extent from being hashed with them, but ``CLEAR`` walks number
+their paths with that depth meanwhile. And a pass
+start waits for a free epoch, which only a table entry held across eight
+pass ends (a fill that stalls for microseconds while software ends passes
+that fast) makes it do.
 
 Throughput finding
 ==================
@@ -291,18 +405,25 @@ extents, the heaviest in parents, holds the full rate.
 +---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
 | Finding | Failing case                         | Severity | Fix, or reason for none                  | Covered by             | Status         |
 +=========+======================================+==========+==========================================+========================+================+
-| TP-1    | Streams of 1,184 B and 3,200 B       | serious  | None in release 1.0. The fix is an RTL   | ``test=backpressure``  | fails (882 and |
-|         | extents, full rate by plan section   |          | change (lane choice by load, a lane slot | (100 extents of each   | 973 stall      |
-|         | 4.1, stall the west port. The        |          | kept for parents, or credits returned    | length, an error on    | cycles, 14.30  |
-|         | requirement that four lanes sustain  |          | while a parent waits), after which the   | any west stall)        | and 15.26 B    |
-|         | 16 bytes a cycle, parents included,  |          | layout is closed and signed off again.   |                        | per cycle);    |
-|         | is missed at those lengths.          |          | The workload run uses whole 512-byte     |                        | listed in      |
-|         |                                      |          | sectors, which hold the full rate, so no |                        | signoff/pending|
-|         |                                      |          | run saw it before.                       |                        |                |
+| TP-1    | Streams of 1,184 B and 3,200 B       | serious  | Lanes are chosen by load: a lane without | test=backpressure (100 | passes (RTL):  |
+|         | extents, full rate by plan section   |          | a long burst in the last 32 cycles, then | extents of 1,184 B and | 0 stall        |
+|         | 4.1, stalled the west port (882 and  |          | the fewest long chunks, then the oldest  | of 3,200 B; 250        | cycles, 16.00  |
+|         | 973 stall cycles, 14.30 and 15.26    |          | last long chunk. A slot takes parent     | extents of 1,072 B at  | B/cycle at     |
+|         | B/cycle), and 1,072 B extents ran at |          | jobs into free queue entries once its    | each of six fill       | every latency  |
+|         | 13.81 to 14.31 B/cycle at fill       |          | chunk is read out, and a waiting chunk   | latencies; an error on |                |
+|         | latencies of 1 to 16 cycles (PF-6).  |          | merge, which holds the credits of its    | any west stall)        |                |
+|         | The requirement that four lanes      |          | children, keeps new chunks off such      |                        |                |
+|         | sustain 16 bytes a cycle, parents    |          | slots until a lane takes it (a tree job  |                        |                |
+|         | included, was missed at those        |          | after 16 cycles). A lane's result queue  |                        |                |
+|         | lengths.                             |          | lets a third block start.                |                        |                |
 +---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
 
-Because ``test=backpressure`` fails, sign-off's ``coverage`` and
-``mutants`` checks, which need every bench run to pass on the RTL, and
-the two gate-level ``backpressure`` runs of ``gatesim`` are open too.
-Their last results on this RTL are those of release 1.0.
+With the mended lane choice and job intake, ``test=backpressure`` passes
+on the RTL (commit ``14dc89e``). The lane choice avoids a lane that has
+just taken a long burst, because the burst holds the lane's staging port
+for up to 64 cycles and would starve the reads that keep its two slots
+fed. Parents no longer wait for an idle slot, so the chunk-merge table
+returns its credits while the lanes stay full. The result queue change
+rests on the intake taking a waiting result within nine cycles while a
+block takes 28, which the bench runs bear out but no proof covers.
 
