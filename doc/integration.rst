@@ -22,16 +22,19 @@ Ports, records and registers are specified in ``doc/interface.rst`` and
 the design itself in ``doc/plan.rst``. These notes give what the top level
 needs to place, connect, time, test and power the block.
 
-The block is signed off on route-18: the whole sign-off run signoff-6
-ended SIGNOFF PASS. The layout handed over is route-18, and the pins,
-views and figures below come from it. Each figure names the run that made
-it: signoff-6 for sign-off's figures, and the own runs of ``make handoff``
-and ``make port-timing`` on route-18 for the views and the port paths.
+The layout at this commit is route-19, built from the RTL that mends the
+faults at the ports and the throughput finding of ``doc/design_review.rst``.
+It has not been signed off. Its pins, scan chains, port paths and views
+come from the own runs of ``make own-checks``, ``make handoff`` and ``make
+port-timing`` on route-19. The figures that only sign-off measures (clock
+arrival, power, IR drop and hold inside the block) are those of signoff-6
+on route-18, the signed-off layout of release 1.0, until the whole
+sign-off runs on route-19. Each figure names the run that made it.
 
 2 Pins
 ======
 
-The pins were generated from the final DEF of route-18 by
+The pins were generated from the final DEF of route-19 by
 ``scripts/pin_table.py``, which also writes every pin with its centre and
 shape to ``handoff/ctv_pins.csv``. Coordinates are in um from the lower-left
 corner of the die, in the block's own orientation (N). Pins on the west and
@@ -89,6 +92,15 @@ South ``apb_*``                                 ``pclk``       4.5 ns each way  
 ``scan_out``                                    ``core_clk``   held at 0                 5 ns
 ``test_mode``, ``scan_en``, resets, clocks      none           held or bounded           held or bounded
 ==============================================  =============  ========================  ========================
+
+``tdo`` and ``tdo_en`` launch on the falling edge of ``tck``, and the next
+device samples them at the rising edge half a period later. Their check
+counts the 10 ns from that falling edge, so it holds the block's delay
+within the half period and leaves none of it to the board. The block's own
+delay from the falling edge at its ``tck`` pin is 313.9 to 364.3 ps at SS
+and 162.8 to 185.3 ps at FF for ``tdo``, and at most 389.1 ps for
+``tdo_en`` (``make port-timing`` on route-19), so the top budgets the board
+and the next device's setup in the rest of the half period, about 9.6 ns.
 
 3.3 Clock arrival
 -----------------
@@ -159,7 +171,7 @@ instances.
 --------
 
 The block has 16 scan chains, defined in ``handoff/ctv_scan_chains.txt``,
-which the stitching and ordering scripts wrote for route-18. The file gives
+which the stitching and ordering scripts wrote for route-19. The file gives
 each chain's ``scan_in`` and ``scan_out`` port, its cells in shift order
 with their clock port and root branch, its lockup latches and its
 inversion count. A root branch is one of the subtrees below the first split
@@ -167,24 +179,27 @@ under a clock's root buffer (plan, section 12.1). Each chain holds one run
 of flops per root branch and a lockup latch between runs. The next table
 gives the chains.
 
-======================  ==========  ====================================================  =======  ==========
-Chains                  Flops       Clock domains                                         Lockups  Inversions
-======================  ==========  ====================================================  =======  ==========
-0                       3,521       ``core_clk``, 8 root branches                         7        3,521
-1 to 3, 5, 6, 8 to 15   3,520 each  ``core_clk``, 8 root branches                         7 each   3,520
-4                       3,520       56 ``tck`` flops, 3,464 ``core_clk`` flops            8        3,520
-7                       3,520       356 ``pclk`` flops (2 root branches), 3,164           9        3,520
-                                    ``core_clk`` flops
-======================  ==========  ====================================================  =======  ==========
+=========================  ==========  ====================================================  =======  ==========
+Chains                     Flops       Clock domains                                         Lockups  Inversions
+=========================  ==========  ====================================================  =======  ==========
+0 to 2, 4 to 6, 8 to 10    3,505 each  ``core_clk``, 4 root branches                         3 each   3,505
+11 to 15                   3,504 each  ``core_clk``, 4 root branches                         3 each   3,504
+3                          3,505       56 ``tck`` flops (4 root branches), 3,449             7        3,505
+                                       ``core_clk`` flops
+7                          3,505       356 ``pclk`` flops (9 root branches), 3,149           12       3,505
+                                       ``core_clk`` flops
+=========================  ==========  ====================================================  =======  ==========
 
 Every scan flop is an ``SDFH`` cell with an inverted output only, so each
-flop inverts. Chain 0 has an odd count and delivers the complement of the
-bit shifted in 3,521 cycles earlier. The other 15 chains deliver it true.
+flop inverts. The eleven chains of 3,505 flops deliver the complement of
+the bit shifted in 3,505 cycles earlier, and the five of 3,504 deliver it
+true.
 Each lockup latch is a ``DLLx1`` on the leaf clock net of the flop before
 it, so it holds the bit for the half cycle that the next branch or domain
 may arrive late. The chain check traces every change of root branch in the
-final netlist (115 lockups on route-18). ``scan_out`` is gated with ``test_mode`` and reads 0 while
-``test_mode`` is low. The chains hold 56,321 flops. The six reset
+final netlist (61 lockups on route-19). ``scan_out`` is gated with
+``test_mode`` and reads 0 while ``test_mode`` is low. The chains hold
+56,075 flops. The six reset
 synchronizer flops, the eleven TAP flops that ``trst_n`` clears directly
 and the falling-edge ``tdo`` flop are not on a chain.
 
@@ -192,8 +207,8 @@ The test procedure is as follows:
 
 - Shift with ``test_mode`` and ``scan_en`` at 1 and all three clocks pulsed
   together at 10 ns, in phase. The lockup latches keep the chains safe
-  across the three clock trees. Loading one pattern takes 3,521 shift
-  cycles (35.2 us).
+  across the three clock trees. Loading one pattern takes 3,505 shift
+  cycles (35.1 us).
 - Capture with ``test_mode`` at 1 and ``scan_en`` at 0, pulsing exactly one
   of ``core_clk``, ``pclk`` and ``tck`` in each capture cycle, with the other
   two held low. Pulsing them together would let a flop of one domain catch
@@ -202,8 +217,8 @@ The test procedure is as follows:
 - Hold ``core_rst_n``, ``presetn`` and ``trst_n`` high. Inputs and outputs
   are timed at 5 ns of the 10 ns test period (section 3.2).
 
-A shift through all 16 chains on route-18's final netlist, with the resets
-high, passed 10,611 shifts without a mismatch (``make own-checks``). No
+A shift through all 16 chains on route-19's final netlist, with the resets
+high, passed 10,563 shifts without a mismatch (``make own-checks``). No
 capture pattern has been simulated, and no fault coverage has been
 computed (section 10).
 
@@ -229,7 +244,7 @@ A run of all 21 macros, counted in ``core_clk`` cycles at 1.05 GHz from
 the first ``tck`` edge of the ``MBIST_CTRL`` instruction scan to the last
 edge of the ``MBIST_STATUS`` scan that reads ``DONE`` (plan, section 12.2),
 takes 4,433 cycles (4.66 us) on the RTL testbench (``test=mbist``) and
-4,433 cycles on the final netlists of route-14 and route-18 (``make
+4,433 cycles on the final netlists of route-14, route-18 and route-19 (``make
 gate-mbist``), against a
 limit of 40,000. Both runs read ``DONE`` on the fifth status scan with
 ``tck`` at 50 MHz. The memory test itself takes about 2,830 cycles, and
@@ -347,7 +362,7 @@ verdict-queue macros did not toggle, so their switching power is 0.
 
 The next table gives the worst hold slack of the paths from each clock's
 inputs and to its outputs at FF in ``func``. It comes from ``make
-port-timing`` on route-18 (``flow/ctv/port_timing.tcl``): the final
+port-timing`` on route-19 (``flow/ctv/port_timing.tcl``): the final
 database with the hand-off SPEF of the corner, one corner loaded a
 session, and ``constraints/ctv_func.sdc`` with its port drivers, as
 sign-off reads it. Clocks, resets and the two test pins are left out.
@@ -355,34 +370,33 @@ sign-off reads it. Clocks, resets and the two test pins are left out.
 ==============  ===================================================  ==========  ==================  ==========
 Clock           Worst input path                                     Hold (ps)   Worst output        Hold (ps)
 ==============  ===================================================  ==========  ==================  ==========
-``core_clk``    ``upd_data[36]`` to                                  +17.0       ``vrd_data[112]``   +38.1
-                ``u_node_cache.queue_extent[1][4]``
-``pclk``        ``apb_pwdata[16]`` to ``u_apb_regs.key[176]``        +21.2       ``apb_prdata[29]``  +118.6
-``tck``         ``tms`` to ``u_tap.state[0]``                        +29.5       ``tdo``             +44.7
+``core_clk``    ``m_axi_rdata[251]`` to                              +5.5        ``m_axis_tvalid``   +31.1
+                ``u_axi_fill.rsp_data[251]``
+``pclk``        ``apb_pwdata[24]`` to ``u_apb_regs.key[24]``         +34.6       ``apb_prdata[23]``  +121.7
+``tck``         ``tms`` to ``u_tap.state[0]``                        +14.0       ``tdo``             +40.9
 ==============  ===================================================  ==========  ==================  ==========
 
 At SS the worst input setup path is ``m_axi_rid[1]`` to
-``u_axi_fill.rsp_valid`` with +35.5 ps (sign-off's ``slack`` check in
-signoff-6: +37.6 ps on the same path), so the 500 ps north budget has no
-margin to give. The worst output setup is ``m_axi_araddr[6]``, +97.0 ps in
-the own run and +151.1 ps in signoff-6. The two extractions differ, and
-the 54 ps between them on that output has not been analysed; the lower
-figure is the one to plan with. Sign-off's worst output hold at FF is
-``tdo`` with +52.0 ps (own run: +44.7 ps).
+``u_axi_fill.outstanding[2]`` with +48.2 ps, so the 500 ps north budget has
+little margin to give. The worst output setup is ``s_axis_tready`` with
++70.1 ps, from the core reset synchronizer that closes the ready outputs in
+reset. On route-18 sign-off read the worst output setup 54 ps better than
+the own run, which was not analysed; the own figures are the ones to plan
+with until sign-off runs on route-19.
 
-Inside the block the worst hold is +1.0 ps at FF (signoff-6), on a scan
-path (``QN`` to ``SI``) between the gated clocks of two scoreboard hash
-registers, ``u_scoreboard.u_tree.g_hash[1].value[49]`` to
-``g_hash[15].value[178]``, where the clock reconvergence pessimism is
-14.7 ps. At SS the worst hold is +17.6 ps.
+Inside the block the worst hold is +4.6 ps at FF and +17.2 ps at SS on
+route-19 by the own route check (``scripts/check_route.py``, own
+extraction). On route-18 sign-off read +1.0 ps at FF where the own check
+read +3.0 ps, on a scan path between the gated clocks of two scoreboard
+hash registers.
 
 Flat timing at the top will read hold inside an ASAP7 block 4 to 6 ps worse
 than the block's own timing, as sign-off's notes on the kit report
-(``signoff help closing``). Applied to these figures, the internal worst of
-+1.0 ps would become -3.0 to -5.0 ps, and the worst input path would keep
-+11.0 to +13.0 ps. This is an expectation, not a measurement. The top
-should run flat hold with the block's parasitics and expect to repair
-inside the block on such scan paths.
+(``signoff help closing``). Applied to route-19's own figures, the internal
+worst of +4.6 ps would become -1.4 to +0.6 ps, and the worst input path,
+``m_axi_rdata[251]`` at +5.5 ps, would become -0.5 to +1.5 ps. This is an
+expectation, not a measurement. The top should run flat hold with the
+block's parasitics and expect to repair inside the block on such paths.
 
 9 Hand-off views
 ================
@@ -391,11 +405,10 @@ inside the block on such scan paths.
 and ``scripts/check_handoff.py`` reads each back with the tool that reads it
 at the top (LEF, Liberty and SPEF by the timer, SPEF on the final netlist,
 GDS by KLayout) and fails on a missing, empty or unreadable view. On
-route-18, from a clean checkout of the release commit ``e0ba04a``, the
-whole step took 17 min 15 s with four threads beside the release run,
-with every view read back (mean clock-to-output of the models 645.4, 466.1
-and 363.5 ps at SS, TT and FF; 464,328 cells in ``ctv.v``, 236,394 in
-``ctv_logic.v``). The next table gives each file and the command that
+route-19 the whole step took about 19 minutes with four threads beside
+other runs, with every view read back (mean clock-to-output of the models
+646.3, 469.7 and 367.6 ps at SS, TT and FF; 467,558 cells in ``ctv.v``,
+234,333 in ``ctv_logic.v``). The next table gives each file and the command that
 wrote it.
 
 ==================================  =======================================================================================================================================
@@ -423,36 +436,34 @@ loaded, while sign-off picks one a corner.
 10 Known limits and open items
 ==============================
 
-signoff-5 (route-13) failed its ``clocks`` check on clock-pin slew at TT
-and on ``core_clk`` port-register skew at SS, both caused by macro clock
-pins hung on register leaves. route-18 gives each macro its own leaf buffer
+route-19, the layout of this commit, has not been signed off. signoff-5
+(route-13) failed its ``clocks`` check on clock-pin slew at TT and on
+``core_clk`` port-register skew at SS, both caused by macro clock pins
+hung on register leaves. route-18 gives each macro its own leaf buffer
 and places clock repeaters at most 100 um apart, and signoff-6 passed it:
 worst clock-pin slew 28.3 ps at TT, farthest port register +39.3 ps from
-the mean at SS (limit 47.6 ps). The views of section 9 were built and read
-back on route-18. The release run of release 1.0 is recorded in the
-README and in ``runs/signoff.rst``.
+the mean at SS (limit 47.6 ps). route-19 keeps that tree; its clock stage
+estimates 55.6 ps of slew at TT on three clock-gate pins of lane 3 and
++10.8 ps of port-register spread at SS, which sign-off must confirm on
+extracted wires. The release run of release 1.0 is recorded in the README
+and in ``runs/signoff.rst``.
 
 The following limits stand besides:
 
-- The block has 173,120 synthesized cells against the 80,000 first
-  planned; the plan (section 9.1) now derives the outline from the frozen
-  netlist.
+- The block has 170,559 synthesized cells against the 80,000 first
+  planned; the plan (section 9.1) derives the outline from the frozen
+  netlist of release 1.0.
 - The SRAM macros are abstract views with typical-only Liberty, so their
   timing is derated by 10% and their power is an estimate (section 7.3).
 - The TAP has no boundary-scan register and no ``EXTEST`` or
   ``SAMPLE/PRELOAD``, both instances return the same IDCODE, and its
   manufacturer field is 0x000 (section 6).
-- The sustained rate falls below 16 bytes a cycle on some extent lengths
-  that the plan counts as full rate (1,072 to 1,328 B, a few lengths up to
-  1,760 B, and 3,104 to 3,456 B). The block then holds ``s_axis_tready``
-  low for up to a few hundred cycles at a time, down to 13.99 bytes a cycle
-  on a stream of 1,072 B extents (design review, finding TP-1). Data and
-  verdicts are unaffected, and the scrub reader must accept back-pressure
-  at every length.
-- The internal hold margin of +1.0 ps at FF is below the 4 to 6 ps that
-  flat timing can take (section 8).
+- The internal hold margin (+4.6 ps at FF on route-19 by the own check,
+  +1.0 ps in signoff-6 on route-18) is within the 4 to 6 ps that flat
+  timing can take, and so is the worst input hold, +5.5 ps on
+  ``m_axi_rdata[251]`` (section 8).
 - Port timing (section 8) was measured in ``func`` only, and IR drop at
-  TT only. The own run and sign-off differ by 54 ps on the worst output
-  setup, which has not been analysed.
+  TT only. On route-18 the own run and sign-off differed by 54 ps on the
+  worst output setup, which has not been analysed.
 - No capture pattern has been simulated on the netlist, and no fault
   coverage has been computed.

@@ -75,6 +75,25 @@ foreach clk {core_clk pclk tck} {
         }
     }
 }
+
+# tdo and tdo_en launch on the falling edge of tck, and the next device
+# samples them at the rising edge. The top budgets the board against the
+# block's own delay from that falling edge at the tck pin (integration
+# notes, section 3.2): the latest at SS, the earliest at FF.
+set fall [expr {[get_property [get_clocks tck] period] / 2.0}]
+foreach port {tdo tdo_en} {
+    foreach check {max min} {
+        set paths [find_timing_paths -path_delay $check -to [get_ports $port]]
+        if {[llength $paths] == 0} {
+            error "port_timing: no $check path to $port"
+        }
+        set points  [get_property [lindex $paths 0] points]
+        set arrival [get_property [lindex $points end] arrival]
+        incr found
+        puts $out [format "%-9s %-6s %-5s %9.1f  delay from the falling edge of tck to %s" \
+            tck output $check [expr {$arrival - $fall}] $port]
+    }
+}
 close $out
 puts "port_timing: $found rows in $report"
 puts [exec cat $report]
