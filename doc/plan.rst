@@ -86,9 +86,12 @@ A beat accepted at the west enters the first of four passthrough stages. Each
 stage is a two-entry skid buffer with a registered ready, and the stages are
 spread across the die (section 9). When the beat's extent is hashed, the
 chunker also writes it into a staging buffer of the lane chosen for its chunk.
-A lane is chosen round robin among those with a free chunk buffer at the
-chunk's first beat, and the chunk is taken only against a free chunk-merge
-credit (section 5). The staging write bus is registered once more at each
+A lane is chosen by load among those with a free chunk buffer at the
+chunk's first beat: first a lane that took no burst of 16 beats or more in
+the last 32 cycles, since a burst holds its single staging port, then the
+lane with the fewest long chunks, then the one whose last long chunk ended
+longest ago. The chunk is taken only against a free chunk-merge credit
+(section 5). The staging write bus is registered once more at each
 lane. After the chunk's last write, a chunk descriptor goes to the lane.
 
 Each lane has two chunk slots that share one half-step loop. A slot reads a
@@ -96,7 +99,11 @@ block from staging as four 128-bit words and keeps three blocks queued ahead
 of the block in the loop. The chaining value of each chunk goes with its tag
 to the scoreboard's chunk-merge table, which merges the chunks of an extent in
 BLAKE3's left-balanced tree by sending parent jobs back to the lanes. A parent
-job needs no staging read and fills a slot that would otherwise wait. The
+job needs no staging read. A slot takes parent jobs into its free queue
+entries once its chunk has been read out, and a chunk merge that waits for
+a lane keeps new chunks off such slots until a lane takes it, because the
+merge table returns no credits meanwhile; a waiting tree parent does the
+same after 16 cycles. The
 extent hash then becomes a leaf in the tree ordering table. The table looks up
 the stored hash in the node cache, which fetches a miss over the AXI4 master,
 pairs siblings, and releases a parent to a lane once both children are

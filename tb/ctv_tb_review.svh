@@ -394,10 +394,9 @@ endtask
 // Case: chunk_order
 // --------------------------------------------------------------------------
 
-// Lanes are chosen round robin, so a 1 KiB chunk followed by three one-beat
-// extents, twice, loads one lane only. The first chunk of the extent after
-// them waits behind the two long chunks while its later chunks finish in
-// the idle lanes, so its chunk tree is merged from the right.
+// The last chunk of each long extent is short, so it finishes before the
+// 1 KiB chunks ahead of it and the extent's chunk tree is merged from the
+// right.
 static task review_chunk_order();
   int lengths [$];
   longint unsigned extent;
@@ -406,7 +405,7 @@ static task review_chunk_order();
   review_begin("chunk_order", 60000);
   configure(8, DEFAULT_BASE, default_key);
   verify_set(1'b1);
-  lengths = '{256, 192, 448, 1024};
+  lengths = '{256, 196, 452, 1024};
   extent = 0;
   pass_start();
   foreach (lengths[i]) begin
