@@ -289,8 +289,9 @@ and comparing the result with the interface specification. Each is mended
 at its cause in the RTL or the constraints, and each failing case is a bench
 case that fails on the RTL of release 1.0 and passes on the mended RTL
 (Verilator, all twelve runs). The next table gives them in the same form as
-above. "passes (RTL)" means the RTL bench; the gate-level runs and the
-rest of sign-off have not yet been run on the mended design.
+above. "passes (RTL)" means the RTL bench. The same runs also pass on the
+synthesized and final netlists of route-19 (sign-off ``gatesim``, run
+so-gate1); the whole sign-off has not yet been run on the mended design.
 
 +---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
 | Finding | Failing case                         | Severity | Fix, or reason for none                  | Covered by             | Status         |

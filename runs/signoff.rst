@@ -726,3 +726,60 @@ in 4,433 cycles and 10,611 shifts). The bench of this run does not stream
 the extent lengths of finding TP-1 (``doc/design_review.rst``), which was
 analysed while the run went on. The bench that does now fails on the same
 RTL, so the release carries that throughput defect.
+
+==========================================
+Checks on the mended design (route-19)
+==========================================
+
+1 The runs
+==========
+
+The mended RTL (commits ``9608391`` and ``14dc89e``) and its layout
+route-19 have had no whole sign-off run. The next table gives the ``signoff
+run --only`` runs made on them, each with its own output folder, beside the
+flow. The bench and layout of each run are those of the named commit.
+
+=============  ========  ==============================  =============================================
+Run            Commit    Checks                          Result
+=============  ========  ==============================  =============================================
+so-early1      9608391   design, structure, crossings,   all pass (RTL before the TP-1 mend, on an
+                         rtl                             intermediate layout)
+so-func1       14dc89e   lock, design, bench, coverage,  lock and design pass; bench 17 of 18,
+                         mutants                         coverage 3 of 4, mutants 2 of 3, each failing
+                                                         only on its pending row, which had nothing
+                                                         left to hold
+so-gate1       c5bad21   gatesim (route-19 netlists)     24 of 26: all 24 runs pass on the synthesized
+                                                         and final netlists; the two failures are the
+                                                         pending rows of ``backpressure``
+so-early2      34b97fb   design, structure, crossings,   all pass
+                         rtl
+so-layout-ci   8de03c1   placement, grid (route-19)      placement 4 of 4, grid 7 of 7
+so-early-ci    8de03c1   ``--early`` on route-19's       see below
+                         placed DEF
+=============  ========  ==============================  =============================================
+
+Every pending row that TP-1 had opened (``bench``, ``coverage``,
+``mutants`` and the two gate-level ``backpressure`` runs) is removed,
+since each run reported it stale; ``signoff/pending`` is empty again.
+
+2 Figures
+=========
+
+so-func1 gives the bench figures of the goals (16.00 B/cycle on the
+workload, 4 cycles of passthrough, 5 cycles of update acknowledge, MBIST
+in 4,433 cycles), coverage of 98.5% of lines and 96.5% of branches, and
+mutants 27 of 30 and 17 of 20 caught, with survivors 0, 4, 30, 92, 109 and
+111 (``doc/design_review.rst``). so-gate1 took 46.5 minutes with four jobs
+for the 96 gate-level runs. ``rtl`` in so-early2 compared 171,447 points
+and left 177 on 20,000 random cycles (the constant top bits of the lanes'
+chunk tags), as in the runs on route-18.
+
+3 What is still to run
+======================
+
+The whole sign-off of route-19: ``size``, ``equiv``, ``frozen``,
+``macros``, ``routing``, ``antenna``, ``power``, ``ir``, ``drc``, ``lvs``,
+``corners``, ``parasitics``, ``slack``, ``clocks``, ``electrical``, ``sdc``,
+``constrained``, ``exceptions``, ``rebuilt``, ``levels``, ``goals``,
+``faults`` and ``record`` have not been judged on it.
+

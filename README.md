@@ -15,125 +15,118 @@ clock trees for `core_clk`, `pclk` and `tck`.
 
 ![Routed layout](runs/ctv_routed.png)
 
-The picture is the routed design of run `route-18` (see `runs/runs.rst`),
-drawn by `make picture` from commit `7586a94` (flow of `fe327f7`): cache
-field and verdict queue along the north edge, the four hash lanes between
-their staging macros along the south edge. The floorplan picture below,
-without wires, is drawn by the same target from the same layout: the
-macros of the cache field with the 5.4 um routing strip above them, the
-lane row with its staging macros, and the passthrough corridor between
-them.
+The picture is the routed design of run `route-19` (see `runs/runs.rst`),
+drawn by `make picture` from commit `14dc89e`: cache field and verdict
+queue along the north edge, the four hash lanes between their staging
+macros along the south edge. The floorplan picture below, without wires,
+is drawn by the same target from the same layout: the macros of the cache
+field with the 5.4 um routing strip above them, the lane row with its
+staging macros, and the passthrough corridor between them.
 
 ![Floorplan](runs/ctv_floorplan.png)
 
 ## Status
 
-**Release 1.0** is commit `93e4cd3` (tag `v1.0`). From a clean checkout of
-it, `make release` ran the whole sign-off under the release bars on
-route-18 (run `signoff-7`, `runs/signoff.rst`), compared with the record
-that `signoff-6` wrote in `runs/signoff.csv`, and ended SIGNOFF PASS:
-29 checks passed, five had nothing to judge, and every recorded figure
-equals signoff-6's.
-`make own-checks` passed on the same layout, and `make handoff` built every
-view and read each back (`doc/integration.rst`, section 9). The layout of
-both runs is route-18, which `make` builds from a clean checkout of
-`018e5f6` and every later commit up to `93e4cd3` (`runs/route.rst`, section
-18).
+**Release 1.0** is commit `93e4cd3` (tag `v1.0`), layout route-18. From a
+clean checkout of it, `make release` ran the whole sign-off under the
+release bars (run `signoff-7`, `runs/signoff.rst`) and ended SIGNOFF PASS,
+with every recorded figure equal to signoff-6's; `make own-checks` and
+`make handoff` passed on the same layout.
 
-**At this commit the design is not signed off.** A probe of the release
-candidate, analysed during the release run, found that some extent lengths
-that the plan counts as full rate stall the west port (down to 13.99 B per
-cycle on 1,072 B extents; finding TP-1 in `doc/design_review.rst`). The
-bench now streams 1,184 B and 3,200 B extents in `test=backpressure` and
-fails on the RTL of the release (882 and 973 stall cycles). `signoff/pending`
-lists that run and the `coverage`, `mutants` and gate-level runs that need
-every bench run to pass. The fix needs an RTL change and a new closure of
-the layout; release 1.0 carries the defect, and the integration notes tell
-the top to expect the back-pressure.
+**At this commit the design is not signed off.** The RTL, bench and
+specification carry mends that release 1.0 lacks, and the whole sign-off
+has not yet been run on their layout:
 
-The run before it, `signoff-5` on route-13, failed only on `clocks`: 278
-clock pins over 60 ps at TT and 12 port registers more than 47.6 ps from
-the mean at SS. Both came from macro clock pins (25 fF each) hung on
-register leaves, plus long nets feeding clock gates (`runs/route.rst`,
-section 15). route-18 fixes them at that cause:
+- seven faults found at the ports (`doc/design_review.rst`, PF-1 to PF-7):
+  leaves of a pass that lost their parent when passes ended in quick
+  succession, one extent in two overlapping passes sharing one result,
+  a node cache that answered from the old tree after a new `NODE_BASE` or
+  `GEOMETRY`, the core reading the APB configuration live (so `presetn` or
+  a new configuration changed the work of an ended pass, across an
+  unsynchronized crossing), ready outputs still high at the first edge of a
+  core reset, the 1,072 B rate, and an undocumented `tdo` budget;
+- finding TP-1, full-rate lengths that stalled the west port, mended by
+  choosing lanes by load and letting parent jobs into busy slots;
+- the interface and plan wording that a reader had to guess or that was
+  wrong (`doc/interface.rst`, sections 3.3, 5.2, 5.3, 6.2, 6.3, 8, 9.4 and
+  11; `doc/plan.rst`, sections 4.1 and 11).
 
-- each macro gets a leaf buffer of its own, and clock repeaters stand at
-  most 100 um apart; the clock stage reports the worst clock-pin slew and
-  the port registers' spread from the mean of all `core_clk` registers at
-  SS, TT and FF in every mode;
-- the scan chains are regrouped by root branch of the clock trees, with a
-  lockup latch at each of the 115 crossings, which the chain check traces
-  in the final netlist (review finding RV-1);
-- the cache field and verdict queue sit 5.4 um below the north core edge,
-  which clears the north channel mouth that had made route-15 fail (RV-2);
-- the own checks stop on router violations, unrouted nets and negative
-  slack at SS and FF (RV-3), and a hold stage times FF alone, as sign-off
-  does.
+Every RTL mend has a bench case that fails on the RTL of release 1.0 and
+passes now; the `tdo` budget is a documented limit (integration notes,
+section 3.2). The layout of this RTL is route-19, built by `make` from
+commit `14dc89e` (`runs/route.rst`, section 19): setup +12.6 ps at SS and
+hold +4.6 ps at FF on extracted wires, no router violation, and `make
+own-checks`, `make handoff`, `make port-timing` and `make equiv` pass on
+it. Sign-off checks run on the mended design so far (`runs/signoff.rst`,
+section "Checks on the mended design"): `lock`, `design`, `structure`,
+`crossings`, `rtl`, `bench`, `coverage`, `mutants`, `gatesim` (all 24
+gate-level runs on route-19's netlists), `placement` and `grid` pass, each
+apart from the pending rows that TP-1 had opened, which the runs found
+stale and which are removed (`signoff/pending` is empty). The whole
+sign-off of route-19 is the next step; until then the figures that only
+sign-off measures are release 1.0's.
 
 Closed: the specification, interface and review tables
-(`doc/design_review.rst`, with the layout findings RV-1 to RV-6 and the two
-surviving mutants); the two Murphi protocol models (`make model`); the
-reference model; the whole RTL, frozen at commit `f23d2d1` (one later
-change, `9aad2f1`, gives a byte-identical netlist), which passes all
-twelve testbench runs; the four mode constraints; scan stitching with the
-chain hand-off file; clock trees; routing to GDS; equivalence of the
-laid-out netlist; sign-off of route-18 (signoff-6) and release 1.0 (signoff-7, under the
-release bars); the hand-off views (`make handoff` on the release commit;
-integration notes in `doc/integration.rst`); and the project's own checks.
+(`doc/design_review.rst`: the plan reviews, the layout findings RV-1 to
+RV-6, the port findings PF-1 to PF-7, TP-1 and the surviving mutants); the
+two Murphi protocol models (`make model`); the reference model; the RTL,
+which passes all twelve testbench runs; the four mode constraints; scan
+stitching with the chain hand-off file; clock trees; routing to GDS;
+sign-off of route-18 (signoff-6) and release 1.0 (signoff-7); the hand-off
+views (`make handoff`; integration notes in `doc/integration.rst`); and the
+project's own checks.
 
-Open: finding TP-1 (full-rate lengths that stall the west port), which
-needs an RTL change and a new closure; until then the bench's
-`backpressure` run fails and `coverage`, `mutants` and two gate-level runs
-stand open with it in `signoff/pending`. Known weaknesses, each recorded
-where it is named: the thin hold margin at FF (+1.0 ps in signoff-6 and
-signoff-7, on a scan path between two gated scoreboard branches); the
-clock stage's port-register spread on placement estimates reads about
-21 ps less than on extracted wires (`runs/route.rst`, section 18); two
-surviving mutants (`doc/design_review.rst`); the own port timing and
-sign-off differ by 54 ps on the worst output setup, not analysed
-(`doc/integration.rst`, section 8). The design is about twice its first
-estimate (173,120 synthesized cells against about 83,000), and
-`doc/plan.rst` (section 9.1) derives the outline from the frozen netlist.
+Open: the whole sign-off of route-19, and with it the clock, IR, power and
+internal hold figures of the integration notes, which are still
+route-18's. Known weaknesses, each recorded where it is named: three new
+surviving mutants (0, 30 and 111) besides the old 4 and 109, of which 0
+and 30 want tests that the bench does not yet have (`doc/design_review.rst`);
+the hold margin at FF (+1.0 ps in signoff-7 on route-18, +4.6 ps by the own
+route check on route-19) against the 4 to 6 ps that flat timing may take;
+three clock-gate pins of lane 3 at 54.5 to 55.6 ps of slew at TT on route-19's
+placement estimates, against the 54 ps aim and the 60 ps limit; the own port
+timing and sign-off differed by 54 ps on the worst output setup of route-18,
+not analysed; no capture patterns and no fault coverage. The design is
+about twice its first estimate (170,559 synthesized cells against about
+83,000), and `doc/plan.rst` (section 9.1) derives the outline from the
+frozen netlist of release 1.0.
 
 ## Targets
 
 The next table gives each target of the requirements against the measured
-result. Sign-off figures come from `signoff-7`, the release run on route-18
-from a clean checkout of `93e4cd3`, whose figures and items equal those of
-`signoff-6` (the recorded run, from commit `7586a94`), unless a row says
-otherwise. Own figures come from route-18 too, with `make own-checks` on
-the release checkout, and `make equiv` on the same layout built from a
-clean checkout of `912197a`. The bench rows
-give the release's RTL bench; at this commit `test=backpressure` fails on
-the lengths of finding TP-1.
+result. Bench, coverage and mutant figures come from the sign-off run
+`so-func1` at commit `14dc89e`, own layout figures from route-19 (`make
+own-checks`), and the figures that only the whole sign-off measures from
+`signoff-7`, the release run on route-18, until the whole sign-off runs on
+route-19.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sustained stream | 16.0 B/cycle | 16.00 on the workload; 14.30 and 15.26 on 1,184 B and 3,200 B extents (TP-1) | bench `test=workload` (signoff-7); `test=backpressure` at this commit | missed at some full-rate lengths (TP-1) |
-| Passthrough latency | at most 5 cycles | 4 | bench `test=latency` (signoff-7) | met |
-| Update acknowledge | at most 5 cycles | 5 | bench `test=latency` (signoff-7) | met |
-| MBIST of 21 macros through the TAP | at most 40,000 cycles | 4,433 on the RTL bench; 4,433 on route-18's netlist, same span | bench `test=mbist` (signoff-7); `make own-checks`, route-18 | met |
-| Coverage | 90% lines and branches | 3 of 3 | sign-off `coverage` (signoff-7); 98.0% lines and 95.8% branches in signoff-2 | met at release 1.0; open at this commit (TP-1) |
-| Mutants | 26 of 30, 14 of 20 control | 2 of 2; survivors 4 and 107 (`doc/design_review.rst`) | sign-off `mutants` (signoff-7) | met at release 1.0; open at this commit (TP-1) |
-| Setup, all four modes, SS | 0 | +37.6 ps (`m_axi_rid[1]` to `u_axi_fill.rsp_valid`); route-18 own: +24.5 ps | sign-off `slack` 84 of 84 (signoff-7) | met |
-| Hold, all four modes, SS and FF | 0 | +1.0 ps at FF, +17.6 ps at SS; route-18 own: +3.0 ps at FF, +15.8 ps at SS | sign-off `slack` (signoff-7) | met |
-| Static IR drop per rail | at most 2.4% | VDD 1.83%, VSS 1.82% | sign-off `ir` (signoff-7) | met |
-| Slew, load, port buffers | none over | `electrical` 25 of 25 | sign-off `electrical` (signoff-7) | met |
-| Clock-pin slew at TT | 60 ps | 28.3 ps, none of 56,454 pins over | sign-off `clocks` (signoff-7) | met |
-| Port-register skew | 5% of the period (47.6 ps) | +39.3 ps at SS, +34.7 ps at TT, +32.0 ps at FF (`u_scoreboard.u_chunk_merge.g_hash[1].hash[182]`), 0 of 1,381 over | sign-off `clocks` (signoff-7) | met |
-| Constraints | no easier than the specification, nothing unconstrained | `sdc` 44 of 44, `constrained` 33 of 33, `exceptions` 3 of 3 | signoff-7 | met |
-| Router violations, unrouted nets | 0 | route-18: 0 and 0; sign-off `routing` 6 of 6 | route check (`scripts/check_route.py`), route-18; signoff-7 | met |
-| DRC and LVS of the GDS | clean | DRC 3 of 3, LVS 7 of 7 | signoff-7 | met |
-| Equivalence with the RTL | proved | route-18: equivalent; sign-off 6 of 6 | `make equiv`, route-18; signoff-7 | met |
-| Gate-level bench | every run passes | 24 of 24 | sign-off `gatesim` (signoff-7) | met at release 1.0; the two `backpressure` runs open at this commit (TP-1) |
-| SLVT share of instances | at most 32% | 10.21% | `scripts/check_netlist.py`, route-18 | met |
-| Hold buffers | under 7% of cell area | 4.96% | `scripts/check_netlist.py`, route-18 | met |
-| Scan chains | 16, within one flop, a lockup at every change of domain or root branch | 16 of 3,520 or 3,521 flops, 115 lockups, each crossing traced in the netlist | `scripts/check_chains.py`, route-18 | met |
-| Scan shift on the netlist | every bit | 16 chains, 10,611 shifts | `make own-checks`, route-18 | met |
-| Scan wiring | at most 6% of wirelength | 5.36% | `scripts/check_scan_wiring.py`, route-18 | met |
-| Starting utilization | 62% | 62.01% | floorplan stage of route-18's build (its log) | met |
-| Die area | at most 90,110 um2 (locked goal) | 422.44 x 213.30 um, 90,107 um2 | sign-off `goals` (signoff-7) | met |
-| Instances | the plan's outline (section 9.1, from the frozen netlist) | 173,120 synthesized cells | synthesis | met; about twice the first estimate (`runs/synth.rst`) |
+| Sustained stream | 16.0 B/cycle | 16.00 on the workload; 16.00 on 1,184 B, 3,200 B and 1,072 B extents (fill latencies 1 to 16 cycles) | bench `test=workload`, `test=backpressure` (so-func1) | met on the RTL |
+| Passthrough latency | at most 5 cycles | 4 | bench `test=latency` (so-func1) | met |
+| Update acknowledge | at most 5 cycles | 5 | bench `test=latency` (so-func1) | met |
+| MBIST of 21 macros through the TAP | at most 40,000 cycles | 4,433 on the RTL bench and on route-19's netlist | bench `test=mbist` (so-func1); `make own-checks`, route-19 | met |
+| Coverage | 90% lines and branches | 98.5% lines, 96.5% branches | sign-off `coverage` (so-func1) | met |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20; survivors 0, 4, 30, 92, 109 and 111 (92 caught since, `doc/design_review.rst`) | sign-off `mutants` (so-func1) | met |
+| Setup, all four modes, SS | 0 | route-19 own: +12.6 ps; route-18 sign-off: +37.6 ps | route check, route-19; signoff-7 | met by the own check; sign-off open on route-19 |
+| Hold, all four modes, SS and FF | 0 | route-19 own: +4.6 ps at FF, +17.2 ps at SS; route-18 sign-off: +1.0 ps at FF | route check, route-19; signoff-7 | met by the own check; sign-off open on route-19 |
+| Static IR drop per rail | at most 2.4% | route-18: VDD 1.83%, VSS 1.82% | sign-off `ir` (signoff-7) | met at release 1.0; open on route-19 |
+| Slew, load, port buffers | none over | route-18: `electrical` 25 of 25 | signoff-7 | met at release 1.0; open on route-19 |
+| Clock-pin slew at TT | 60 ps | route-18: 28.3 ps; route-19 estimate: 55.6 ps | signoff-7; clock stage, route-19 | met at release 1.0; open on route-19 |
+| Port-register skew | 5% of the period (47.6 ps) | route-18: +39.3 ps at SS; route-19 estimate: +10.8 ps at SS | signoff-7; clock stage, route-19 | met at release 1.0; open on route-19 |
+| Constraints | no easier than the specification, nothing unconstrained | route-18: `sdc` 44 of 44, `constrained` 33 of 33, `exceptions` 3 of 3; `crossings` 12 of 12 with the configuration as a qualified crossing | signoff-7; so-early2 | met at release 1.0; `sdc`, `constrained` and `exceptions` open on route-19 |
+| Router violations, unrouted nets | 0 | route-19: 0 and 0 | route check, route-19 | met |
+| DRC and LVS of the GDS | clean | route-18: DRC 3 of 3, LVS 7 of 7 | signoff-7 | met at release 1.0; open on route-19 |
+| Equivalence with the RTL | proved | route-19: equivalent | `make equiv`, route-19 (72 s) | met by the own check; sign-off `equiv` open on route-19 |
+| Gate-level bench | every run passes | 24 of 24 on route-19's synthesized and final netlists | sign-off `gatesim` (so-gate1) | met |
+| SLVT share of instances | at most 32% | 7.68% | `scripts/check_netlist.py`, route-19 | met |
+| Hold buffers | under 7% of cell area | 5.16% | `scripts/check_netlist.py`, route-19 | met |
+| Scan chains | 16, within one flop, a lockup at every change of domain or root branch | 16 of 3,504 or 3,505 flops, 61 lockups, each crossing traced in the netlist | `scripts/check_chains.py`, route-19 | met |
+| Scan shift on the netlist | every bit | 16 chains, 10,563 shifts | `make own-checks`, route-19 | met |
+| Scan wiring | at most 6% of wirelength | 4.46% | `scripts/check_scan_wiring.py`, route-19 | met |
+| Starting utilization | 62% | 62.00% | floorplan stage of route-19 | met |
+| Die area | at most 90,110 um2 (locked goal) | 421.90 x 212.76 um, 89,764 um2 | floorplan stage of route-19 | met |
+| Instances | the plan's outline (section 9.1, from the frozen netlist) | 170,559 synthesized cells | synthesis, route-19 | met; about twice the first estimate (`runs/synth.rst`) |
 
 ## Layout of the repository
 
@@ -166,7 +159,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`). `make` builds from RTL to GDS:
     make early          # sign-off's early checks on the placed design
     make equiv EQUIV_NETLIST=build/ctv/final/ctv.v   # equivalence with the RTL
     make capture-check  # crossing hold margins if the capture clocks were pulsed together
-    make port-timing    # worst setup at SS and hold at FF on each clock's ports, after make handoff
+    make port-timing    # worst setup at SS and hold at FF on each clock's ports, and the tdo delay, after make handoff
     make signoff        # the whole sign-off run (--record) and the own checks
     make release        # the whole run under the release bars, against runs/signoff.csv, and the own checks
     make model          # Murphi protocol models (needs the rumur package)
