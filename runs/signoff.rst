@@ -754,8 +754,11 @@ so-gate1       c5bad21   gatesim (route-19 netlists)     24 of 26: all 24 runs p
 so-early2      34b97fb   design, structure, crossings,   all pass
                          rtl
 so-layout-ci   8de03c1   placement, grid (route-19)      placement 4 of 4, grid 7 of 7
-so-early-ci    8de03c1   ``--early`` on route-19's       see below
-                         placed DEF
+so-early-ci    8de03c1   ``--early`` on route-19's       lock, placement 2 of 2, sdc 44 of 44,
+                         placed DEF                      constrained 33 of 33, exceptions 3 of 3
+                                                         (ideal clocks, no parasitics)
+so-misc1       6d4bfe9   size, frozen, macros, antenna,  size 2 of 2, macros 15 of 15; frozen,
+                         levels (route-19)               antenna and levels have nothing to judge
 =============  ========  ==============================  =============================================
 
 Every pending row that TP-1 had opened (``bench``, ``coverage``,
@@ -777,9 +780,9 @@ chunk tags), as in the runs on route-18.
 3 What is still to run
 ======================
 
-The whole sign-off of route-19: ``size``, ``equiv``, ``frozen``,
-``macros``, ``routing``, ``antenna``, ``power``, ``ir``, ``drc``, ``lvs``,
-``corners``, ``parasitics``, ``slack``, ``clocks``, ``electrical``, ``sdc``,
-``constrained``, ``exceptions``, ``rebuilt``, ``levels``, ``goals``,
-``faults`` and ``record`` have not been judged on it.
+The whole sign-off of route-19. ``equiv``, ``routing``, ``power``, ``ir``,
+``drc``, ``lvs``, ``corners``, ``parasitics``, ``slack``, ``clocks``,
+``electrical``, ``rebuilt``, ``goals``, ``faults`` and ``record`` have not
+been judged on it, and ``sdc``, ``constrained`` and ``exceptions`` only on
+its placement with ideal clocks.
 

@@ -60,9 +60,12 @@ own-checks`, `make handoff`, `make port-timing` and `make equiv` pass on
 it. Sign-off checks run on the mended design so far (`runs/signoff.rst`,
 section "Checks on the mended design"): `lock`, `design`, `structure`,
 `crossings`, `rtl`, `bench`, `coverage`, `mutants`, `gatesim` (all 24
-gate-level runs on route-19's netlists), `placement` and `grid` pass, each
-apart from the pending rows that TP-1 had opened, which the runs found
-stale and which are removed (`signoff/pending` is empty). The whole
+gate-level runs on route-19's netlists), `size`, `macros`, `placement` and
+`grid` pass, and `sdc`, `constrained` and `exceptions` pass on route-19's
+placement with ideal clocks (the early run that CI makes). `bench`,
+`coverage`, `mutants` and `gatesim` failed only on the pending rows that
+TP-1 had opened, which they found stale; those rows are removed, so
+`signoff/pending` is empty. The whole
 sign-off of route-19 is the next step; until then the figures that only
 sign-off measures are release 1.0's.
 
@@ -114,7 +117,7 @@ route-19.
 | Slew, load, port buffers | none over | route-18: `electrical` 25 of 25 | signoff-7 | met at release 1.0; open on route-19 |
 | Clock-pin slew at TT | 60 ps | route-18: 28.3 ps; route-19 estimate: 55.6 ps | signoff-7; clock stage, route-19 | met at release 1.0; open on route-19 |
 | Port-register skew | 5% of the period (47.6 ps) | route-18: +39.3 ps at SS; route-19 estimate: +10.8 ps at SS | signoff-7; clock stage, route-19 | met at release 1.0; open on route-19 |
-| Constraints | no easier than the specification, nothing unconstrained | route-18: `sdc` 44 of 44, `constrained` 33 of 33, `exceptions` 3 of 3; `crossings` 12 of 12 with the configuration as a qualified crossing | signoff-7; so-early2 | met at release 1.0; `sdc`, `constrained` and `exceptions` open on route-19 |
+| Constraints | no easier than the specification, nothing unconstrained | route-19 placement: `sdc` 44 of 44, `constrained` 33 of 33, `exceptions` 3 of 3; `crossings` 12 of 12 with the configuration as a qualified crossing | so-early-ci (ideal clocks); so-early2 | met on the placement; open on the routed route-19 |
 | Router violations, unrouted nets | 0 | route-19: 0 and 0 | route check, route-19 | met |
 | DRC and LVS of the GDS | clean | route-18: DRC 3 of 3, LVS 7 of 7 | signoff-7 | met at release 1.0; open on route-19 |
 | Equivalence with the RTL | proved | route-19: equivalent | `make equiv`, route-19 (72 s) | met by the own check; sign-off `equiv` open on route-19 |
