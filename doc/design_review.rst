@@ -250,7 +250,9 @@ On the mended RTL, a run of the same check (sign-off ``--only`` run
 cancel condition of ``rtl/apb_regs.v``) let a ``PASS_START`` that waits for
 a new configuration ignore a ``PASS_END``; the configuration case
 ``start_cancelled`` of ``test=updates`` now fails with it, as a copy of the
-RTL with the mutant showed. The next table gives the other new survivors.
+RTL with the mutant showed, and the check's next run (so-func2, commit
+``ed78015``) catches it: 27 of 30 and 18 of 20. The next table gives the
+other new survivors.
 
 +--------+---------------------------------+-----------------------------------------------+-----------------------------------------+
 | Number | Mutant                          | What changes                                  | Why no test                             |

@@ -759,6 +759,11 @@ so-early-ci    8de03c1   ``--early`` on route-19's       lock, placement 2 of 2,
                                                          (ideal clocks, no parasitics)
 so-misc1       6d4bfe9   size, frozen, macros, antenna,  size 2 of 2, macros 15 of 15; frozen,
                          levels (route-19)               antenna and levels have nothing to judge
+so-func2       ed78015   lock, design, bench, coverage,  all pass: bench 17 of 17, coverage 3 of 3
+                         mutants                         (98.5% lines, 96.5% branches), mutants 27
+                                                         of 30 and 18 of 20
+so-misc2       ed78015   equiv, lvs, power, ir           equiv 6 of 6, lvs 7 of 7 (route-19); power
+                         (route-19)                      and ir see below
 =============  ========  ==============================  =============================================
 
 Every pending row that TP-1 had opened (``bench``, ``coverage``,
@@ -772,7 +777,9 @@ so-func1 gives the bench figures of the goals (16.00 B/cycle on the
 workload, 4 cycles of passthrough, 5 cycles of update acknowledge, MBIST
 in 4,433 cycles), coverage of 98.5% of lines and 96.5% of branches, and
 mutants 27 of 30 and 17 of 20 caught, with survivors 0, 4, 30, 92, 109 and
-111 (``doc/design_review.rst``). so-gate1 took 46.5 minutes with four jobs
+111 (``doc/design_review.rst``). so-func2, at the commit with the cases
+added since, passes with nothing pending: mutant 92 is caught there, and
+0, 4, 30, 109 and 111 survive. so-gate1 took 46.5 minutes with four jobs
 for the 96 gate-level runs. ``rtl`` in so-early2 compared 171,447 points
 and left 177 on 20,000 random cycles (the constant top bits of the lanes'
 chunk tags), as in the runs on route-18.
@@ -780,8 +787,8 @@ chunk tags), as in the runs on route-18.
 3 What is still to run
 ======================
 
-The whole sign-off of route-19. ``equiv``, ``routing``, ``power``, ``ir``,
-``drc``, ``lvs``, ``corners``, ``parasitics``, ``slack``, ``clocks``,
+The whole sign-off of route-19. ``routing``, ``power``, ``ir``,
+``drc``, ``corners``, ``parasitics``, ``slack``, ``clocks``,
 ``electrical``, ``rebuilt``, ``goals``, ``faults`` and ``record`` have not
 been judged on it, and ``sdc``, ``constrained`` and ``exceptions`` only on
 its placement with ideal clocks.

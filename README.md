@@ -60,8 +60,8 @@ own-checks`, `make handoff`, `make port-timing` and `make equiv` pass on
 it. Sign-off checks run on the mended design so far (`runs/signoff.rst`,
 section "Checks on the mended design"): `lock`, `design`, `structure`,
 `crossings`, `rtl`, `bench`, `coverage`, `mutants`, `gatesim` (all 24
-gate-level runs on route-19's netlists), `size`, `macros`, `placement` and
-`grid` pass, and `sdc`, `constrained` and `exceptions` pass on route-19's
+gate-level runs on route-19's netlists), `size`, `macros`, `equiv`, `lvs`,
+`placement` and `grid` pass, and `sdc`, `constrained` and `exceptions` pass on route-19's
 placement with ideal clocks (the early run that CI makes). `bench`,
 `coverage`, `mutants` and `gatesim` failed only on the pending rows that
 TP-1 had opened, which they found stale; those rows are removed, so
@@ -84,6 +84,8 @@ internal hold figures of the integration notes, which are still
 route-18's. Known weaknesses, each recorded where it is named: three new
 surviving mutants (0, 30 and 111) besides the old 4 and 109, of which 0
 and 30 want tests that the bench does not yet have (`doc/design_review.rst`);
+the twelve bench runs take about 55 s together in Verilator, over the 40 s
+that sign-off asks for;
 the hold margin at FF (+1.0 ps in signoff-7 on route-18, +4.6 ps by the own
 route check on route-19) against the 4 to 6 ps that flat timing may take;
 three clock-gate pins of lane 3 at 54.5 to 55.6 ps of slew at TT on route-19's
@@ -98,19 +100,19 @@ frozen netlist of release 1.0.
 
 The next table gives each target of the requirements against the measured
 result. Bench, coverage and mutant figures come from the sign-off run
-`so-func1` at commit `14dc89e`, own layout figures from route-19 (`make
+`so-func2` at commit `ed78015`, own layout figures from route-19 (`make
 own-checks`), and the figures that only the whole sign-off measures from
 `signoff-7`, the release run on route-18, until the whole sign-off runs on
 route-19.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sustained stream | 16.0 B/cycle | 16.00 on the workload; 16.00 on 1,184 B, 3,200 B and 1,072 B extents (fill latencies 1 to 16 cycles) | bench `test=workload`, `test=backpressure` (so-func1) | met on the RTL |
-| Passthrough latency | at most 5 cycles | 4 | bench `test=latency` (so-func1) | met |
-| Update acknowledge | at most 5 cycles | 5 | bench `test=latency` (so-func1) | met |
-| MBIST of 21 macros through the TAP | at most 40,000 cycles | 4,433 on the RTL bench and on route-19's netlist | bench `test=mbist` (so-func1); `make own-checks`, route-19 | met |
-| Coverage | 90% lines and branches | 98.5% lines, 96.5% branches | sign-off `coverage` (so-func1) | met |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20; survivors 0, 4, 30, 92, 109 and 111 (92 caught since, `doc/design_review.rst`) | sign-off `mutants` (so-func1) | met |
+| Sustained stream | 16.0 B/cycle | 16.00 on the workload; 16.00 on 1,184 B, 3,200 B and 1,072 B extents (fill latencies 1 to 16 cycles) | bench `test=workload`, `test=backpressure` (so-func2) | met on the RTL |
+| Passthrough latency | at most 5 cycles | 4 | bench `test=latency` (so-func2) | met |
+| Update acknowledge | at most 5 cycles | 5 | bench `test=latency` (so-func2) | met |
+| MBIST of 21 macros through the TAP | at most 40,000 cycles | 4,433 on the RTL bench and on route-19's netlist | bench `test=mbist` (so-func2); `make own-checks`, route-19 | met |
+| Coverage | 90% lines and branches | 98.5% lines, 96.5% branches | sign-off `coverage` (so-func2) | met |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20; survivors 0, 4, 30, 109 and 111 (`doc/design_review.rst`) | sign-off `mutants` (so-func2) | met |
 | Setup, all four modes, SS | 0 | route-19 own: +12.6 ps; route-18 sign-off: +37.6 ps | route check, route-19; signoff-7 | met by the own check; sign-off open on route-19 |
 | Hold, all four modes, SS and FF | 0 | route-19 own: +4.6 ps at FF, +17.2 ps at SS; route-18 sign-off: +1.0 ps at FF | route check, route-19; signoff-7 | met by the own check; sign-off open on route-19 |
 | Static IR drop per rail | at most 2.4% | route-18: VDD 1.83%, VSS 1.82% | sign-off `ir` (signoff-7) | met at release 1.0; open on route-19 |
@@ -119,8 +121,8 @@ route-19.
 | Port-register skew | 5% of the period (47.6 ps) | route-18: +39.3 ps at SS; route-19 estimate: +10.8 ps at SS | signoff-7; clock stage, route-19 | met at release 1.0; open on route-19 |
 | Constraints | no easier than the specification, nothing unconstrained | route-19 placement: `sdc` 44 of 44, `constrained` 33 of 33, `exceptions` 3 of 3; `crossings` 12 of 12 with the configuration as a qualified crossing | so-early-ci (ideal clocks); so-early2 | met on the placement; open on the routed route-19 |
 | Router violations, unrouted nets | 0 | route-19: 0 and 0 | route check, route-19 | met |
-| DRC and LVS of the GDS | clean | route-18: DRC 3 of 3, LVS 7 of 7 | signoff-7 | met at release 1.0; open on route-19 |
-| Equivalence with the RTL | proved | route-19: equivalent | `make equiv`, route-19 (72 s) | met by the own check; sign-off `equiv` open on route-19 |
+| DRC and LVS of the GDS | clean | route-19: LVS 7 of 7; route-18: DRC 3 of 3 | so-misc2; signoff-7 | LVS met; DRC met at release 1.0, open on route-19 |
+| Equivalence with the RTL | proved | route-19: equivalent; sign-off 6 of 6 | `make equiv`, route-19; sign-off `equiv` (so-misc2) | met |
 | Gate-level bench | every run passes | 24 of 24 on route-19's synthesized and final netlists | sign-off `gatesim` (so-gate1) | met |
 | SLVT share of instances | at most 32% | 7.68% | `scripts/check_netlist.py`, route-19 | met |
 | Hold buffers | under 7% of cell area | 5.16% | `scripts/check_netlist.py`, route-19 | met |
