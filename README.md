@@ -87,7 +87,9 @@ and 30 want tests that the bench does not yet have (`doc/design_review.rst`);
 the twelve bench runs take about 55 s together in Verilator, over the 40 s
 that sign-off asks for;
 the hold margin at FF (+1.0 ps in signoff-7 on route-18, +4.6 ps by the own
-route check on route-19) against the 4 to 6 ps that flat timing may take;
+route check on route-19) and at the ports (+5.5 ps on `m_axi_rdata[251]`
+at FF, `make port-timing` on route-19) against the 4 to 6 ps that flat
+timing may take;
 three clock-gate pins of lane 3 at 54.5 to 55.6 ps of slew at TT on route-19's
 placement estimates, against the 54 ps aim and the 60 ps limit; the own port
 timing and sign-off differed by 54 ps on the worst output setup of route-18,
