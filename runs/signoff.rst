@@ -762,8 +762,9 @@ so-misc1       6d4bfe9   size, frozen, macros, antenna,  size 2 of 2, macros 15 
 so-func2       ed78015   lock, design, bench, coverage,  all pass: bench 17 of 17, coverage 3 of 3
                          mutants                         (98.5% lines, 96.5% branches), mutants 27
                                                          of 30 and 18 of 20
-so-misc2       ed78015   equiv, lvs, power, ir           equiv 6 of 6, lvs 7 of 7 (route-19); power
-                         (route-19)                      and ir see below
+so-misc2       ed78015   equiv, lvs, power, ir           all pass on route-19: equiv 6 of 6, lvs 7 of
+                         (route-19)                      7, power 5 of 5 (222.5 mW on the workload at
+                                                         TT), ir 2 of 2 (VDD 1.88%, VSS 1.81%)
 =============  ========  ==============================  =============================================
 
 Every pending row that TP-1 had opened (``bench``, ``coverage``,
@@ -787,8 +788,8 @@ chunk tags), as in the runs on route-18.
 3 What is still to run
 ======================
 
-The whole sign-off of route-19. ``routing``, ``power``, ``ir``,
-``drc``, ``corners``, ``parasitics``, ``slack``, ``clocks``,
+The whole sign-off of route-19. ``routing``, ``drc``, ``corners``,
+``parasitics``, ``slack``, ``clocks``,
 ``electrical``, ``rebuilt``, ``goals``, ``faults`` and ``record`` have not
 been judged on it, and ``sdc``, ``constrained`` and ``exceptions`` only on
 its placement with ideal clocks.

@@ -61,7 +61,7 @@ it. Sign-off checks run on the mended design so far (`runs/signoff.rst`,
 section "Checks on the mended design"): `lock`, `design`, `structure`,
 `crossings`, `rtl`, `bench`, `coverage`, `mutants`, `gatesim` (all 24
 gate-level runs on route-19's netlists), `size`, `macros`, `equiv`, `lvs`,
-`placement` and `grid` pass, and `sdc`, `constrained` and `exceptions` pass on route-19's
+`power`, `ir`, `placement` and `grid` pass, and `sdc`, `constrained` and `exceptions` pass on route-19's
 placement with ideal clocks (the early run that CI makes). `bench`,
 `coverage`, `mutants` and `gatesim` failed only on the pending rows that
 TP-1 had opened, which they found stale; those rows are removed, so
@@ -79,7 +79,9 @@ sign-off of route-18 (signoff-6) and release 1.0 (signoff-7); the hand-off
 views (`make handoff`; integration notes in `doc/integration.rst`); and the
 project's own checks.
 
-Open: the whole sign-off of route-19, and with it the clock, IR, power and
+Open: the whole sign-off of route-19 (`routing`, `drc`, `corners`,
+`parasitics`, `slack`, `clocks`, `electrical`, `rebuilt`, `goals` and
+`record` are still to judge it), and with it the clock, power, IR and
 internal hold figures of the integration notes, which are still
 route-18's. Known weaknesses, each recorded where it is named: three new
 surviving mutants (0, 30 and 111) besides the old 4 and 109, of which 0
@@ -117,7 +119,7 @@ route-19.
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20; survivors 0, 4, 30, 109 and 111 (`doc/design_review.rst`) | sign-off `mutants` (so-func2) | met |
 | Setup, all four modes, SS | 0 | route-19 own: +12.6 ps; route-18 sign-off: +37.6 ps | route check, route-19; signoff-7 | met by the own check; sign-off open on route-19 |
 | Hold, all four modes, SS and FF | 0 | route-19 own: +4.6 ps at FF, +17.2 ps at SS; route-18 sign-off: +1.0 ps at FF | route check, route-19; signoff-7 | met by the own check; sign-off open on route-19 |
-| Static IR drop per rail | at most 2.4% | route-18: VDD 1.83%, VSS 1.82% | sign-off `ir` (signoff-7) | met at release 1.0; open on route-19 |
+| Static IR drop per rail | at most 2.4% | route-19: VDD 1.88%, VSS 1.81% (222.5 mW on the workload at TT) | sign-off `ir`, `power` (so-misc2) | met |
 | Slew, load, port buffers | none over | route-18: `electrical` 25 of 25 | signoff-7 | met at release 1.0; open on route-19 |
 | Clock-pin slew at TT | 60 ps | route-18: 28.3 ps; route-19 estimate: 55.6 ps | signoff-7; clock stage, route-19 | met at release 1.0; open on route-19 |
 | Port-register skew | 5% of the period (47.6 ps) | route-18: +39.3 ps at SS; route-19 estimate: +10.8 ps at SS | signoff-7; clock stage, route-19 | met at release 1.0; open on route-19 |
