@@ -433,6 +433,77 @@ static task review_chunk_order();
 endtask
 
 // --------------------------------------------------------------------------
+// Case: left_chunk_late
+// --------------------------------------------------------------------------
+
+// A long extent fills every slot, then two 17-beat extents follow. The next
+// extent's first chunk goes to the lane that took the second short one and
+// waits there while its second chunk starts in another lane and finishes
+// first, so the first chunk merges with a right partner that is not the
+// extent's last node. Each such extent differs from the stored tree.
+static task review_left_chunk_late();
+  int lengths [3][3];
+  longint unsigned extent;
+  longint unsigned late [$];
+  bit found [$];
+  int cycles;
+  int missing;
+
+  review_begin("left_chunk_late", 60000);
+  configure(8, DEFAULT_BASE, default_key);
+  verify_set(1'b1);
+  lengths = '{'{640, 17, 192}, '{512, 17, 640}, '{1024, 20, 640}};
+  extent = 0;
+  pass_start();
+  foreach (lengths[g]) begin
+    scrub(extent, lengths[g][0], 0);
+    scrub(extent + 1, lengths[g][1], 0);
+    scrub(extent + 2, 17, 0);
+    scrub_corrupt(extent + 3, lengths[g][2], 0);
+    late.push_back(extent + 3);
+    found.push_back(1'b0);
+    extent += 4;
+
+    // Lanes idle again before the next group
+    wait_until_source_idle(20000);
+    wait_cycles(1500);
+  end
+
+  // An extent that never completes gives no leaf, and the pass would not drain
+  cycles  = 0;
+  missing = late.size();
+  while (missing > 0 && cycles < 4000) begin
+    foreach (late[i])
+      if (!found[i])
+        foreach (verdicts_received[r])
+          if (record_kind(verdicts_received[r]) == KIND_MISMATCH
+              && 64'(record_node(verdicts_received[r])) == leaf_node(late[i])) begin
+            found[i] = 1'b1;
+            missing--;
+            break;
+          end
+    @(posedge core_clk);
+    cycles++;
+  end
+  foreach (late[i])
+    if (!found[i])
+      review_error($sformatf("no MISMATCH for extent %0d within %0d cycles of the stream's end, so it never completed",
+                             late[i], cycles));
+  if (missing > 0) begin
+    review_end();
+    return;
+  end
+
+  review_finish_pass();
+  foreach (late[i])
+    if (review_count(KIND_MISMATCH, late[i], 1'b1) != 1)
+      review_error($sformatf("%0d MISMATCH verdicts for extent %0d, expected 1",
+                             review_count(KIND_MISMATCH, late[i], 1'b1), late[i]));
+  check_counters();
+  review_end();
+endtask
+
+// --------------------------------------------------------------------------
 // Tree table loading
 // --------------------------------------------------------------------------
 
@@ -648,6 +719,7 @@ static task test_review();
   review_late_fill();
   review_stale_staging();
   review_chunk_order();
+  review_left_chunk_late();
   review_table_fill();
   review_stale_parent();
   review_handover();
@@ -657,6 +729,6 @@ static task test_review();
     names = review_failures[0];
     for (int i = 1; i < review_failures.size(); i++)
       names = {names, ", ", review_failures[i]};
-    finish_fail($sformatf("%0d of 9 cases failed: %s", review_failures.size(), names));
+    finish_fail($sformatf("%0d of 10 cases failed: %s", review_failures.size(), names));
   end
 endtask
