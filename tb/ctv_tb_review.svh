@@ -575,6 +575,59 @@ static task review_table_fill();
 endtask
 
 // --------------------------------------------------------------------------
+// Case: full_tree_table
+// --------------------------------------------------------------------------
+
+// The held fills keep every clean leaf from its comparison, and seven
+// extents are hashed while open, so their STALE leaves wait for clean
+// siblings. The first 32 leaves fill the table. The six extents after them
+// are taken only if the oldest STALE leaves retire, since no held fill
+// returns before the stream ends.
+static task review_full_tree_table();
+  bit none [longint unsigned];
+  longint unsigned open [$];
+  int extents;
+  int cycles;
+
+  review_begin("full_tree_table", 60000);
+  configure(8, DEFAULT_BASE, default_key);
+  verify_set(1'b1);
+  extents = 38;
+  for (int k = 0; k < 7; k++) begin
+    open.push_back(64'(5 + 4 * k));
+    review_mark(open[k]);
+  end
+
+  // Stream while the fills are held
+  pass_start();
+  review_table_load(0, extents, none);
+  cycles = 0;
+  while (!source_idle() && cycles < 6000) begin
+    @(posedge core_clk);
+    cycles++;
+  end
+  if (!source_idle())
+    review_error($sformatf("%0d of %0d extents not taken at the west %0d cycles after the fills were held, with %0d STALE leaves in the full table",
+                           source_queue.size() + int'(source_active), extents, cycles, open.size()));
+  review_table_release(0);
+  review_finish_pass();
+
+  // One STALE verdict for each open extent, and nothing else
+  foreach (open[k])
+    if (review_count(KIND_STALE, open[k], 1'b1) != 1)
+      review_error($sformatf("%0d STALE verdicts for the leaf of extent %0d, which was hashed while open, expected 1",
+                             review_count(KIND_STALE, open[k], 1'b1), open[k]));
+  if (review_records.size() != open.size())
+    review_error($sformatf("%0d verdicts, expected %0d", review_records.size(), open.size()));
+
+  foreach (open[k])
+    send_update(OP_CLEAR, open[k], 0);
+  wait_until_updates_idle(400);
+  check_counters();
+  review_end();
+endtask
+
+// --------------------------------------------------------------------------
 // Case: stale_parent
 // --------------------------------------------------------------------------
 
@@ -721,6 +774,7 @@ static task test_review();
   review_chunk_order();
   review_left_chunk_late();
   review_table_fill();
+  review_full_tree_table();
   review_stale_parent();
   review_handover();
   review_deep_pass();
@@ -729,6 +783,6 @@ static task test_review();
     names = review_failures[0];
     for (int i = 1; i < review_failures.size(); i++)
       names = {names, ", ", review_failures[i]};
-    finish_fail($sformatf("%0d of 10 cases failed: %s", review_failures.size(), names));
+    finish_fail($sformatf("%0d of 11 cases failed: %s", review_failures.size(), names));
   end
 endtask
