@@ -246,34 +246,37 @@ twelve runs that sign-off allows.
 On the mended RTL, a run of the same check (sign-off ``--only`` run
 ``so-func1``, commit ``14dc89e``) passes its bars, with six survivors:
 4 and 109 (the old 107, renumbered by the changed text around it), and 0,
-30, 92 and 111. Mutant 92 (``start_phase != START_IDLE`` inverted in the
-cancel condition of ``rtl/apb_regs.v``) let a ``PASS_START`` that waits for
-a new configuration ignore a ``PASS_END``; the configuration case
-``start_cancelled`` of ``test=updates`` now fails with it, as a copy of the
-RTL with the mutant showed, and the check's next run (so-func2, commit
-``ed78015``) catches it: 27 of 30 and 18 of 20. The next table gives the
-other new survivors.
+30, 92 and 111. Three of the new ones now have cases that fail with them:
+
+- Mutant 92 (``start_phase != START_IDLE`` inverted in the cancel condition
+  of ``rtl/apb_regs.v``) let a ``PASS_START`` that waits for a new
+  configuration ignore a ``PASS_END``. It fails the configuration case
+  ``start_cancelled`` of ``test=updates``.
+- Mutant 0 (bit 3 of ``right_hit_end`` inverted in ``rtl/chunk_merge.v``)
+  gives a node whose right partner is ready, and is not the extent's last
+  node, a wrong partner end, so the extent never completes. The review case
+  ``left_chunk_late`` reaches that merge: after a long extent and two
+  17-beat extents, the next extent's first chunk waits in the lane that took
+  the second short extent while its second chunk finishes in another lane.
+  With the mutant its three corrupt extents give no verdict.
+- Mutant 30 (the full-table test of the forced retirement stuck at 0 in
+  ``rtl/sb_tree.v``) keeps a full tree table from retiring its oldest
+  STALE leaf. The review case ``full_tree_table`` holds the first four leaf
+  fills, so no clean leaf is compared, while 38 one-beat extents stream
+  with seven of them open. The first 32 leaves fill the table, and with the
+  mutant the last six extents are never taken at the west. The older case
+  ``full_table`` fills the open-update table, not the tree table, so it
+  could not catch this mutant.
+
+A copy of the RTL with each of these mutants fails its case and no other,
+and the unmodified RTL passes all twelve runs. The check's run at the
+commit with the cases (``so-func3``, commit ``7cc9dc0``) catches 29 of 30
+and 18 of 20, and 4, 109 and 111 survive. The next table gives the one new
+survivor.
 
 +--------+---------------------------------+-----------------------------------------------+-----------------------------------------+
 | Number | Mutant                          | What changes                                  | Why no test                             |
 +========+=================================+===============================================+=========================================+
-| 0      | bit 3 of right_hit_end inverted | A node whose right partner is ready and is    | Open. With lanes chosen by load, the    |
-|        | (rtl/chunk_merge.v)             | not the extent's last node sees a wrong       | chunks of one extent finish in order,   |
-|        |                                 | partner end, so that merge is missed and the  | so no bench run takes the path; extents |
-|        |                                 | extent never completes. The path is taken     | of 9 to 64 chunks, added to             |
-|        |                                 | only when a left node becomes ready after its | test=verdicts for it, pass with the     |
-|        |                                 | right partner.                                | mutant on. A test needs a chunk held in |
-|        |                                 |                                               | staging while its right neighbour       |
-|        |                                 |                                               | finishes.                               |
-+--------+---------------------------------+-----------------------------------------------+-----------------------------------------+
-| 30     | the full-table test of the      | A full tree table no longer retires its       | Open. The held-updates case of          |
-|        | forced retirement stuck at 0    | oldest STALE entry, so the west port waits    | test=ordering and the review case       |
-|        | (rtl/sb_tree.v)                 | for a CLEAR.                                  | full_table were meant to fill the       |
-|        |                                 |                                               | table, but pass with the mutant on, on  |
-|        |                                 |                                               | the RTL of release 1.0 as well, so      |
-|        |                                 |                                               | neither fills it. The cases need more   |
-|        |                                 |                                               | held extents.                           |
-+--------+---------------------------------+-----------------------------------------------+-----------------------------------------+
 | 111    | a slot's reset stuck at 0 in    | Lane 2 never sees that a parent job waits, so | It changes only which lane takes a      |
 |        | the logic of lane 2's           | it does not keep its slots for it; the other  | waiting job. Every rate case of         |
 |        | job_waiting (rtl/hash_lane.v)   | three lanes still do.                         | test=backpressure still holds 16.00     |
