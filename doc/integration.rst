@@ -16,7 +16,7 @@ at 100 MHz and ``tck`` at 50 MHz, holds 21 SRAM macros and carries 16 scan
 chains, March C- memory BIST and an IEEE 1149.1 TAP. The storage-array
 controller carries two instances, one per drive complex.
 
-The die is 422.442 x 213.300 um (90,107 um2) with a core margin of
+The die is 421.902 x 212.760 um (89,764 um2) with a core margin of
 2.16 um. Signals are routed on M1 to M7, and the power grid reaches M9.
 Ports, records and registers are specified in ``doc/interface.rst`` and
 the design itself in ``doc/plan.rst``. These notes give what the top level

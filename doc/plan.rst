@@ -423,24 +423,26 @@ Unit                Named instances
 other               514
 ==================  ===============
 
-The netlist, with scan flops swapped in, gives the outline in the next table
-(run route-6, floorplan stage). The floorplan script computes the core from
-the synthesized cell area in the same way.
+The floorplan script computes the core from the synthesized cell area, so
+the outline follows the netlist. The next table gives it for the frozen
+netlist (run route-6) and for the netlist of the mended RTL (170,559
+cells, run route-19), both at the floorplan stage.
 
-==========================================  ================
-Item                                        Value
-==========================================  ================
-Standard cells after the scan swap          32,963 um2
-Macros (21)                                 21,219 um2
-Core, 2:1 at 62.0%                          418.12 x 208.98 um, 87,379 um2
-Die (core and a 2.16 um margin)             422.44 x 213.30 um, 90,107 um2
-==========================================  ================
+==========================================  ==========================  ==========================
+Item                                        route-6                     route-19
+==========================================  ==========================  ==========================
+Standard cells after the scan swap          32,963 um2                  32,747 um2
+Macros (21)                                 21,219 um2                  21,219 um2
+Core, 2:1 at 62.0%                          418.12 x 208.98 um          417.58 x 208.44 um
+Die (core and a 2.16 um margin)             422.44 x 213.30 um          421.90 x 212.76 um
+Die area                                    90,107 um2                  89,764 um2
+==========================================  ==========================  ==========================
 
-The die area of 90,107 um2 is under the limit of 90,110 um2 on
-``die_area_um2``, and the outline stays fixed from here on. Floorplan changes
-move macros, pins, channels or blockages inside it. Hold buffers (up to 7% of
-cell area) and timing repair add about 4 points of utilization after
-placement (64% after placement and 68% after the clock tree in route-13).
+Both are under the limit of 90,110 um2 on ``die_area_um2``. Floorplan
+changes move macros, pins, channels or blockages inside the outline. Hold
+buffers (up to 7% of cell area) and timing repair add about 4 points of
+utilization after placement (64% after placement and 68% after the clock
+tree in route-13).
 
 The RTL was frozen at commit ``f23d2d1``. One change followed, with its
 reason in the commit (``9aad2f1``: every function declared automatic, for

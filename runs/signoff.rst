@@ -765,6 +765,10 @@ so-func2       ed78015   lock, design, bench, coverage,  all pass: bench 17 of 1
 so-misc2       ed78015   equiv, lvs, power, ir           all pass on route-19: equiv 6 of 6, lvs 7 of
                          (route-19)                      7, power 5 of 5 (222.5 mW on the workload at
                                                          TT), ir 2 of 2 (VDD 1.88%, VSS 1.81%)
+so-func3       7cc9dc0   lock, design, bench, coverage,  all pass: bench 17 of 17, coverage 3 of 3
+                         mutants                         (99.1% lines, 97.1% branches), mutants 29
+                                                         of 30 and 18 of 20
+so-gate2       7cc9dc0   gatesim (route-19 netlists)     24 of 24
 =============  ========  ==============================  =============================================
 
 Every pending row that TP-1 had opened (``bench``, ``coverage``,
@@ -780,8 +784,10 @@ in 4,433 cycles), coverage of 98.5% of lines and 96.5% of branches, and
 mutants 27 of 30 and 17 of 20 caught, with survivors 0, 4, 30, 92, 109 and
 111 (``doc/design_review.rst``). so-func2, at the commit with the cases
 added since, passes with nothing pending: mutant 92 is caught there, and
-0, 4, 30, 109 and 111 survive. so-gate1 took 46.5 minutes with four jobs
-for the 96 gate-level runs. ``rtl`` in so-early2 compared 171,447 points
+0, 4, 30, 109 and 111 survive. so-func3 and so-gate2 judge the commit that
+adds the review cases ``left_chunk_late`` and ``full_tree_table``, which
+catch mutants 0 and 30: 4, 109 and 111 survive. so-gate1 took 46.5 minutes
+with four jobs for the 96 gate-level runs, so-gate2 51 minutes with three. ``rtl`` in so-early2 compared 171,447 points
 and left 177 on 20,000 random cycles (the constant top bits of the lanes'
 chunk tags), as in the runs on route-18.
 
