@@ -295,8 +295,8 @@ at its cause in the RTL or the constraints, and each failing case is a bench
 case that fails on the RTL of release 1.0 and passes on the mended RTL
 (Verilator, all twelve runs). The next table gives them in the same form as
 above. "passes (RTL)" means the RTL bench. The same runs also pass on the
-synthesized and final netlists of route-19 (sign-off ``gatesim``, run
-so-gate1); the whole sign-off has not yet been run on the mended design.
+synthesized and final netlists of route-19 (sign-off ``gatesim``), and
+the whole sign-off of route-19 passes (signoff-8, ``runs/signoff.rst``).
 
 +---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
 | Finding | Failing case                         | Severity | Fix, or reason for none                  | Covered by             | Status         |

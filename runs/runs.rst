@@ -101,4 +101,6 @@ signoff-6   route-18  7586a94  PASS        none; 28 checks pass, six have nothin
 signoff-7   route-18  93e4cd3  PASS        release run (``--release``), nothing
                                            open; 29 checks pass, figures equal
                                            the record of signoff-6
+signoff-8   route-19  2be3f70  PASS        none; 28 checks pass, six have nothing
+                                           to judge
 ==========  ========  =======  ==========  ========================================

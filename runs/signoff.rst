@@ -791,12 +791,90 @@ with four jobs for the 96 gate-level runs, so-gate2 51 minutes with three. ``rtl
 and left 177 on 20,000 random cycles (the constant top bits of the lanes'
 chunk tags), as in the runs on route-18.
 
-3 What is still to run
-======================
+==========================================
+Whole sign-off of route-19: signoff-8
+==========================================
 
-The whole sign-off of route-19. ``routing``, ``drc``, ``corners``,
-``parasitics``, ``slack``, ``clocks``,
-``electrical``, ``rebuilt``, ``goals``, ``faults`` and ``record`` have not
-been judged on it, and ``sdc``, ``constrained`` and ``exceptions`` only on
-its placement with ideal clocks.
+1 The run
+=========
+
+``signoff run signoff/ctv.toml -j 9 --record`` ran every check on the final
+layout of route-19, from a clean worktree of commit ``2be3f70``, with the
+build folder of a clean build of the same flow inputs on a new machine
+(``make`` from an empty build folder, 23 minutes). That build gave
+route-19's figures again: setup +12.6 ps at SS and hold +4.6 ps at FF in
+the final stage, 0 router markers, the committed chain file and pin table
+byte for byte. The run started at 18:22 and ended at 23:53, after 5 hours
+31 minutes, with SIGNOFF PASS: 28 checks passed and six had nothing to
+judge. The four timing audits ran two at a time, ``func`` and ``capture``
+from 20:36 to about 22:10, ``shift`` and ``mbist`` from about 22:10 to
+23:32; ``routing`` followed. ``record`` wrote 17 figures to
+``runs/signoff.csv`` (committed as generated).
+
+2 Results by check
+==================
+
+The next table gives each check's result, in the order the run finished
+them.
+
+=============  ======  =========================================================
+Check          Result  Figure or reason
+=============  ======  =========================================================
+lock           PASS    2 of 2
+frozen         N/A     the configuration freezes nothing
+rebuilt        N/A     no [[rebuilt]] view is listed
+size           PASS    2 of 2
+antenna        N/A     the kit has no antenna rules
+bench          PASS    17 of 17
+design         PASS    14 of 14
+structure      PASS    7 of 7
+coverage       PASS    3 of 3; 98.5% lines, 96.5% branches
+placement      PASS    4 of 4
+equiv          PASS    6 of 6, with scan_en and test_mode at 0
+mutants        PASS    2 of 2; 27 of 30 and 18 of 20, survivors 0, 4, 30,
+                       109 and 111 (the bench of ``2be3f70``)
+rtl            PASS    7 of 7; 177 of 171,447 points on 20,000 random cycles
+grid           PASS    7 of 7
+gatesim        PASS    24 of 24
+drc            PASS    3 of 3; 0 violations on 190 of 946 windows
+crossings      PASS    12 of 12
+lvs            PASS    7 of 7
+power          PASS    5 of 5; 222.5 mW on ``test=workload`` at TT
+macros         PASS    15 of 15
+electrical     PASS    25 of 25
+parasitics     PASS    3 of 3
+slack          PASS    84 of 84; worst setup +26.5 ps at SS
+                       (``lane[2].u_lane.state_second[1]`` to
+                       ``state_first[152]``), worst hold +3.7 ps at FF (a
+                       scan path between two slot registers of lane 3),
+                       +17.4 ps at SS
+corners        PASS    17 of 17
+ir             PASS    2 of 2; VDD 1.88%, VSS 1.81% (at most 2.4%)
+exceptions     PASS    3 of 3
+constrained    PASS    33 of 33
+clocks         PASS    44 of 44; worst clock-pin slew at TT 30.5 ps, none
+                       over 60 ps; farthest core_clk port register 23.5 ps
+                       from the mean at SS, 16.5 ps at TT, 15.3 ps at FF,
+                       0 of 1,385 over 47.6 ps
+sdc            PASS    44 of 44
+routing        PASS    6 of 6
+levels         N/A     no macro is a hardened block with a gds and no netlist
+goals          PASS    5 of 5; die 89,764 um2 (at most 90,110)
+faults         N/A     no [[fault]] is listed for this run
+record         N/A     17 figures were written to runs/signoff.csv, not compared
+=============  ======  =========================================================
+
+3 What it settles
+=================
+
+The mended RTL and its layout route-19 are signed off. Against route-18
+(signoff-6) setup fell from +37.6 ps to +26.5 ps at SS and hold at FF rose
+from +1.0 ps to +3.7 ps. The clock-pin slew that route-19's clock stage
+had estimated at 55.6 ps on three clock-gate pins of lane 3 reads 30.5 ps
+on extracted wires, and the farthest port register moved from +39.3 ps to
+23.5 ps. Power on the workload is 222.5 mW (222.3 mW on route-18), and
+the SRAM power figures of the hand-off (``handoff/ctv_sram_power.csv``)
+are regenerated from this run. The bench cases added after ``2be3f70``
+(``left_chunk_late`` and ``full_tree_table``) were judged by so-func3 and
+so-gate2, above, on the same RTL and layout.
 

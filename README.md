@@ -27,15 +27,20 @@ staging macros, and the passthrough corridor between them.
 
 ## Status
 
-**Release 1.0** is commit `93e4cd3` (tag `v1.0`), layout route-18. From a
-clean checkout of it, `make release` ran the whole sign-off under the
-release bars (run `signoff-7`, `runs/signoff.rst`) and ended SIGNOFF PASS,
-with every recorded figure equal to signoff-6's; `make own-checks` and
-`make handoff` passed on the same layout.
+**Signed off at this commit.** The whole sign-off of route-19, the layout
+of the mended RTL, ended SIGNOFF PASS (run `signoff-8`, `runs/signoff.rst`,
+`signoff run signoff/ctv.toml --record` from a clean worktree of commit
+`2be3f70`, whose RTL, constraints and flow equal this commit's). The commits after it add two bench cases and records; the
+checks that read the bench ran again on them and pass (`so-func3`: bench,
+coverage and mutants; `so-gate2`: all 24 gate-level runs; commit
+`7cc9dc0`). `make own-checks`, `make handoff`, `make port-timing` and
+`make equiv` passed on route-19 when it was first built (`runs/route.rst`,
+section 19); the clean rebuild for signoff-8 gave the same final slack,
+chain file and pin table.
 
-**At this commit the design is not signed off.** The RTL, bench and
-specification carry mends that release 1.0 lacks, and the whole sign-off
-has not yet been run on their layout:
+**Release 1.0** is commit `93e4cd3` (tag `v1.0`), layout route-18, signed
+off under the release bars by `make release` (run `signoff-7`). The design
+at this commit mends what release 1.0 got wrong:
 
 - seven faults found at the ports (`doc/design_review.rst`, PF-1 to PF-7):
   leaves of a pass that lost their parent when passes ended in quick
@@ -53,21 +58,9 @@ has not yet been run on their layout:
 
 Every RTL mend has a bench case that fails on the RTL of release 1.0 and
 passes now; the `tdo` budget is a documented limit (integration notes,
-section 3.2). The layout of this RTL is route-19, built by `make` from
-commit `14dc89e` (`runs/route.rst`, section 19): setup +12.6 ps at SS and
-hold +4.6 ps at FF on extracted wires, no router violation, and `make
-own-checks`, `make handoff`, `make port-timing` and `make equiv` pass on
-it. Sign-off checks run on the mended design so far (`runs/signoff.rst`,
-section "Checks on the mended design"): `lock`, `design`, `structure`,
-`crossings`, `rtl`, `bench`, `coverage`, `mutants`, `gatesim` (all 24
-gate-level runs on route-19's netlists), `size`, `macros`, `equiv`, `lvs`,
-`power`, `ir`, `placement` and `grid` pass, and `sdc`, `constrained` and `exceptions` pass on route-19's
-placement with ideal clocks (the early run that CI makes). `bench`,
-`coverage`, `mutants` and `gatesim` failed only on the pending rows that
-TP-1 had opened, which they found stale; those rows are removed, so
-`signoff/pending` is empty. The whole
-sign-off of route-19 is the next step; until then the figures that only
-sign-off measures are release 1.0's.
+section 3.2). route-19 is built by `make` from the committed flow (`runs/route.rst`,
+section 19) and needs no ECO or metal change outside it; no patch is kept
+outside the build.
 
 Closed: the specification, interface and review tables
 (`doc/design_review.rst`: the plan reviews, the layout findings RV-1 to
@@ -75,59 +68,49 @@ RV-6, the port findings PF-1 to PF-7, TP-1 and the surviving mutants); the
 two Murphi protocol models (`make model`); the reference model; the RTL,
 which passes all twelve testbench runs; the four mode constraints; scan
 stitching with the chain hand-off file; clock trees; routing to GDS;
-sign-off of route-18 (signoff-6) and release 1.0 (signoff-7); the hand-off
-views (`make handoff`; integration notes in `doc/integration.rst`); and the
-project's own checks.
+sign-off of route-19 (signoff-8), and of route-18 and release 1.0
+(signoff-6 and signoff-7); the hand-off views (`make handoff`; integration
+notes in `doc/integration.rst`); and the project's own checks.
 
-Open: the whole sign-off of route-19 (`routing`, `drc`, `corners`,
-`parasitics`, `slack`, `clocks`, `electrical`, `rebuilt`, `goals` and
-`record` are still to judge it), and with it the clock, power, IR and
-internal hold figures of the integration notes, which are still
-route-18's. Known weaknesses, each recorded where it is named: three new
-surviving mutants (0, 30 and 111) besides the old 4 and 109, of which 0
-and 30 want tests that the bench does not yet have (`doc/design_review.rst`);
-the twelve bench runs take about 55 s together in Verilator, over the 40 s
-that sign-off asks for;
-the hold margin at FF (+1.0 ps in signoff-7 on route-18, +4.6 ps by the own
-route check on route-19) and at the ports (+5.5 ps on `m_axi_rdata[251]`
-at FF, `make port-timing` on route-19) against the 4 to 6 ps that flat
-timing may take;
-three clock-gate pins of lane 3 at 54.5 to 55.6 ps of slew at TT on route-19's
-placement estimates, against the 54 ps aim and the 60 ps limit; the own port
-timing and sign-off differed by 54 ps on the worst output setup of route-18,
-not analysed; no capture patterns and no fault coverage. The design is
-about twice its first estimate (170,559 synthesized cells against about
+Open: nothing on the pending list (`signoff/pending` is empty). Known
+weaknesses, each recorded where it is named: three surviving mutants (4,
+109 and 111) with their reasons (`doc/design_review.rst`); the hold margin
+at FF (+3.7 ps in signoff-8, a scan path inside lane 3) and at the ports
+(+5.5 ps on `m_axi_rdata[251]` at FF, `make port-timing` on route-19)
+against the 4 to 6 ps that flat timing may take; the own port timing and
+sign-off differed by 54 ps on the worst output setup of route-18, not
+analysed; no capture patterns and no fault coverage. The design is about
+twice its first estimate (170,559 synthesized cells against about
 83,000), and `doc/plan.rst` (section 9.1) derives the outline from the
-frozen netlist of release 1.0.
+synthesized netlist.
 
 ## Targets
 
 The next table gives each target of the requirements against the measured
-result. Bench, coverage and mutant figures come from the sign-off run
-`so-func2` at commit `ed78015`, own layout figures from route-19 (`make
-own-checks`), and the figures that only the whole sign-off measures from
-`signoff-7`, the release run on route-18, until the whole sign-off runs on
-route-19.
+result. Sign-off figures come from `signoff-8`, the whole run on route-19
+at commit `2be3f70`; bench, coverage and mutant figures from `so-func3`
+at commit `7cc9dc0`, which adds two bench cases; own layout figures from
+route-19 (`make own-checks`).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sustained stream | 16.0 B/cycle | 16.00 on the workload; 16.00 on 1,184 B, 3,200 B and 1,072 B extents (fill latencies 1 to 16 cycles) | bench `test=workload`, `test=backpressure` (so-func2) | met on the RTL |
-| Passthrough latency | at most 5 cycles | 4 | bench `test=latency` (so-func2) | met |
-| Update acknowledge | at most 5 cycles | 5 | bench `test=latency` (so-func2) | met |
-| MBIST of 21 macros through the TAP | at most 40,000 cycles | 4,433 on the RTL bench and on route-19's netlist | bench `test=mbist` (so-func2); `make own-checks`, route-19 | met |
-| Coverage | 90% lines and branches | 98.5% lines, 96.5% branches | sign-off `coverage` (so-func2) | met |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20; survivors 0, 4, 30, 109 and 111 (`doc/design_review.rst`) | sign-off `mutants` (so-func2) | met |
-| Setup, all four modes, SS | 0 | route-19 own: +12.6 ps; route-18 sign-off: +37.6 ps | route check, route-19; signoff-7 | met by the own check; sign-off open on route-19 |
-| Hold, all four modes, SS and FF | 0 | route-19 own: +4.6 ps at FF, +17.2 ps at SS; route-18 sign-off: +1.0 ps at FF | route check, route-19; signoff-7 | met by the own check; sign-off open on route-19 |
-| Static IR drop per rail | at most 2.4% | route-19: VDD 1.88%, VSS 1.81% (222.5 mW on the workload at TT) | sign-off `ir`, `power` (so-misc2) | met |
-| Slew, load, port buffers | none over | route-18: `electrical` 25 of 25 | signoff-7 | met at release 1.0; open on route-19 |
-| Clock-pin slew at TT | 60 ps | route-18: 28.3 ps; route-19 estimate: 55.6 ps | signoff-7; clock stage, route-19 | met at release 1.0; open on route-19 |
-| Port-register skew | 5% of the period (47.6 ps) | route-18: +39.3 ps at SS; route-19 estimate: +10.8 ps at SS | signoff-7; clock stage, route-19 | met at release 1.0; open on route-19 |
-| Constraints | no easier than the specification, nothing unconstrained | route-19 placement: `sdc` 44 of 44, `constrained` 33 of 33, `exceptions` 3 of 3; `crossings` 12 of 12 with the configuration as a qualified crossing | so-early-ci (ideal clocks); so-early2 | met on the placement; open on the routed route-19 |
-| Router violations, unrouted nets | 0 | route-19: 0 and 0 | route check, route-19 | met |
-| DRC and LVS of the GDS | clean | route-19: LVS 7 of 7; route-18: DRC 3 of 3 | so-misc2; signoff-7 | LVS met; DRC met at release 1.0, open on route-19 |
-| Equivalence with the RTL | proved | route-19: equivalent; sign-off 6 of 6 | `make equiv`, route-19; sign-off `equiv` (so-misc2) | met |
-| Gate-level bench | every run passes | 24 of 24 on route-19's synthesized and final netlists | sign-off `gatesim` (so-gate1) | met |
+| Sustained stream | 16.0 B/cycle | 16.00 on the workload; 16.00 on 1,184 B, 3,200 B and 1,072 B extents (fill latencies 1 to 16 cycles) | bench `test=workload`, `test=backpressure` (so-func3, signoff-8) | met |
+| Passthrough latency | at most 5 cycles | 4 | bench `test=latency` (so-func3, signoff-8) | met |
+| Update acknowledge | at most 5 cycles | 5 | bench `test=latency` (so-func3, signoff-8) | met |
+| MBIST of 21 macros through the TAP | at most 40,000 cycles | 4,433 on the RTL bench and on route-19's netlist | bench `test=mbist` (so-func3); `make own-checks`, route-19 | met |
+| Coverage | 90% lines and branches | 99.1% lines, 97.1% branches | sign-off `coverage` (so-func3) | met |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20; survivors 4, 109 and 111 (`doc/design_review.rst`) | sign-off `mutants` (so-func3) | met |
+| Setup, all four modes, SS | 0 | +26.5 ps (route-19 own: +12.6 ps) | sign-off `slack` (signoff-8); route check | met |
+| Hold, all four modes, SS and FF | 0 | +3.7 ps at FF, +17.4 ps at SS | sign-off `slack` (signoff-8) | met; thin against flat timing at the top (integration notes, section 8) |
+| Static IR drop per rail | at most 2.4% | VDD 1.88%, VSS 1.81% (222.5 mW on the workload at TT) | sign-off `ir`, `power` (signoff-8) | met |
+| Slew, load, port buffers | none over | `electrical` 25 of 25 | signoff-8 | met |
+| Clock-pin slew at TT | 60 ps | 30.5 ps | sign-off `clocks` (signoff-8) | met |
+| Port-register skew | 5% of the period (47.6 ps) | 23.5 ps at SS | sign-off `clocks` (signoff-8) | met |
+| Constraints | no easier than the specification, nothing unconstrained | `sdc` 44 of 44, `constrained` 33 of 33, `exceptions` 3 of 3, `crossings` 12 of 12 with the configuration as a qualified crossing | signoff-8 | met |
+| Router violations, unrouted nets | 0 | 0 and 0; sign-off `routing` 6 of 6 | route check, route-19; signoff-8 | met |
+| DRC and LVS of the GDS | clean | DRC 3 of 3, LVS 7 of 7 | signoff-8 | met |
+| Equivalence with the RTL | proved | equivalent; sign-off 6 of 6 | `make equiv`, route-19; sign-off `equiv` (signoff-8) | met |
+| Gate-level bench | every run passes | 24 of 24 on route-19's synthesized and final netlists | sign-off `gatesim` (signoff-8, so-gate2) | met |
 | SLVT share of instances | at most 32% | 7.68% | `scripts/check_netlist.py`, route-19 | met |
 | Hold buffers | under 7% of cell area | 5.16% | `scripts/check_netlist.py`, route-19 | met |
 | Scan chains | 16, within one flop, a lockup at every change of domain or root branch | 16 of 3,504 or 3,505 flops, 61 lockups, each crossing traced in the netlist | `scripts/check_chains.py`, route-19 | met |
@@ -135,7 +118,7 @@ route-19.
 | Scan wiring | at most 6% of wirelength | 4.46% | `scripts/check_scan_wiring.py`, route-19 | met |
 | Starting utilization | 62% | 62.00% | floorplan stage of route-19 | met |
 | Die area | at most 90,110 um2 (locked goal) | 421.90 x 212.76 um, 89,764 um2 | floorplan stage of route-19 | met |
-| Instances | the plan's outline (section 9.1, from the frozen netlist) | 170,559 synthesized cells | synthesis, route-19 | met; about twice the first estimate (`runs/synth.rst`) |
+| Instances | the plan's outline (section 9.1, from the synthesized netlist) | 170,559 synthesized cells | synthesis, route-19 | met; about twice the first estimate (`runs/synth.rst`) |
 
 ## Layout of the repository
 
