@@ -15,12 +15,9 @@ module chunk_merge (
   input  wire [4:0]   cs_entry,
   input  wire [4:0]   cs_head,
   input  wire [2:0]   cs_epoch,
+  input  wire         cs_open,
   output reg          sb_credit,
   output reg  [4:0]   sb_credit_entry,
-
-  // open-update table
-  input  wire [9:0]   open_valid,
-  input  wire [239:0] open_extent,
 
   // update fan-out, registered by the scoreboard
   input  wire         mark_valid,
@@ -105,6 +102,7 @@ module chunk_merge (
   reg [4:0]  start_entry;
   reg [4:0]  start_head;
   reg [2:0]  start_epoch;
+  reg        start_open;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -119,17 +117,35 @@ module chunk_merge (
       start_entry  <= cs_entry;
       start_head   <= cs_head;
       start_epoch  <= cs_epoch;
+      start_open   <= cs_open;
     end
   end
 
-  // open check
-  reg start_open;
+  // marks while the chunk start is in flight
+  // A chunk reaches its entry four cycles after its first beat, and a MARK
+  // fanned out in that time is matched into no entry. The fan-out is kept
+  // for three cycles and checked at the allocation. Such a MARK was taken
+  // at the earliest in the cycle before the first beat, so the extent was
+  // open at that beat or marked after it, and the chunk is STALE either way.
+  reg [2:0]  recent_mark_valid;
+  reg [71:0] recent_mark_extent;
+  reg        start_marked;
+  integer    recent;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      recent_mark_valid <= 3'd0;
+    end else begin
+      recent_mark_valid <= {recent_mark_valid[1:0], mark_valid};
+    end
+    recent_mark_extent <= {recent_mark_extent[47:0], mark_extent};
+  end
 
   always @(*) begin
-    start_open = 1'b0;
-    for (j = 0; j < 10; j = j + 1) begin
-      if (open_valid[j] && (open_extent[24*j +: 24] == start_extent)) begin
-        start_open = 1'b1;
+    start_marked = mark_valid & (mark_extent == start_extent);
+    for (recent = 0; recent < 3; recent = recent + 1) begin
+      if (recent_mark_valid[recent] && (recent_mark_extent[24*recent +: 24] == start_extent)) begin
+        start_marked = 1'b1;
       end
     end
   end
@@ -482,7 +498,7 @@ module chunk_merge (
           entry_ready[j] <= 1'b0;
           entry_chunk[j] <= 1'b1;
           entry_last[j]  <= 1'b0;
-          entry_stale[j] <= start_open;
+          entry_stale[j] <= start_open | start_marked;
         end else if (merge_free[j] | leaf_free[j]) begin
           entry_used[j]  <= 1'b0;
           entry_ready[j] <= 1'b0;

@@ -250,6 +250,9 @@ wire [5:0]           cs_index;
 wire [4:0]           cs_entry;
 wire [4:0]           cs_head;
 wire [2:0]           cs_epoch;
+wire                 cs_open;
+wire [9:0]           open_valid;
+wire [239:0]         open_extent;
 wire                 sb_credit;
 wire [4:0]           sb_credit_entry;
 wire                 tree_credit;
@@ -274,6 +277,8 @@ ingress #(
     .pass_epoch       (pass_epoch),
     .hold_first       (hold_first),
     .block_ports      (block_ports),
+    .open_valid       (open_valid),
+    .open_extent      (open_extent),
     .stg_wr_en        (stg_wr_en),
     .stg_wr_addr      (stg_wr_addr),
     .stg_wr_data      (stg_wr_data),
@@ -291,6 +296,7 @@ ingress #(
     .cs_entry         (cs_entry),
     .cs_head          (cs_head),
     .cs_epoch         (cs_epoch),
+    .cs_open          (cs_open),
     .sb_credit        (sb_credit),
     .sb_credit_entry  (sb_credit_entry),
     .tree_credit      (tree_credit),
@@ -376,8 +382,6 @@ endgenerate
 // Scoreboard, node cache, fills and localizer
 // --------------------------------------------------------------------------
 
-wire [9:0]   open_valid;
-wire [239:0] open_extent;
 wire         mark_valid;
 wire [23:0]  mark_extent;
 
@@ -437,6 +441,7 @@ scoreboard #(
     .cs_entry         (cs_entry),
     .cs_head          (cs_head),
     .cs_epoch         (cs_epoch),
+    .cs_open          (cs_open),
     .sb_credit        (sb_credit),
     .sb_credit_entry  (sb_credit_entry),
     .tree_credit      (tree_credit),

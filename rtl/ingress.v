@@ -25,6 +25,8 @@ module ingress #(
   input  wire [2:0]         pass_epoch,
   input  wire               hold_first,
   input  wire               block_ports,
+  input  wire [9:0]         open_valid,
+  input  wire [239:0]       open_extent,
 
   output reg  [LANES-1:0]   stg_wr_en,
   output reg  [LANES*8-1:0] stg_wr_addr,
@@ -46,6 +48,7 @@ module ingress #(
   output reg  [4:0]         cs_entry,
   output reg  [4:0]         cs_head,
   output reg  [2:0]         cs_epoch,
+  output reg                cs_open,
   input  wire               sb_credit,
   input  wire [4:0]         sb_credit_entry,
   input  wire               tree_credit,
@@ -212,6 +215,7 @@ module ingress #(
   reg [2:0]   a_epoch;
   reg [11:0]  a_index;
   reg [23:0]  a_id;
+  reg [23:0]  extent_id;
   reg         a_wide;
   reg [127:0] a_data;
 
@@ -233,6 +237,34 @@ module ingress #(
     a_id    <= s_axis_tuser[23:0];
     a_wide  <= |s_axis_tuser[31:24];
     a_data  <= s_axis_tdata;
+  end
+
+  // open check at the first beat of each chunk
+  // The open-update table is copied at every edge, so that stage A sees it
+  // as it stood in the cycle the beat was accepted. A walk that ends just
+  // after the first beat must still make the chunk STALE.
+  reg [9:0]   accept_open_valid;
+  reg [239:0] accept_open_extent;
+  reg         chunk_open;
+  integer     open_slot;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      accept_open_valid <= 10'd0;
+    end else begin
+      accept_open_valid <= open_valid;
+    end
+    accept_open_extent <= open_extent;
+  end
+
+  always @(*) begin
+    chunk_open = 1'b0;
+    for (open_slot = 0; open_slot < 10; open_slot = open_slot + 1) begin
+      if (accept_open_valid[open_slot]
+          && (accept_open_extent[24*open_slot +: 24] == (a_first ? a_id : extent_id))) begin
+        chunk_open = 1'b1;
+      end
+    end
   end
 
   reg        have_previous;
@@ -279,7 +311,7 @@ module ingress #(
   reg [5:0]   b_beat;
   reg [5:0]   b_chunk;
   reg [127:0] b_data;
-  reg [23:0]  extent_id;
+  reg         b_open;
   reg [2:0]   extent_epoch;
 
   always @(posedge clk) begin
@@ -294,6 +326,7 @@ module ingress #(
       b_last  <= a_last;
       b_beat  <= a_index[5:0];
       b_chunk <= a_index[11:6];
+      b_open  <= chunk_open;
       b_data  <= a_data;
     end
 
@@ -585,6 +618,7 @@ module ingress #(
       cs_entry  <= select_entry;
       cs_head   <= (b_chunk == 6'd0) ? select_entry : head_entry;
       cs_epoch  <= extent_epoch;
+      cs_open   <= b_open;
     end
 
     if (chunk_end) begin

@@ -238,7 +238,6 @@ module sb_tree (
   reg [23:0]        pending_chunks;
   reg               parent_open;
   reg               arrivals;
-  reg               force_open;
   reg [ENTRIES-1:0] force_path;
   reg               release_stale;
   reg [ENTRIES-1:0] release_left;
@@ -301,7 +300,6 @@ module sb_tree (
   reg [ENTRIES-1:0] node_hits;
   reg [23:0]        chunk_hits;
   reg               open_hits;
-  reg               force_hits;
   reg [ENTRIES-1:0] path_hits;
   reg [23:0]        difference;
   reg               above_zero;
@@ -325,14 +323,10 @@ module sb_tree (
       chunk_hits[j] = busy_valid[j] & (busy_epoch[3*j +: 3] == key_epoch)
                     & ((busy_extent[24*j +: 24] & level_mask) == sibling_first);
     end
-    open_hits  = 1'b0;
-    force_hits = 1'b0;
+    open_hits = 1'b0;
     for (j = 0; j < 10; j = j + 1) begin
       if (open_valid[j] && covers(open_extent[24*j +: 24], parent_first, parent_level)) begin
         open_hits = 1'b1;
-      end
-      if (open_valid[j] && covers(open_extent[24*j +: 24], key_first, key_level)) begin
-        force_hits = 1'b1;
       end
     end
   end
@@ -360,7 +354,7 @@ module sb_tree (
   wire retire_now    = (sequence_state == DECIDE) & do_retire;
   wire allocate_now  = (sequence_state == ALLOCATE) & ~res_valid;
   wire force_retire  = (sequence_state == FORCE_ACT) & (key_state == DONE) & key_done_free;
-  wire force_stale   = (sequence_state == FORCE_ACT) & (key_state != DONE) & (key_stale | force_open);
+  wire force_stale   = (sequence_state == FORCE_ACT) & (key_state != DONE) & key_stale;
   wire force_evict   = (sequence_state == FORCE_ACT) & ~force_retire & ~force_stale;
 
   assign leaf_ready = allocate_now;
@@ -477,7 +471,6 @@ module sb_tree (
     end
 
     if (sequence_state == FORCE_CHECK) begin
-      force_open <= force_hits;
       force_path <= path_hits | candidate;
     end
 
@@ -494,15 +487,6 @@ module sb_tree (
 
   wire parent_marked = mark_stage_valid & covers(mark_stage_extent, parent_first, parent_level);
   wire leaf_marked   = mark_stage_valid & (mark_stage_extent == leaf_extent);
-  wire leaf_open_now = |(open_valid & open_leaf_hits);
-
-  reg [9:0] open_leaf_hits;
-
-  always @(*) begin
-    for (j = 0; j < 10; j = j + 1) begin
-      open_leaf_hits[j] = (open_extent[24*j +: 24] == leaf_extent);
-    end
-  end
 
   // --------------------------------------------------------------------------
   // Lookup issue
@@ -812,11 +796,33 @@ module sb_tree (
   wire [ENTRIES-1:0] parents   = release_take ? release_left : {ENTRIES{1'b0}};
   wire [ENTRIES-1:0] forced    = force_stale ? force_path : {ENTRIES{1'b0}};
   wire [ENTRIES-1:0] created   = allocated | parents;
-  wire               new_stale = allocate_now ? (leaf_stale | leaf_marked | leaf_open_now)
+  wire               new_stale = allocate_now ? (leaf_stale | leaf_marked)
                                               : (left_stale | right_stale | parent_marked);
   wire               new_own   = allocate_now | ~(left_stale | right_stale);
   wire               release_orphan = |((release_left | release_right) & orphan);
   reg  [2:0]         release_epoch;
+
+  // passes ended by epoch
+  // The epoch counts pass ends modulo eight, so a leaf whose pass ended eight
+  // ends ago carries the current number. Each epoch keeps its own ended flag
+  // until a pass with that number starts, which waits until no node of the
+  // old pass is held.
+  reg [7:0] epoch_ended;
+  integer   ended_value;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      epoch_ended <= 8'hFF;
+    end else begin
+      for (ended_value = 0; ended_value < 8; ended_value = ended_value + 1) begin
+        if (pass_end && (epoch == ended_value[2:0])) begin
+          epoch_ended[ended_value] <= 1'b1;
+        end else if (pass_start && (epoch == ended_value[2:0])) begin
+          epoch_ended[ended_value] <= 1'b0;
+        end
+      end
+    end
+  end
 
   always @(*) begin
     release_epoch = 3'd0;
@@ -844,7 +850,7 @@ module sb_tree (
           failed[j]       <= 1'b0;
           child_failed[j] <= ~allocate_now & (left_failed | right_failed);
           reported[j]     <= 1'b0;
-          orphan[j]       <= pass_end | (allocate_now ? (leaf_epoch != epoch) : release_orphan);
+          orphan[j]       <= pass_end | (allocate_now ? epoch_ended[leaf_epoch] : release_orphan);
           pass_epoch[j]   <= allocate_now ? leaf_epoch : release_epoch;
           evict[j]        <= 1'b0;
         end else if (retired[j]) begin
@@ -903,11 +909,14 @@ module sb_tree (
   // --------------------------------------------------------------------------
   // Idle and epochs in use
   // --------------------------------------------------------------------------
+  // The leaf being taken counts as well. Its chunk entry is freed as its
+  // tree entry is made, so the registered view would show neither for a
+  // cycle and let a waiting start reuse the epoch.
   integer epoch_value;
 
   always @(posedge clk) begin
     for (epoch_value = 0; epoch_value < 8; epoch_value = epoch_value + 1) begin
-      epoch_live[epoch_value] <= 1'b0;
+      epoch_live[epoch_value] <= leaf_valid & (leaf_epoch == epoch_value[2:0]);
       for (j = 0; j < ENTRIES; j = j + 1) begin
         if (used[j] && (pass_epoch[j] == epoch_value[2:0])) begin
           epoch_live[epoch_value] <= 1'b1;
