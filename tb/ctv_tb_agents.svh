@@ -74,6 +74,7 @@ logic [63:0]  west_content;
 int           west_offset;
 bit           west_hashed;
 longint       west_start;
+int           west_pass;
 longint       west_accepted;
 longint       west_first_cycle;
 longint       west_last_cycle;
@@ -138,6 +139,7 @@ always @(posedge core_clk) begin
       west_content   = source_current.content;
       west_offset    = source_presented;
       west_start     = core_cycle;
+      west_pass      = model_pass_id;
       west_hashed    = model_extent_begins(s_axis_tuser, core_cycle);
     end
     west_beats++;
@@ -146,7 +148,7 @@ always @(posedge core_clk) begin
         if (west_offset != 0)
           bench_error("the rest of a cut extent was hashed, which the bench does not model");
         else
-          model_extent_ends(west_user, west_content, west_beats, west_start, !s_axis_tlast);
+          model_extent_ends(west_user, west_content, west_beats, west_start, west_pass, !s_axis_tlast);
       end
       west_in_extent = 1'b0;
     end

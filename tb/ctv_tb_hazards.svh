@@ -260,6 +260,87 @@ static task overlap_same_extent(input bit first_bad);
   hazard_end();
 endtask
 
+static task wait_for_beats(input longint unsigned extent, input int beats, input int limit);
+  int cycles;
+  cycles = 0;
+  @(posedge core_clk);
+  #0.1;
+  while (!(west_in_extent && 64'(west_user) == extent && west_beats >= beats)) begin
+    @(posedge core_clk);
+    #0.1;
+    cycles++;
+    if (cycles > limit)
+      finish_fail($sformatf("extent %0d did not reach %0d beats within %0d cycles", extent, beats, limit));
+  end
+endtask
+
+// Reports a block that never drains as a failure of the case, so that the
+// next case still runs from its own reset
+static task hazard_wait_drained(input int polls, output bit drained);
+  logic [31:0] status;
+  drained = 1'b0;
+  for (int count = 0; count <= polls && !drained; count++) begin
+    apb_read(REG_STATUS, status);
+    drained = (status & STATUS_DRAINED) != 0 && east_expect.size() == 0 && !vrd_have_low && updates_idle()
+              && fills_outstanding.size() == 0;
+  end
+  if (!drained)
+    hazard_error($sformatf("STATUS.DRAINED still 0 after %0d reads (STATUS %08h)", polls, status));
+  wait_cycles(32);
+endtask
+
+// Leaf 12 of a single beat waits for extent 13 of 4,096 beats while eight
+// passes end: seven PASS_START writes from beat 17 of extent 13 on, then a
+// PASS_END (way 0) or an eighth PASS_START (way 1). The eighth start would
+// reuse the epoch of the first pass, so it waits and the PASS_END after
+// extent 13 cancels it. Node 22 is stored wrong, so the pair must still give
+// one TREE_FAULT.
+static task overlap_pair_eight_ends(input int way);
+  int first_pass;
+  int beats_at_end;
+  bit drained;
+
+  hazard_begin(way == 0 ? "pair_eight_ends" : "pair_eight_starts", 40000);
+  configure(5, DEFAULT_BASE, default_key);
+  corrupt_node(22);
+  verify_set(1'b1);
+  pass_start();
+  first_pass = model_pass_id;
+  scrub(12, 1, 0);
+  scrub(13, 4096, 0);
+
+  // Pass ends inside extent 13
+  wait_for_beats(13, 17, 2000);
+  for (int k = 0; k < 7; k++) begin
+    apb_write(REG_CTRL, CTRL_VERIFY | CTRL_PASS_START);
+    model_pass_begin();
+  end
+  if (way == 0)
+    apb_write(REG_CTRL, CTRL_VERIFY | CTRL_PASS_END);
+  else
+    apb_write(REG_CTRL, CTRL_VERIFY | CTRL_PASS_START);
+  model_pass_open = 1'b0;
+  #0.1;
+  beats_at_end = west_in_extent && west_user == 32'd13 ? west_beats : -1;
+  bench_note($sformatf("last CTRL write completed with %0d beats of extent 13 accepted", beats_at_end));
+  if (beats_at_end < 0)
+    hazard_error("extent 13 ended before the eighth pass end, so its leaf was not in flight");
+
+  wait_until_source_idle(8000);
+  if (way == 1) begin
+    apb_write(REG_CTRL, CTRL_VERIFY | CTRL_PASS_END);
+    wait_crossing();
+  end
+
+  hazard_wait_drained(400, drained);
+  hazard_records = verdicts_received;
+  expect_record(KIND_TREE_FAULT, 22, 1, 12);
+  expect_record_count(1);
+  if (drained)
+    check_case_passes(first_pass, first_pass + 7);
+  hazard_end();
+endtask
+
 static task test_overlap();
   check_reference_vectors();
   overlap_pair_across(0);
@@ -267,6 +348,8 @@ static task test_overlap();
   overlap_pair_across(2);
   overlap_same_extent(1'b0);
   overlap_same_extent(1'b1);
+  overlap_pair_eight_ends(0);
+  overlap_pair_eight_ends(1);
   hazard_summary();
 endtask
 

@@ -262,9 +262,10 @@ function automatic void model_extent_ends(input logic [31:0] user,
                                           input logic [63:0] content,
                                           input int          beats,
                                           input longint      start_cycle,
+                                          input int          pass_id,
                                           input bit          cut);
   pass_leaf_t leaf;
-  leaf.pass_id = 16'(model_pass_id);
+  leaf.pass_id = 16'(pass_id);
   leaf.extent  = user;
   leaf.hash    = extent_hash(model_key, content, beats);
   leaf.stale   = extent_is_open(64'(user), start_cycle);

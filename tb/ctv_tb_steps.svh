@@ -256,7 +256,8 @@ static task check_pass_verdicts(input int pass_id, input bit drops_expected, inp
   verdicts_received = others;
 
   // A record carries the pass number current when it is formed, so a node
-  // of a pass that PASS_START ended can come with the next number. Such a
+  // of a pass that PASS_START ended can come with a later number, up to
+  // eight later while it waits for a sibling across eight pass ends. Such a
   // record counts here when it matches a verdict this pass still expects.
   others.delete();
   while (verdicts_received.size() > 0) begin
@@ -264,7 +265,7 @@ static task check_pass_verdicts(input int pass_id, input bit drops_expected, inp
     bit claimed;
     r = verdicts_received.pop_front();
     claimed = 1'b0;
-    if (record_pass(r) == 16'(pass_id + 1)) begin
+    if (record_pass(r) - 16'(pass_id) >= 16'd1 && record_pass(r) - 16'(pass_id) <= 16'd8) begin
       int wanted;
       int taken;
       wanted = 0;
