@@ -313,6 +313,20 @@ always @(posedge core_clk)
     extent_timing_inside = !s_axis_tlast;
   end
 
+// --------------------------------------------------------------------------
+// Update timing at the north port
+// --------------------------------------------------------------------------
+
+longint update_accept_cycle [logic [7:0]];
+longint update_ack_cycle [logic [7:0]];
+
+always @(posedge core_clk) begin
+  if (upd_valid && upd_ready)
+    update_accept_cycle[upd_data[15:8]] = core_cycle;
+  if (upd_ack)
+    update_ack_cycle[upd_ack_tag] = core_cycle;
+end
+
 // Procedures with timing live in a class because the simulator would
 // otherwise copy every task into each of its callers.
 class ctv_bench;

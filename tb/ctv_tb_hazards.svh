@@ -34,6 +34,7 @@ static function void forget_model();
   stale_allowances.delete();
   fill_errors.delete();
   marked.delete();
+  clear_timed.delete();
   verdicts_received.delete();
   model_forced_retirement = 1'b0;
 endfunction
@@ -351,6 +352,295 @@ static task test_overlap();
   overlap_pair_eight_ends(0);
   overlap_pair_eight_ends(1);
   hazard_summary();
+endtask
+
+// --------------------------------------------------------------------------
+// Test: clear timing
+// --------------------------------------------------------------------------
+
+static longint unsigned timed_extents [$];
+static logic [3:0]      timed_kinds [$];
+static string           timed_notes [$];
+
+static function string cycles_text(input int cycles);
+  return cycles == 1 ? "1 cycle" : $sformatf("%0d cycles", cycles);
+endfunction
+
+static task settle();
+  @(posedge core_clk);
+  #0.1;
+endtask
+
+// From just past an edge. An item queued here is presented at the next edge
+// and can be accepted at the one after.
+static task wait_until_cycle(input longint cycle);
+  while (core_cycle < cycle)
+    settle();
+endtask
+
+// The update is queued update_delay cycles after the extent (before it when
+// negative), so without back-pressure it reaches the port that many cycles
+// after the first beat
+static task send_extent_with_update(input longint unsigned extent, input int beats, input logic [1:0] opcode,
+                                    input int update_delay, output logic [7:0] tag, output longint start);
+  tag = update_tag;
+  update_accept_cycle.delete(tag);
+  update_ack_cycle.delete(tag);
+  extent_first_beat.delete(extent);
+  settle();
+  start = core_cycle;
+  if (update_delay >= 0) begin
+    scrub(extent, beats, 0);
+    wait_until_cycle(start + update_delay);
+    send_update(opcode, extent, 0);
+  end else begin
+    send_update(opcode, extent, 0);
+    wait_until_cycle(start - update_delay);
+    scrub(extent, beats, 0);
+  end
+endtask
+
+static task send_timed_update(input logic [1:0] opcode, input longint unsigned extent, input longint cycle,
+                              output logic [7:0] tag);
+  tag = update_tag;
+  update_accept_cycle.delete(tag);
+  update_ack_cycle.delete(tag);
+  wait_until_cycle(cycle);
+  send_update(opcode, extent, 0);
+endtask
+
+static task wait_port_cycles(input longint unsigned extent, input logic [7:0] tag,
+                             output longint first, output longint accepted, output longint acknowledged);
+  int cycles;
+  cycles = 0;
+  while (!extent_first_beat.exists(extent) || !update_ack_cycle.exists(tag)) begin
+    settle();
+    cycles++;
+    if (cycles > 400)
+      finish_fail($sformatf("extent %0d or update tag %02h not seen at the ports within 400 cycles", extent, tag));
+  end
+  first        = extent_first_beat[extent];
+  accepted     = update_accept_cycle[tag];
+  acknowledged = update_ack_cycle[tag];
+endtask
+
+static function bit leaf_record_seen(input longint unsigned extent);
+  foreach (verdicts_received[i])
+    if (64'(record_node(verdicts_received[i])) == leaf_node(extent))
+      return 1'b1;
+  return 1'b0;
+endfunction
+
+static task wait_for_leaf_record(input longint unsigned extent, input int limit);
+  for (int cycles = 0; cycles < limit && !leaf_record_seen(extent); cycles++)
+    @(posedge core_clk);
+endtask
+
+static task mark_and_wait(input longint unsigned extent);
+  send_update(OP_MARK, extent, 0);
+  wait_until_updates_idle(200);
+endtask
+
+static task clear_and_wait(input longint unsigned extent);
+  send_update(OP_CLEAR, extent, 0);
+  wait_until_updates_idle(200);
+endtask
+
+static task clear_timing_begin(input string name, input int depth, input longint budget);
+  hazard_begin(name, budget);
+  timed_extents.delete();
+  timed_kinds.delete();
+  timed_notes.delete();
+  configure(depth, DEFAULT_BASE, default_key);
+  for (int e = 0; e < (1 << depth); e++)
+    corrupt_node(leaf_node(64'(e)));
+  verify_set(1'b1);
+  extent_first_beat.delete();
+  extent_timing = 1'b1;
+  pass_start();
+endtask
+
+// The verdict that the timing at the ports calls for, also given to the
+// model as the leaf's STALE flag
+static function void judge_leaf(input longint unsigned extent, input logic [3:0] kind, input string note);
+  bit found;
+  found = 1'b0;
+  foreach (pass_leaves[i])
+    if (pass_leaves[i].pass_id == 16'(model_pass_id) && 64'(pass_leaves[i].extent) == extent) begin
+      pass_leaves[i].stale = kind == KIND_STALE;
+      found = 1'b1;
+    end
+  if (!found)
+    hazard_error($sformatf("extent %0d was not hashed", extent));
+  timed_extents.push_back(extent);
+  timed_kinds.push_back(kind);
+  timed_notes.push_back(note);
+endfunction
+
+static task clear_timing_end();
+  int pass_id;
+  pass_id = model_pass_id;
+  pass_end();
+  collect_records();
+  extent_timing = 1'b0;
+  foreach (timed_extents[i]) begin
+    logic [3:0] other;
+    other = timed_kinds[i] == KIND_STALE ? KIND_MISMATCH : KIND_STALE;
+    foreach (hazard_records[j])
+      if (64'(record_node(hazard_records[j])) == leaf_node(timed_extents[i]) && record_kind(hazard_records[j]) == other)
+        hazard_error($sformatf("%s for the leaf of extent %0d, %s, expected %s", kind_name(other), timed_extents[i],
+                               timed_notes[i], kind_name(timed_kinds[i])));
+    expect_record(timed_kinds[i], leaf_node(timed_extents[i]), 0, timed_extents[i]);
+  end
+  expect_record_count(timed_extents.size());
+  check_case_passes(pass_id, pass_id);
+  hazard_end();
+endtask
+
+// MARK(e) is acknowledged, then CLEAR(e), and the first beat of e comes from
+// 4 cycles before the CLEAR's acknowledge up to the acknowledge itself. The
+// walk of the 5 sets at depth 4 starts 3 cycles before the acknowledge, so
+// e is open at each of these beats and its leaf is STALE. The first point,
+// 30 cycles after the acknowledge, also measures the acknowledge latency.
+static task clear_walk_first_beat();
+  int planned [6] = '{30, -4, -3, -2, -1, 0};
+  bit reached [int];
+  int latency;
+  int offset;
+  longint unsigned extent;
+  logic [7:0] tag;
+  longint start;
+  longint first;
+  longint accepted;
+  longint acknowledged;
+
+  clear_timing_begin("clear_walk_first_beat", 4, 40000);
+  latency = 5;
+  foreach (planned[i]) begin
+    extent = 64'(1 + 2 * i);
+    clear_timed[extent] = 1'b1;
+    mark_and_wait(extent);
+    wait_cycles(8);
+    send_extent_with_update(extent, 1 + i % 3, OP_CLEAR, -(latency + planned[i]), tag, start);
+    wait_port_cycles(extent, tag, first, accepted, acknowledged);
+    latency = int'(acknowledged - accepted);
+    offset  = int'(first - acknowledged);
+    reached[offset] = 1'b1;
+    bench_note($sformatf("extent %0d: CLEAR acknowledged %0d cycles after acceptance, first beat %0d cycles from it",
+                         extent, latency, offset));
+    wait_for_leaf_record(extent, 3000);
+    wait_until_updates_idle(200);
+    if (offset == 0)
+      judge_leaf(extent, KIND_STALE, "first beat in the cycle of the CLEAR's acknowledge");
+    else if (offset < 0)
+      judge_leaf(extent, KIND_STALE, $sformatf("first beat %s before the CLEAR's acknowledge", cycles_text(-offset)));
+    else if (offset >= 30)
+      judge_leaf(extent, KIND_MISMATCH, $sformatf("first beat %s after the CLEAR's acknowledge", cycles_text(offset)));
+    else
+      hazard_error($sformatf("first beat of extent %0d at %0d cycles after the CLEAR's acknowledge, planned %0d",
+                             extent, offset, planned[i]));
+  end
+  for (int k = -4; k < 0; k++)
+    if (!reached.exists(k))
+      hazard_error($sformatf("no first beat came %s before a CLEAR's acknowledge", cycles_text(-k)));
+  if (!reached.exists(0))
+    hazard_error("no first beat came in the cycle of a CLEAR's acknowledge");
+  clear_timing_end();
+endtask
+
+// CLEAR(e) of an extent that was never marked, accepted from 2 to 80 cycles
+// after its first beat, so also while its leaf enters the tree table. The
+// leaf must be compared once the walk has ended.
+static task clear_after_first_beat();
+  int offset;
+  string offsets;
+  longint unsigned extent;
+  logic [7:0] tag;
+  longint start;
+  longint first;
+  longint accepted;
+  longint acknowledged;
+
+  clear_timing_begin("clear_after_first_beat", 6, 60000);
+  offsets = "";
+  for (int i = 0; 2 + 3 * i <= 80; i++) begin
+    extent = 64'(2 * i);
+    clear_timed[extent] = 1'b1;
+    send_extent_with_update(extent, 1 + i % 3, OP_CLEAR, 2 + 3 * i, tag, start);
+    wait_port_cycles(extent, tag, first, accepted, acknowledged);
+    offset  = int'(accepted - first);
+    offsets = {offsets, $sformatf(" %0d", offset)};
+    wait_for_leaf_record(extent, 3000);
+    wait_until_updates_idle(200);
+    if (offset < 1)
+      hazard_error($sformatf("CLEAR(%0d) accepted %0d cycles before the first beat, planned after it", extent, -offset));
+    judge_leaf(extent, KIND_MISMATCH, $sformatf("CLEAR accepted %s after the first beat", cycles_text(offset)));
+  end
+  bench_note($sformatf("CLEAR accepted after the first beat by:%s cycles", offsets));
+  clear_timing_end();
+endtask
+
+// MARK(e) accepted from 4 cycles before to 40 cycles after e's first beat,
+// then CLEAR(e) once the leaf has a verdict; last, MARK and CLEAR both within
+// a few cycles of the first beat. The leaf's fill is held until the MARK is
+// acknowledged, so the leaf cannot be compared before it.
+static task mark_after_first_beat();
+  int planned [15] = '{-4, -2, -1, 0, 1, 2, 3, 4, 6, 8, 12, 16, 24, 32, 40};
+  int planned_pairs [3][2] = '{'{1, 2}, '{2, 3}, '{3, 6}};
+  int offset;
+  int clear_offset;
+  string offsets;
+  longint unsigned extent;
+  logic [7:0] tag;
+  logic [7:0] clear_tag;
+  longint start;
+  longint first;
+  longint accepted;
+  longint acknowledged;
+
+  clear_timing_begin("mark_after_first_beat", 6, 80000);
+  offsets = "";
+  foreach (planned[i]) begin
+    extent = 64'(1 + 2 * i);
+    hold_node[leaf_node(extent)] = 1'b1;
+    send_extent_with_update(extent, 1 + i % 3, OP_MARK, planned[i], tag, start);
+    wait_port_cycles(extent, tag, first, accepted, acknowledged);
+    offset  = int'(accepted - first);
+    offsets = {offsets, $sformatf(" %0d", offset)};
+    release_node(leaf_node(extent));
+    wait_for_leaf_record(extent, 3000);
+    clear_and_wait(extent);
+    judge_leaf(extent, KIND_STALE, $sformatf("MARK accepted %0d cycles from the first beat", offset));
+  end
+  bench_note($sformatf("MARK accepted after the first beat by:%s cycles", offsets));
+
+  // MARK and CLEAR
+  foreach (planned_pairs[i]) begin
+    extent = 64'(1 + 2 * (15 + i));
+    clear_timed[extent] = 1'b1;
+    hold_node[leaf_node(extent)] = 1'b1;
+    send_extent_with_update(extent, 1 + i % 3, OP_MARK, planned_pairs[i][0], tag, start);
+    send_timed_update(OP_CLEAR, extent, start + planned_pairs[i][1], clear_tag);
+    wait_port_cycles(extent, clear_tag, first, accepted, acknowledged);
+    offset       = int'(update_accept_cycle[tag] - first);
+    clear_offset = int'(accepted - first);
+    release_node(leaf_node(extent));
+    wait_for_leaf_record(extent, 3000);
+    wait_until_updates_idle(200);
+    if (offset < 0 || clear_offset > 8)
+      hazard_error($sformatf("MARK and CLEAR of extent %0d accepted %0d and %0d cycles after the first beat, planned %0d and %0d",
+                             extent, offset, clear_offset, planned_pairs[i][0], planned_pairs[i][1]));
+    judge_leaf(extent, KIND_STALE, $sformatf("MARK and CLEAR accepted %0d and %0d cycles after the first beat",
+                                             offset, clear_offset));
+  end
+  clear_timing_end();
+endtask
+
+static task test_clear_timing();
+  check_reference_vectors();
+  clear_walk_first_beat();
+  clear_after_first_beat();
+  mark_after_first_beat();
 endtask
 
 // --------------------------------------------------------------------------

@@ -191,6 +191,7 @@ longint           pass_started [longint unsigned];
 longint           open_extent [longint unsigned];
 longint           clear_accepted [longint unsigned];
 bit               marked [longint unsigned];
+bit               clear_timed [longint unsigned];
 
 // Counters as the design should hold them
 longint model_extents;
@@ -205,7 +206,9 @@ int     model_error_long;
 
 // A CLEAR keeps its extent open until the path walk ends, which the ports do
 // not show, so an extent hashed within this many cycles after a CLEAR may be
-// judged either way and tests keep out of that window.
+// judged either way and tests keep out of that window. Cases that place a
+// CLEAR against the first beat list the extent in clear_timed and set its
+// leaf's STALE flag themselves from the timing at the ports.
 localparam int CLEAR_WINDOW = 400;
 
 function automatic void model_counters_clear();
@@ -230,7 +233,7 @@ endfunction
 function automatic bit extent_is_open(input longint unsigned extent, input longint cycle);
   if (open_extent.exists(extent))
     return 1'b1;
-  if (clear_accepted.exists(extent) && cycle - clear_accepted[extent] < CLEAR_WINDOW)
+  if (clear_accepted.exists(extent) && !clear_timed.exists(extent) && cycle - clear_accepted[extent] < CLEAR_WINDOW)
     bench_error($sformatf("extent %0d hashed %0d cycles after its CLEAR, inside the unknown window",
                           extent, cycle - clear_accepted[extent]));
   return 1'b0;

@@ -1020,6 +1020,8 @@ static task test_updates();
   send_update(OP_CLEAR, 9101, 0);
   wait_until_updates_idle(400);
   check_counters();
+
+  test_clear_timing();
 endtask
 
 // Scenarios from the protocol models' counterexamples
