@@ -116,10 +116,10 @@ form as above.
 |         | would be installed with the old      |          | never installed (interface, section      |                        |                |
 |         | hash.                                |          | 6.3).                                    |                        |                |
 +---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
-| R2-3    | Old data of an open extent waited in | serious  | None needed: openness is taken at the    | ``test=review``        | passes         |
-|         | staging until after the CLEAR walk,  |          | first beat of each chunk. The            | (stale_staging)        |                |
-|         | and would be compared with the new   |          | specification now says so.               |                        |                |
-|         | stored hash.                         |          |                                          |                        |                |
+| R2-3    | Old data of an open extent waited in | serious  | Openness is taken at the first beat of   | ``test=review``        | passes         |
+|         | staging until after the CLEAR walk,  |          | each chunk, as the specification says    | (stale_staging);       |                |
+|         | and would be compared with the new   |          | (interface, section 6.3), since the mend | test=updates, case     |                |
+|         | stored hash.                         |          | of PF-9.                                 | clear_walk_first_beat  |                |
 +---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
 | R2-4    | A clean pass overflowed the 32-entry | serious  | Each hashed extent reserves a tree-table | ``test=review``        | passes         |
 |         | tree table, which retired waiting    |          | entry at its first beat. A full table    | (deep_pass, D = 14)    |                |
@@ -289,14 +289,15 @@ A probe on a mix of full-rate lengths saw ``s_axis_tready`` fall for
 Findings at the ports
 =====================
 
-Seven faults were found by driving the block at its ports with legal input
+Nine faults were found by driving the block at its ports with legal input
 and comparing the result with the interface specification. Each is mended
 at its cause in the RTL or the constraints, and each failing case is a bench
-case that fails on the RTL of release 1.0 and passes on the mended RTL
-(Verilator, all twelve runs). The next table gives them in the same form as
-above. "passes (RTL)" means the RTL bench. The same runs also pass on the
-synthesized and final netlists of route-19 (sign-off ``gatesim``), and
-the whole sign-off of route-19 passes (signoff-8, ``runs/signoff.rst``).
+case that fails on the RTL before its mend and passes on the mended RTL
+(Verilator, all twelve runs). That RTL is release 1.0's for PF-1 to PF-7
+and commit ``1d083b4``'s for PF-8 and PF-9. The next table gives them in
+the same form as above. "passes (RTL)" means the RTL bench. The runs of PF-1 to PF-7 also passed
+on the synthesized and final netlists of route-19 (sign-off ``gatesim``
+in signoff-8, ``runs/signoff.rst``).
 
 +---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
 | Finding | Failing case                         | Severity | Fix, or reason for none                  | Covered by             | Status         |
@@ -354,6 +355,27 @@ the whole sign-off of route-19 passes (signoff-8, ``runs/signoff.rst``).
 |         | the whole half period and the board  |          | (section 3.2) now say what it holds and  |                        |                |
 |         | gets none of it, which nothing said. |          | give the block's own delay from the      |                        |                |
 |         |                                      |          | falling edge for the top's budget.       |                        |                |
++---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
+| PF-8    | Depth 5, node 22 stored wrong,       | serious  | Each epoch has an ended flag, set at its | test=ordering, cases   | passes (RTL)   |
+|         | extent 12 (1 beat) and 13 (4,096     |          | pass end and cleared when a pass with    | pair_eight_ends and    |                |
+|         | beats). Seven PASS_START writes and  |          | that number starts, which waits until no | pair_eight_starts      |                |
+|         | a PASS_END, or an eighth PASS_START, |          | node of the old pass is held. A leaf is  |                        |                |
+|         | while 13 was hashed. The 3-bit epoch |          | orphaned when the flag of its epoch is   |                        |                |
+|         | was equal again after eight pass     |          | set. The leaf being taken counts as a    |                        |                |
+|         | ends, so leaf 13 was taken as a      |          | node held.                               |                        |                |
+|         | member of the current pass, never    |          |                                          |                        |                |
+|         | paired with the orphaned leaf 12,    |          |                                          |                        |                |
+|         | and node 22 was never compared.      |          |                                          |                        |                |
++---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
+| PF-9    | A CLEAR walk that ended between the  | serious  | The ingress compares the extent of each  | test=updates, cases    | passes (RTL)   |
+|         | first beat of a chunk and its        |          | chunk's first beat with a copy of the    | clear_walk_first_beat, |                |
+|         | chunk-merge entry, four cycles       |          | open-update table as it stood in that    | clear_after_first_beat |                |
+|         | later, left the chunk clean, so old  |          | cycle, and the result travels with the   | and                    |                |
+|         | data gave MISMATCH against the new   |          | chunk start. A MARK fanned out while the | mark_after_first_beat  |                |
+|         | stored hash. A CLEAR of an unmarked  |          | start is in flight is checked when its   |                        |                |
+|         | extent as its leaf entered the tree  |          | entry is made. The tree table no longer  |                        |                |
+|         | table made the leaf STALE where      |          | judges openness.                         |                        |                |
+|         | MISMATCH was due.                    |          |                                          |                        |                |
 +---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
 
 Two limits of the mends are known. A ``presetn`` that lands within a few

@@ -246,6 +246,18 @@ limit them below full rate. When the table is full of entries held by open
 updates, its oldest STALE entry retires as the interface specification,
 section 6.3, gives, so the stream does not wait on a slow updater.
 
+Openness is judged once for each chunk, at its first beat. The ingress
+copies the open-update table at every edge and compares the copy in its
+stage A with the extent of a beat that starts a chunk, so the comparison
+sees the table as it stood when the beat was accepted. The result travels
+with the chunk start to the chunk-merge table. A ``MARK`` fanned out in the
+four cycles that a chunk start takes to reach its entry is held for three
+cycles and checked when the entry is made. Passes are told apart by a 3-bit
+epoch, and the tree table keeps an ended flag for each epoch, set at the
+pass end and cleared when a pass with that number starts. A leaf that
+arrives after its pass has ended is therefore orphaned however many passes
+have ended since.
+
 6 Memories
 ==========
 
