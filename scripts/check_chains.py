@@ -72,7 +72,7 @@ def read_chain_file(path):
             position, kind, name, root = match.groups()
             if int(position) != len(chain["elements"]):
                 fail("format", f"line {number}: position {position} where {len(chain['elements'])} is due")
-            chain["elements"].append((kind, plain(name), root))
+            chain["elements"].append((kind, plain(name), plain(root)))
             continue
         fail("format", f"line {number}: cannot read '{line}'")
     if chain is not None:

@@ -5,7 +5,8 @@
 
 # Each case holds one fault and its name starts with the rule that must
 # report it. Netlist, scan and route cases must trip that rule alone, and
-# every "# expect: TEXT" line of a case must appear in its FAIL line.
+# every "# expect: TEXT" line of a case must appear in its FAIL line. A
+# "# also: TEXT" line must appear anywhere in the check's output.
 
 set -u
 cd "$(dirname "$0")/.." || exit 1
@@ -61,6 +62,9 @@ for input in tests/cases/*.def tests/cases/*.toml tests/cases/chains_*.txt tests
     missing=$(sed -n 's/^# expect: //p' "$input" | while IFS= read -r text; do
         case $line in *"$text"*) ;; *) echo "$text" ;; esac
     done)
+    unseen=$(sed -n 's/^# also: //p' "$input" | while IFS= read -r text; do
+        grep -qF -- "$text" "$log" || echo "$text"
+    done)
 
     if [ -z "$line" ]; then
         echo "$input: no FAIL $rule line"
@@ -77,6 +81,10 @@ for input in tests/cases/*.def tests/cases/*.toml tests/cases/chains_*.txt tests
         echo "$input: fails $rule, but without the expected text"
         echo "$missing" | sed 's/^/    expected: /'
         echo "    got: $line"
+        failed=1
+    elif [ -n "$unseen" ]; then
+        echo "$input: fails $rule, but another report is missing"
+        echo "$unseen" | sed 's/^/    expected: /'
         failed=1
     else
         echo "$input: fails as it must: $line"
