@@ -769,3 +769,53 @@ is regenerated from it.
 Sign-off checks run on route-19 are listed in ``runs/signoff.rst``; the
 whole sign-off has not been run on it.
 
+
+20 route-20: openness at the first beat, epoch ended flags
+==========================================================
+
+route-20 is the layout of the RTL that mends findings PF-8 and PF-9
+(``doc/design_review.rst``). It was built by ``make`` from the committed
+flow with four threads, in the build folder of route-19, so every stage
+from synthesis on ran again. The ingress gains a copy of the open-update
+table (250 flops), the chunk-merge table a three-deep history of ``MARK``
+fan-out, and the tree table loses its two open-table comparisons, so the
+netlist is 1,629 cells smaller and the outline shrinks by 0.32 um in x:
+
+==================================  ====================  ====================
+Figure                              route-19              route-20
+==================================  ====================  ====================
+Synthesized cells                   170,559               168,930
+Core (um)                           417.58 x 208.44       417.26 x 208.44
+Placement WNS (estimates)           +5.4 ps               +16.3 ps
+Clock stage WNS (estimates)         +3.3 ps               +6.9 ps
+Global route WNS                    +12.9 ps              +16.2 ps
+Overflow after rip-up               0                     0
+Final setup at SS                   +12.6 ps              +17.5 ps
+Final hold at SS and FF             +17.2 ps, +4.6 ps     +14.6 ps, +3.2 ps
+Hold delay cells                    0                     1
+Worst clock-pin slew, TT and SS     55.6 ps, 68.4 ps      53.1 ps, 65.4 ps
+Farthest port register, SS          +10.8 ps              +9.4 ps
+==================================  ====================  ====================
+
+The worst setup path at SS ends at ``lane[1].u_lane.state_first[145]``, in
+a lane's compression loop, as before. The worst hold at FF is a scan path
+into ``u_scoreboard.u_chunk_merge.g_hash[22].hash[0]``; the hold stage put
+one delay cell in front of ``g_hash[0].hash[195]`` and raised the worst
+hold at FF from +2.8 ps to +3.2 ps. Two clock gates of the chunk-merge and
+tree tables (``g_hash[14]`` and ``g_group[2]``) now hang directly from
+``core_clk``'s root net, so the chains cross root branches more often and
+carry 112 lockup latches in place of 61.
+
+``make own-checks`` passes on route-20: 0 router violations and 0 unrouted
+nets of 239,185; setup +17.5 ps at SS, hold +14.6 ps at SS and +3.2 ps at
+FF; SLVT 11.23%; hold buffers 4.75% of cell area; 16 chains of 3,525 or
+3,526 flops with 112 lockups, each traced in the netlist; scan wiring
+4.57%; the reset, MBIST (4,433 cycles) and shift (10,626 shifts) runs on
+the final netlist, and the two bad netlists fail. Its first run failed the
+chain check, which compared the escaped names of those two clock gates in
+the chain file with the plain names traced in the netlist; the check now
+reads both without escapes (case ``chains_branch_escaped_netlist``).
+``make port-timing`` gives input hold +24.1 ps at SS and +13.4 ps at FF
+(``scan_in[2]``), and input setup +36.7 ps at SS (``m_axi_rdata[203]``).
+``make equiv`` on the final netlist passes. No ECO or metal change outside
+the build is needed, and none is kept.

@@ -51,6 +51,7 @@ clock-7     fe327f7  clock         +4.3      n/a          n/a        n/a       n
 route-18    fe327f7  final         +24.5     0.0          +3.0       0         0      173,120       ``route.rst``
 route-18r   018e5f6  final         +24.5     0.0          +3.0       0         0      173,120       ``route.rst``
 route-19    14dc89e  final         +12.6     0.0          +4.6       0         0      170,559       ``route.rst``
+route-20    9b8b499  final         +17.5     0.0          +3.2       0         0      168,930       ``route.rst``
 ==========  =======  ============  ========  ===========  =========  ========  =====  ============  ==============
 
 Cells are the synthesized netlist's, before the scan swap and repair. The
@@ -67,7 +68,8 @@ detailed route (route-11). route-12 was stopped after its clock stage
 (WNS by placement estimates). route-13's placement, tree and route are
 route-8's byte for byte. route-18r is route-18 rebuilt from a clean checkout
 with an empty build folder; its layout is route-18's byte for byte. route-19 is the
-first layout of the mended RTL (``route.rst``, section 19). route-14 is route-13 with the slew net routed
+first layout of the mended RTL (``route.rst``, section 19), and route-20
+the layout of the RTL that mends PF-8 and PF-9 (section 20). route-14 is route-13 with the slew net routed
 again; its netlist is route-13's byte for byte. route-2's failure was
 in its second global route; its first had no overflow. clock-1 to clock-5
 are clock stages on route-14's placement, and clock-6 and clock-7 on
