@@ -385,8 +385,12 @@ values until the next ``PASS_START``. ``VERIFY``, cleared by the same reset,
 keeps any extent from being hashed with them, but ``CLEAR`` walks number
 their paths with that depth meanwhile. And a pass
 start waits for a free epoch, which only a table entry held across eight
-pass ends (a fill that stalls for microseconds while software ends passes
-that fast) makes it do.
+pass ends (a long extent or a stalled fill while software ends passes
+that fast) makes it do. No bench case reaches the one cycle in which
+such a waiting start could find the epoch free while a leaf of the old
+pass moves from the chunk-merge table to the tree table. The RTL counts
+that leaf among the epochs in use, and this rests on reading the RTL,
+not on a test.
 
 Throughput finding
 ==================

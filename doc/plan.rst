@@ -437,17 +437,17 @@ other               514
 
 The floorplan script computes the core from the synthesized cell area, so
 the outline follows the netlist. The next table gives it for the frozen
-netlist (run route-6) and for the netlist of the mended RTL (170,559
-cells, run route-19), both at the floorplan stage.
+netlist (run route-6) and for the netlist of the RTL at this commit
+(168,930 cells, run route-20), both at the floorplan stage.
 
 ==========================================  ==========================  ==========================
-Item                                        route-6                     route-19
+Item                                        route-6                     route-20
 ==========================================  ==========================  ==========================
-Standard cells after the scan swap          32,963 um2                  32,747 um2
+Standard cells after the scan swap          32,963 um2                  32,706 um2
 Macros (21)                                 21,219 um2                  21,219 um2
-Core, 2:1 at 62.0%                          418.12 x 208.98 um          417.58 x 208.44 um
-Die (core and a 2.16 um margin)             422.44 x 213.30 um          421.90 x 212.76 um
-Die area                                    90,107 um2                  89,764 um2
+Core, 2:1 at 62.0%                          418.12 x 208.98 um          417.26 x 208.44 um
+Die (core and a 2.16 um margin)             422.44 x 213.30 um          421.58 x 212.76 um
+Die area                                    90,107 um2                  89,695 um2
 ==========================================  ==========================  ==========================
 
 Both are under the limit of 90,110 um2 on ``die_area_um2``. Floorplan
