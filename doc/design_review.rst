@@ -271,8 +271,10 @@ On the mended RTL, a run of the same check (sign-off ``--only`` run
 A copy of the RTL with each of these mutants fails its case and no other,
 and the unmodified RTL passes all twelve runs. The check's run at the
 commit with the cases (``so-func3``, commit ``7cc9dc0``) catches 29 of 30
-and 18 of 20, and 4, 109 and 111 survive. The next table gives the one new
-survivor.
+and 18 of 20, and 4, 109 and 111 survive. The whole sign-off of route-20
+(``signoff-9``, commit ``d036953``) draws the same mutants on the RTL that
+mends PF-8 and PF-9, with its new cases, and gives the same result. The
+next table gives the one new survivor.
 
 +--------+---------------------------------+-----------------------------------------------+-----------------------------------------+
 | Number | Mutant                          | What changes                                  | Why no test                             |
