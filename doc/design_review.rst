@@ -297,9 +297,9 @@ at its cause in the RTL or the constraints, and each failing case is a bench
 case that fails on the RTL before its mend and passes on the mended RTL
 (Verilator, all twelve runs). That RTL is release 1.0's for PF-1 to PF-7
 and commit ``1d083b4``'s for PF-8 and PF-9. The next table gives them in
-the same form as above. "passes (RTL)" means the RTL bench. The runs of PF-1 to PF-7 also passed
-on the synthesized and final netlists of route-19 (sign-off ``gatesim``
-in signoff-8, ``runs/signoff.rst``).
+the same form as above. "passes (RTL)" means the RTL bench. The same runs also pass on the
+synthesized and final netlists of route-20 (sign-off ``gatesim``), and
+the whole sign-off of route-20 passes (signoff-9, ``runs/signoff.rst``).
 
 +---------+--------------------------------------+----------+------------------------------------------+------------------------+----------------+
 | Finding | Failing case                         | Severity | Fix, or reason for none                  | Covered by             | Status         |

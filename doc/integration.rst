@@ -16,25 +16,25 @@ at 100 MHz and ``tck`` at 50 MHz, holds 21 SRAM macros and carries 16 scan
 chains, March C- memory BIST and an IEEE 1149.1 TAP. The storage-array
 controller carries two instances, one per drive complex.
 
-The die is 421.902 x 212.760 um (89,764 um2) with a core margin of
+The die is 421.578 x 212.760 um (89,695 um2) with a core margin of
 2.16 um. Signals are routed on M1 to M7, and the power grid reaches M9.
 Ports, records and registers are specified in ``doc/interface.rst`` and
 the design itself in ``doc/plan.rst``. These notes give what the top level
 needs to place, connect, time, test and power the block.
 
-The layout at this commit is route-19, built from the RTL that mends the
+The layout at this commit is route-20, built from the RTL that mends the
 faults at the ports and the throughput finding of ``doc/design_review.rst``.
-It is signed off by the whole sign-off run signoff-8. Its pins, scan
+It is signed off by the whole sign-off run signoff-9. Its pins, scan
 chains, port paths and views come from the own runs of ``make
-own-checks``, ``make handoff`` and ``make port-timing`` on route-19, and
+own-checks``, ``make handoff`` and ``make port-timing`` on route-20, and
 the figures that only sign-off measures (clock arrival, power, IR drop
-and hold inside the block) from signoff-8. Each figure names the run that
+and hold inside the block) from signoff-9. Each figure names the run that
 made it.
 
 2 Pins
 ======
 
-The pins were generated from the final DEF of route-19 by
+The pins were generated from the final DEF of route-20 by
 ``scripts/pin_table.py``, which also writes every pin with its centre and
 shape to ``handoff/ctv_pins.csv``. Coordinates are in um from the lower-left
 corner of the die, in the block's own orientation (N). Pins on the west and
@@ -97,9 +97,9 @@ South ``apb_*``                                 ``pclk``       4.5 ns each way  
 device samples them at the rising edge half a period later. Their check
 counts the 10 ns from that falling edge, so it holds the block's delay
 within the half period and leaves none of it to the board. The block's own
-delay from the falling edge at its ``tck`` pin is 313.9 to 364.3 ps at SS
-and 162.8 to 185.3 ps at FF for ``tdo``, and at most 389.1 ps for
-``tdo_en`` (``make port-timing`` on route-19), so the top budgets the board
+delay from the falling edge at its ``tck`` pin is 247.1 to 289.8 ps at SS
+and 126.1 to 144.3 ps at FF for ``tdo``, and at most 317.8 ps for
+``tdo_en`` (``make port-timing`` on route-20), so the top budgets the board
 and the next device's setup in the rest of the half period, about 9.6 ns.
 
 3.3 Clock arrival
@@ -107,23 +107,22 @@ and the next device's setup in the rest of the half period, about 9.6 ns.
 
 The top balances its clock trees against the block's insertion delay. The
 next table gives the mean clock arrival at the registers that face the
-ports, from the ``clocks`` check of signoff-8 on route-19. It is the same
+ports, from the ``clocks`` check of signoff-9 on route-20. It is the same
 in every mode.
 
 ==============  ===========  ===========  ===========  ======================
 Clock           SS (ps)      TT (ps)      FF (ps)      Port registers
 ==============  ===========  ===========  ===========  ======================
-``core_clk``    501.4        371.6        297.3        1,385 (1,401 in scan)
-``pclk``        171.6        127.2        102.3        343
-``tck``         187.2        138.5        110.6        10 (11 in scan)
+``core_clk``    497.7        370.6        297.9        1,385 (1,401 in scan)
+``pclk``        201.0        153.3        125.9        343
+``tck``         124.0        89.9         70.4         10 (11 in scan)
 ==============  ===========  ===========  ===========  ======================
 
-The farthest ``core_clk`` port register lies 23.5 ps from the mean at SS
-(``u_passthrough.g_stage[3].u_stage.out_data[12]``, early), 16.5 ps at TT
-and 15.3 ps at FF (``u_scoreboard.u_chunk_merge.g_hash[3].hash[125]``,
-late), within the 47.6 ps that sign-off allows (signoff-8). The ``pclk``
-port registers lie within 5 ps of their mean, and the ``tck`` port
-registers within 13 ps (``u_tap.tdo``, the falling-edge register, at SS).
+The farthest ``core_clk`` port register lies 18.3 ps from the mean at SS,
+16.2 ps at TT and 15.3 ps at FF (``u_ingress.a_data[8]``, late), within
+the 47.6 ps that sign-off allows (signoff-9). The ``pclk`` port registers
+lie within 3 ps of their mean, and the ``tck`` port registers within 4 ps
+(``u_tap.tdo``, the falling-edge register, at SS).
 
 4 Resets
 ========
@@ -172,7 +171,7 @@ instances.
 --------
 
 The block has 16 scan chains, defined in ``handoff/ctv_scan_chains.txt``,
-which the stitching and ordering scripts wrote for route-19. The file gives
+which the stitching and ordering scripts wrote for route-20. The file gives
 each chain's ``scan_in`` and ``scan_out`` port, its cells in shift order
 with their clock port and root branch, its lockup latches and its
 inversion count. A root branch is one of the subtrees below the first split
@@ -180,27 +179,27 @@ under a clock's root buffer (plan, section 12.1). Each chain holds one run
 of flops per root branch and a lockup latch between runs. The next table
 gives the chains.
 
-=========================  ==========  ====================================================  =======  ==========
-Chains                     Flops       Clock domains                                         Lockups  Inversions
-=========================  ==========  ====================================================  =======  ==========
-0 to 2, 4 to 6, 8 to 10    3,505 each  ``core_clk``, 4 root branches                         3 each   3,505
-11 to 15                   3,504 each  ``core_clk``, 4 root branches                         3 each   3,504
-3                          3,505       56 ``tck`` flops (4 root branches), 3,449             7        3,505
-                                       ``core_clk`` flops
-7                          3,505       356 ``pclk`` flops (9 root branches), 3,149           12       3,505
-                                       ``core_clk`` flops
-=========================  ==========  ====================================================  =======  ==========
+===============================  ==========  ===================================================  =======  ==========
+Chains                           Flops       Clock domains                                        Lockups  Inversions
+===============================  ==========  ===================================================  =======  ==========
+0 to 2, 4, 6, 7, 9               3,526 each  ``core_clk``, 8 root branches                        7 each   3,526
+10 to 15                         3,525 each  ``core_clk``, 8 root branches                        7 each   3,525
+5                                3,526       ``core_clk``, 3 root branches                        2        3,526
+3                                3,526       56 ``tck`` flops (2 root branches), 3,470            9        3,526
+                                             ``core_clk`` flops (8 root branches)
+8                                3,526       356 ``pclk`` flops (3 root branches), 3,170          10       3,526
+                                             ``core_clk`` flops (8 root branches)
+===============================  ==========  ===================================================  =======  ==========
 
 Every scan flop is an ``SDFH`` cell with an inverted output only, so each
-flop inverts. The eleven chains of 3,505 flops deliver the complement of
-the bit shifted in 3,505 cycles earlier, and the five of 3,504 deliver it
-true.
+flop inverts. The ten chains of 3,526 flops deliver the bit shifted in
+3,526 cycles earlier true, and the six of 3,525 deliver its complement.
 Each lockup latch is a ``DLLx1`` on the leaf clock net of the flop before
 it, so it holds the bit for the half cycle that the next branch or domain
 may arrive late. The chain check traces every change of root branch in the
-final netlist (61 lockups on route-19). ``scan_out`` is gated with
+final netlist (112 lockups on route-20). ``scan_out`` is gated with
 ``test_mode`` and reads 0 while ``test_mode`` is low. The chains hold
-56,075 flops. The six reset
+56,410 flops. The six reset
 synchronizer flops, the eleven TAP flops that ``trst_n`` clears directly
 and the falling-edge ``tdo`` flop are not on a chain.
 
@@ -208,8 +207,8 @@ The test procedure is as follows:
 
 - Shift with ``test_mode`` and ``scan_en`` at 1 and all three clocks pulsed
   together at 10 ns, in phase. The lockup latches keep the chains safe
-  across the three clock trees. Loading one pattern takes 3,505 shift
-  cycles (35.1 us).
+  across the three clock trees. Loading one pattern takes 3,526 shift
+  cycles (35.3 us).
 - Capture with ``test_mode`` at 1 and ``scan_en`` at 0, pulsing exactly one
   of ``core_clk``, ``pclk`` and ``tck`` in each capture cycle, with the other
   two held low. Pulsing them together would let a flop of one domain catch
@@ -218,8 +217,8 @@ The test procedure is as follows:
 - Hold ``core_rst_n``, ``presetn`` and ``trst_n`` high. Inputs and outputs
   are timed at 5 ns of the 10 ns test period (section 3.2).
 
-A shift through all 16 chains on route-19's final netlist, with the resets
-high, passed 10,563 shifts without a mismatch (``make own-checks``). No
+A shift through all 16 chains on route-20's final netlist, with the resets
+high, passed 10,626 shifts without a mismatch (``make own-checks``). No
 capture pattern has been simulated, and no fault coverage has been
 computed (section 10).
 
@@ -245,8 +244,8 @@ A run of all 21 macros, counted in ``core_clk`` cycles at 1.05 GHz from
 the first ``tck`` edge of the ``MBIST_CTRL`` instruction scan to the last
 edge of the ``MBIST_STATUS`` scan that reads ``DONE`` (plan, section 12.2),
 takes 4,433 cycles (4.66 us) on the RTL testbench (``test=mbist``) and
-4,433 cycles on the final netlists of route-14, route-18 and route-19 (``make
-gate-mbist``), against a
+4,433 cycles on the final netlists of route-14, route-18, route-19 and
+route-20 (``make gate-mbist``), against a
 limit of 40,000. Both runs read ``DONE`` on the fifth status scan with
 ``tck`` at 50 MHz. The memory test itself takes about 2,830 cycles, and
 the rest is TAP traffic.
@@ -280,7 +279,7 @@ chip's own TAP must carry the chip's identification.
 in the same mode. Each instance has its own 16 ``scan_in`` and 16
 ``scan_out`` pins, and whether they reach separate tester channels or are
 joined into longer chains is the top's choice. A joined chain that enters
-chain 4 or chain 7 of the second instance passes from ``core_clk`` into a
+chain 3 or chain 8 of the second instance passes from ``core_clk`` into a
 ``tck`` or ``pclk`` head flop and needs a lockup latch at the top. The
 clocks of each drive complex can be separate, because no path crosses
 between instances.
@@ -320,19 +319,19 @@ The requirements take static drop at 1.25 times the heavier of full-rate
 scrub and all-macro MBIST, with 3% per rail. The block's share is measured
 from its bump pads. Sign-off analyses the workload's power with every
 macro at its full figure, so the limit at 1.0 times is 2.4%. The next table
-gives the ``ir`` check of signoff-8 on route-19, at 0.7 V and the TT
+gives the ``ir`` check of signoff-9 on route-20, at 0.7 V and the TT
 corner, with the top's share left in the 3%.
 
 =====  ===========  ============  ==============  =====================
 Rail   Drop         At 1.0 times  At 1.25 times   Left of the 3% share
 =====  ===========  ============  ==============  =====================
-VDD    13.2 mV      1.88%         2.36%           0.64%
-VSS    12.6 mV      1.81%         2.26%           0.74%
+VDD    13.4 mV      1.91%         2.39%           0.61%
+VSS    12.7 mV      1.82%         2.27%           0.73%
 =====  ===========  ============  ==============  =====================
 
 The worst points lie at the hash lanes' macros (``lane[2]``, near x = 203
-to 268 um, y = 45 um). The analysis used 222.5 mW in total (82 mW of it
-the macro figures), about 318 mA in each rail, or 17.7 mA on average for
+to 268 um, y = 45 um). The analysis used 226.3 mW in total (82 mW of it
+the macro figures), about 323 mA in each rail, or 18.0 mA on average for
 each of a rail's 18 bumps.
 Drop above the bump pads (package, bumps and the top's own grid) belongs
 to the top and is not in these figures. It adds to the block's drop, so
@@ -347,7 +346,7 @@ The macro power figures of the requirements are 3, 5 and 6 mW for each
 256x64, 256x128 and 64x256 SRAM. ``signoff/ctv.limits.toml`` gives them to
 sign-off, which adds each figure to the instance's own Liberty power on the
 workload. The next table was generated by ``scripts/sram_power.py`` from the
-``power`` and ``ir`` results of signoff-8 on route-19 (``test=workload``,
+``power`` and ``ir`` results of signoff-9 on route-20 (``test=workload``,
 ``func``, TT), and ``handoff/ctv_sram_power.csv`` gives each instance.
 
 .. include:: ctv_sram_power.rst
@@ -363,7 +362,7 @@ verdict-queue macros did not toggle, so their switching power is 0.
 
 The next table gives the worst hold slack of the paths from each clock's
 inputs and to its outputs at FF in ``func``. It comes from ``make
-port-timing`` on route-19 (``flow/ctv/port_timing.tcl``): the final
+port-timing`` on route-20 (``flow/ctv/port_timing.tcl``): the final
 database with the hand-off SPEF of the corner, one corner loaded a
 session, and ``constraints/ctv_func.sdc`` with its port drivers, as
 sign-off reads it. Clocks, resets and the two test pins are left out.
@@ -371,31 +370,30 @@ sign-off reads it. Clocks, resets and the two test pins are left out.
 ==============  ===================================================  ==========  ==================  ==========
 Clock           Worst input path                                     Hold (ps)   Worst output        Hold (ps)
 ==============  ===================================================  ==========  ==================  ==========
-``core_clk``    ``m_axi_rdata[251]`` to                              +5.5        ``m_axis_tvalid``   +31.1
-                ``u_axi_fill.rsp_data[251]``
-``pclk``        ``apb_pwdata[24]`` to ``u_apb_regs.key[24]``         +34.6       ``apb_prdata[23]``  +121.7
-``tck``         ``tms`` to ``u_tap.state[0]``                        +14.0       ``tdo``             +40.9
+``core_clk``    ``scan_in[2]`` to                                    +13.4       ``m_axis_tvalid``   +41.5
+                ``u_scoreboard.u_chunk_merge.g_hash[14].hash[196]``
+``pclk``        ``apb_pwdata[24]`` to ``u_apb_regs.key[24]``         +61.5       ``apb_prdata[29]``  +108.5
+``tck``         ``tms`` to ``u_tap.state[0]``                        +26.0       ``tdo``             +46.0
 ==============  ===================================================  ==========  ==================  ==========
 
-At SS the worst input setup path is ``m_axi_rid[1]`` to
-``u_axi_fill.outstanding[2]`` with +48.2 ps, so the 500 ps north budget has
-little margin to give. The worst output setup is ``s_axis_tready`` with
-+70.1 ps, from the core reset synchronizer that closes the ready outputs in
-reset. On route-18 sign-off read the worst output setup 54 ps better than
+At SS the worst input setup path is ``m_axi_rdata[203]`` to
+``u_axi_fill.rsp_data[203]`` with +36.7 ps, so the 500 ps north budget has
+little margin to give. The worst output setup is ``vrd_data[1]`` with
++83.9 ps. On route-18 sign-off read the worst output setup 54 ps better than
 the own run, which was not analysed, so the own figures are the ones to
 plan with.
 
-Inside the block the worst hold is +3.7 ps at FF and +17.4 ps at SS in
-signoff-8, where the own route check (``scripts/check_route.py``, own
-extraction) read +4.6 ps and +17.2 ps. The FF path is a scan path (``QN``
-to ``SI``) between two slot registers of lane 3, with 28.3 ps of clock
-reconvergence pessimism removed.
+Inside the block the worst hold is +3.1 ps at FF and +15.6 ps at SS in
+signoff-9, where the own route check (``scripts/check_route.py``, own
+extraction) read +3.2 ps and +14.6 ps. The FF path is a scan path (``QN``
+to ``SI``) from ``u_scoreboard.u_chunk_merge.g_hash[10].hash[201]`` to
+``u_scoreboard.u_tree.write_hash[201]``.
 
 Flat timing at the top will read hold inside an ASAP7 block 4 to 6 ps worse
 than the block's own timing, as sign-off's notes on the kit report
-(``signoff help closing``). Applied to route-19's figures, the internal
-worst of +3.7 ps would become -2.3 to -0.3 ps, and the worst input path,
-``m_axi_rdata[251]`` at +5.5 ps, would become -0.5 to +1.5 ps. This is an
+(``signoff help closing``). Applied to route-20's figures, the internal
+worst of +3.1 ps would become -2.9 to -0.9 ps, and the worst input path,
+``scan_in[2]`` at +13.4 ps, would become +7.4 to +9.4 ps. This is an
 expectation, not a measurement. The top should run flat hold with the
 block's parasitics and expect to repair inside the block on such paths.
 
@@ -406,10 +404,10 @@ block's parasitics and expect to repair inside the block on such paths.
 and ``scripts/check_handoff.py`` reads each back with the tool that reads it
 at the top (LEF, Liberty and SPEF by the timer, SPEF on the final netlist,
 GDS by KLayout) and fails on a missing, empty or unreadable view. On
-route-19 the whole step took about 19 minutes with four threads beside
+route-20 the whole step took about 17 minutes with four threads beside
 other runs, with every view read back (mean clock-to-output of the models
-646.3, 469.7 and 367.6 ps at SS, TT and FF; 467,558 cells in ``ctv.v``,
-234,333 in ``ctv_logic.v``). The next table gives each file and the command that
+649.0, 472.2 and 371.1 ps at SS, TT and FF; 464,407 cells in ``ctv.v``,
+234,873 in ``ctv_logic.v``). The next table gives each file and the command that
 wrote it.
 
 ==================================  =======================================================================================================================================
@@ -437,16 +435,16 @@ loaded, while sign-off picks one a corner.
 10 Known limits and open items
 ==============================
 
-route-19, the layout of this commit, passes the whole sign-off
-(signoff-8, ``runs/signoff.rst``): worst clock-pin slew 30.5 ps at TT
-(limit 60 ps), farthest ``core_clk`` port register 23.5 ps from the mean
-at SS (limit 47.6 ps), setup +26.5 ps at SS and hold +3.7 ps at FF. The
+route-20, the layout of this commit, passes the whole sign-off
+(signoff-9, ``runs/signoff.rst``): worst clock-pin slew 28.9 ps at TT
+(limit 60 ps), farthest ``core_clk`` port register 18.3 ps from the mean
+at SS (limit 47.6 ps), setup +33.3 ps at SS and hold +3.1 ps at FF. The
 release run of release 1.0 (route-18) is recorded in the README and in
 ``runs/signoff.rst``.
 
 The following limits stand besides:
 
-- The block has 170,559 synthesized cells against the 80,000 first
+- The block has 168,930 synthesized cells against the 80,000 first
   planned; the plan (section 9.1) derives the outline from the
   synthesized netlist.
 - The SRAM macros are abstract views with typical-only Liberty, so their
@@ -454,10 +452,8 @@ The following limits stand besides:
 - The TAP has no boundary-scan register and no ``EXTEST`` or
   ``SAMPLE/PRELOAD``, both instances return the same IDCODE, and its
   manufacturer field is 0x000 (section 6).
-- The internal hold margin (+3.7 ps at FF in signoff-8) is within the
-  4 to 6 ps that flat
-  timing can take, and so is the worst input hold, +5.5 ps on
-  ``m_axi_rdata[251]`` (section 8).
+- The internal hold margin (+3.1 ps at FF in signoff-9) is within the
+  4 to 6 ps that flat timing can take (section 8).
 - Port timing (section 8) was measured in ``func`` only, and IR drop at
   TT only. On route-18 the own run and sign-off differed by 54 ps on the
   worst output setup, which has not been analysed.

@@ -105,4 +105,6 @@ signoff-7   route-18  93e4cd3  PASS        release run (``--release``), nothing
                                            the record of signoff-6
 signoff-8   route-19  2be3f70  PASS        none; 28 checks pass, six have nothing
                                            to judge
+signoff-9   route-20  d036953  PASS        none; 28 checks pass, six have nothing
+                                           to judge
 ==========  ========  =======  ==========  ========================================

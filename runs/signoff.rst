@@ -878,3 +878,90 @@ are regenerated from this run. The bench cases added after ``2be3f70``
 (``left_chunk_late`` and ``full_tree_table``) were judged by so-func3 and
 so-gate2, above, on the same RTL and layout.
 
+
+==========================================
+Whole sign-off of route-20: signoff-9
+==========================================
+
+1 The run
+=========
+
+``signoff run signoff/ctv.toml -j 12 --record`` ran every check on the
+final layout of route-20, from a clean worktree of commit ``d036953``
+(the RTL that mends PF-8 and PF-9, with its bench cases), with a copy of
+the final and synthesis folders of the build that ``make`` made of the
+same flow inputs (``runs/route.rst``, section 20). The run started at
+01:26 and ended at 07:26, after 6 hours, with SIGNOFF PASS: 28 checks
+passed and six had nothing to judge.
+Twelve cores brought the checks before the timing audits forward, so
+``slack`` passed after 2 hours 18 minutes, but the four audits still ran
+two at a time, ``shift`` and ``capture`` from about 03:44 to 05:20 and
+``func`` and ``mbist`` from about 05:20 to 07:20, and ``clocks``,
+``sdc``, ``constrained``, ``exceptions``, ``ir`` and ``routing`` waited
+for them. ``record`` wrote 17 figures to ``runs/signoff.csv``
+(committed as generated). The figures below come from the run's own
+report (``report.json`` of its output folder).
+
+2 Results by check
+==================
+
+The next table gives each check's result, in the order the run finished
+them.
+
+=============  ======  ========================================================================
+Check          Result  Figure or reason
+=============  ======  ========================================================================
+frozen         N/A     the configuration freezes nothing
+lock           PASS    2 of 2
+rebuilt        N/A     no [[rebuilt]] view is listed
+size           PASS    2 of 2
+antenna        N/A     the kit has no antenna rules
+bench          PASS    17 of 17
+design         PASS    14 of 14
+structure      PASS    7 of 7
+coverage       PASS    3 of 3; 99.1% lines, 97.2% branches
+grid           PASS    7 of 7
+mutants        PASS    2 of 2; 29 of 30 and 18 of 20, survivors 4, 109 and 111
+equiv          PASS    6 of 6
+gatesim        PASS    24 of 24
+drc            PASS    3 of 3
+rtl            PASS    7 of 7
+crossings      PASS    12 of 12
+placement      PASS    4 of 4
+lvs            PASS    7 of 7
+electrical     PASS    25 of 25
+parasitics     PASS    3 of 3
+slack          PASS    84 of 84; setup +33.3 ps at SS, hold +3.1 ps at FF, +15.6 ps at SS
+corners        PASS    17 of 17
+power          PASS    5 of 5; 226.3 mW on ``test=workload`` at TT
+macros         PASS    15 of 15
+ir             PASS    2 of 2; VDD 1.91%, VSS 1.82% (at most 2.4%)
+exceptions     PASS    3 of 3
+constrained    PASS    33 of 33
+clocks         PASS    44 of 44; clock-pin slew 28.9 ps at TT; port register skew 18.3 ps at SS
+sdc            PASS    44 of 44
+routing        PASS    6 of 6
+levels         N/A     no macro is a hardened block with a gds and no netlist
+goals          PASS    5 of 5; die 89,695 um2 (at most 90,110)
+faults         N/A     no [[fault]] is listed for this run
+record         N/A     17 figures were written to runs/signoff.csv, not compared
+=============  ======  ========================================================================
+
+3 What it settles
+=================
+
+The RTL that mends PF-8 and PF-9 and its layout route-20 are signed off.
+Against route-19 (signoff-8) setup rose from +26.5 ps to +33.3 ps at SS
+(``lane[1].u_lane.second_message[13]`` to ``state_first[145]``, in a lane's
+compression loop), and hold at FF fell from +3.7 ps to +3.1 ps, on a scan
+path from ``u_scoreboard.u_chunk_merge.g_hash[10].hash[201]`` to
+``u_scoreboard.u_tree.write_hash[201]``. The clock-pin slew reads 28.9 ps
+at TT (``u_scoreboard.u_tree.sibling[25]``), and the farthest ``core_clk``
+port register, ``u_ingress.a_data[8]``, lies 18.3 ps from the mean at SS
+(23.5 ps on route-19). IR drop is 1.91% on VDD and 1.82% on VSS, on
+226.3 mW for the workload (222.5 mW on route-19). The same mutants are
+drawn as in signoff-8 and so-func3, with the same survivors, and coverage
+is 99.1% of lines and 97.2% of branches. The SRAM power figures of the
+hand-off (``handoff/ctv_sram_power.csv``) are regenerated from this run.
+Six hours is longer than a session can give a run and its records, so
+the next whole run should start in the first minutes of a session.
